@@ -1,0 +1,45 @@
+// 256x128 single-port SRAM with registered inputs beside the macro
+module sram_256x128 (
+  input  logic           clk,
+  input  logic           scan_en,
+  input  logic           power_on,
+  input  logic           access,
+  input  logic           write,
+  input  logic [7:0]     address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic           enable_q;
+  logic           write_q;
+  logic [7:0]     address_q;
+  logic [127:0] write_data_q;
+
+  // Disabled when the channel is off and during scan shift
+  always_ff @(posedge clk) begin
+    enable_q <= access & power_on & ~scan_en;
+    write_q  <= write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      address_q <= address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access & write) begin
+      write_data_q <= write_data;
+    end
+  end
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (address_q),
+    .wd_in   (write_data_q),
+    .rd_out  (read_data)
+  );
+
+endmodule
