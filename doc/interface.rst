@@ -162,13 +162,13 @@ the SDC, each with a minimum of 0, a ``BUFx2_ASAP7_75t_R`` driver and a
      - 1 in ``shift``: bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 25
+     - 28
      - tester
      - 3 ns (shift)
-     - [4:0] top chains, [5c+9:5c+5] channel c chains
+     - [7:0] top chains, [5c+12:5c+8] channel c chains
    * - ``scan_out``
      - out
-     - 25
+     - 28
      - tester
      - 3 ns (shift)
      - as ``scan_in``

@@ -949,12 +949,14 @@ Scan
 
 Scan flops replace every flop except the two reset synchronizers. Each
 partition has 5 chains (``scan_in[4:0]``, ``scan_out[4:0]``) and the top
-has 5 of its own, so the top has 25 scan ports each way. Bits 0 to 4 are the
-top's, and bit 5 + 5c + k is chain k of channel c. Chains are stitched by
+has 8 of its own, so the top has 28 scan ports each way. Bits 0 to 7 are the
+top's, and bit 8 + 5c + k is chain k of channel c. Chains are stitched by
 location after global placement and hold at most 1,100 flops each, which
-leaves room for an ECO under the hard limit of 1,200. The 4,562 flops of the
-partition's first synthesis make about 912 a chain, and the flops of the top
-were estimated at about 4,840, or about 970 a chain (*plan*). A full load of
+leaves room for an ECO under the hard limit of 1,200. The chain counts come
+from the first synthesis: the partition's 4,562 flops make about 912 a chain,
+and the top's own 7,499 flops need 8 chains of about 940. The plan had
+estimated about 4,840 flops for the top and 5 chains, which would have put
+about 1,500 flops in each. A full load of
 1,100 shifts takes 11 us at 100 MHz.
 
 
