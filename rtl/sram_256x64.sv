@@ -33,6 +33,13 @@ module sram_256x64 (
     end
   end
 
+  // No access while the channel is powered down
+  always_ff @(posedge clk) begin
+    if (!power_on) begin
+      assert (!access);
+    end
+  end
+
   fakeram_256x64 u_macro (
     .clk     (clk),
     .ce_in   (enable_q),
