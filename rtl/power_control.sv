@@ -26,6 +26,7 @@ module power_control (
   for (genvar c = 0; c < 4; c++) begin : g_channel
 
     logic       enable_next;
+    logic [2:0] enable_history_q;
     logic [3:0] settle_q;
     logic       gate_enable_q;
     logic       delivered_in_chirp_q;
@@ -51,7 +52,17 @@ module power_control (
       end
     end
 
-    assign enable_next = core_enable[c] | (starts_pending_q != 3'd0);
+    // A first beat taken in the last cycle of the enable reaches the pending
+    // count three edges later, so the enable is stretched by three cycles.
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        enable_history_q <= 3'd0;
+      end else begin
+        enable_history_q <= {enable_history_q[1:0], core_enable[c]};
+      end
+    end
+
+    assign enable_next = core_enable[c] | (enable_history_q != 3'd0) | (starts_pending_q != 3'd0);
 
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin

@@ -1,8 +1,10 @@
 // Input link: pin flops, a 2-entry skid buffer and a registered tready.
-// The pin stage always empties into the skid on the next edge, so tready is
-// raised only when the skid can still take both the beat in the pin stage and
-// one more. A new chirp is taken only while the channel is open; a chirp in
-// progress goes on through its tlast while the channel runs or drains.
+// Every link input goes straight into a flop beside its pin, because the
+// source leaves only 35% of the period. tready is therefore decided from
+// registered state alone, counting a beat that may be arriving in the same
+// cycle. While the channel is closed but still takes the chirp in progress,
+// tready is raised only every other cycle, so that the tlast of the last
+// accepted beat is always known before the next one is allowed.
 module stream_ingress (
   input  logic        clk,
   input  logic        reset_n,
@@ -38,37 +40,33 @@ module stream_ingress (
   logic        read_pointer_q;
   logic [1:0]  count_q;
 
-  logic        accept;
   logic        in_chirp_next;
   logic [1:0]  count_next;
-  logic [1:0]  occupancy_next;
+  logic [2:0]  occupancy_worst;
 
-  assign accept = s_tvalid & tready_q;
   assign s_tready = tready_q;
 
   // pin stage
   always_ff @(posedge clk) begin
-    if (accept) begin
-      pin_data_q <= s_tdata;
-      pin_last_q <= s_tlast;
-    end
+    pin_data_q <= s_tdata;
+    pin_last_q <= s_tlast;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pin_valid_q <= 1'b0;
-    end else if (pin_valid_q | accept) begin
-      pin_valid_q <= accept;
+    end else begin
+      pin_valid_q <= s_tvalid & tready_q;
     end
   end
 
-  // chirp in progress at the link
-  assign in_chirp_next = accept ? ~s_tlast : in_chirp_q;
+  // chirp in progress, up to the beat in the pin stage
+  assign in_chirp_next = pin_valid_q ? ~pin_last_q : in_chirp_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_chirp_q <= 1'b0;
-    end else if (accept) begin
+    end else if (pin_valid_q) begin
       in_chirp_q <= in_chirp_next;
     end
   end
@@ -98,22 +96,22 @@ module stream_ingress (
   assign head_data  = entry_q[read_pointer_q][63:0];
   assign head_last  = entry_q[read_pointer_q][64];
 
-  // ready for the next cycle
-  assign occupancy_next = count_next + {1'b0, accept};
+  // ready for the next cycle, counting a beat that may arrive now
+  assign occupancy_worst = {1'b0, count_next} + {2'b00, tready_q};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= (open | (running & in_chirp_next)) & (occupancy_next <= 2'd1);
+      tready_q <= (open | (running & in_chirp_next & ~tready_q)) & (occupancy_worst <= 3'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       chirp_started <= 1'b0;
-    end else if (accept | chirp_started) begin
-      chirp_started <= accept & ~in_chirp_q;
+    end else if (pin_valid_q | chirp_started) begin
+      chirp_started <= pin_valid_q & ~in_chirp_q;
     end
   end
 

@@ -1,0 +1,111 @@
+# Hank-PDC implementation flow: make STAGE LEVEL=hank_channel|hank_pdc
+
+LEVEL ?= hank_channel
+FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+include flow/config.mk
+
+BUILD := build/$(LEVEL)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+PARTITION_ABSTRACT := build/hank_channel/abstract
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILE := $(firstword $(wildcard constraints/$(LEVEL).sdc) $(BUILD)/interim.sdc)
+FUNC_SDC_FILE := constraints/$(LEVEL)_func.sdc
+ABSTRACT_SDC_FILE := $(firstword $(wildcard constraints/$(LEVEL)_abstract.sdc) $(SDC_FILE))
+
+# The top reads the partition's views
+EXTRA_LEFS :=
+EXTRA_LIBS :=
+PARTITION_STAMP :=
+ifeq ($(LEVEL),hank_pdc)
+EXTRA_LEFS := $(PARTITION_ABSTRACT)/hank_channel.lef
+EXTRA_LIBS := $(PARTITION_ABSTRACT)/hank_channel.lib
+PARTITION_STAMP := build/hank_channel/stamps/abstract
+endif
+
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+OPENROAD_PYTHON := openroad -no_init -no_splash -threads 4 -python -exit
+
+export LEVEL FLOW_HOME PLATFORM_DIR CLOCK_PERIOD_PS MACROS SRAM_MODELS BLACKBOX_MODULES BLACKBOX_PARAMETERS RTL_FILES SDC_FILE FUNC_SDC_FILE ABSTRACT_SDC_FILE
+export CORE_UTILIZATION ASPECT_RATIO MACRO_HALO WEST_BAND NORTH_STRIP PARTITION_CHANNEL OUTLINE_RATIO
+export ABC_SCRIPT SCAN_CHAINS SCAN_MAX_LENGTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY EXTRA_LEFS EXTRA_LIBS
+export OUT_DIR := $(BUILD)
+
+SETTINGS = LEVEL=$(LEVEL) MACROS=$(MACROS) BLACKBOX=$(BLACKBOX_MODULES) UTIL=$(CORE_UTILIZATION) \
+  ASPECT=$(ASPECT_RATIO) HALO=$(MACRO_HALO) BANDS=$(WEST_BAND)/$(NORTH_STRIP)/$(PARTITION_CHANNEL)/$(OUTLINE_RATIO) \
+  SCAN=$(SCAN_CHAINS)/$(SCAN_MAX_LENGTH) LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) DENSITY=$(PLACE_DENSITY) \
+  PERIOD=$(CLOCK_PERIOD_PS) SDC=$(SDC_FILE) ABC=$(ABC_SCRIPT)
+
+# A stage runs again only when the content of its inputs, its settings or the
+# stage before it has changed. Stamps hold those hashes, because a fresh
+# checkout gives every file a new date.
+# $(1) stage, $(2) input files, $(3) stamps of earlier stages, $(4) output, $(5) commands
+define run_stage
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@hash=$$( { cat $(2) $(3) 2>/dev/null; echo '$(SETTINGS)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(LEVEL) $(1): up to date"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(LEVEL) $(1): running, log in $(LOGS)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! ( $(5) ) > $(LOGS)/$(1).log 2>&1; then tail -40 $(LOGS)/$(1).log; exit 1; fi; \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	  echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt; \
+	fi
+endef
+
+.PHONY: all synth floorplan pdn global_place place abstract place-ci check-ci partition-abstract clean-level ci
+
+all: place
+
+synth:
+	$(call run_stage,synth,$(RTL_FILES) flow/synth.tcl flow/config.mk,,$(BUILD)/1_synth.v,\
+	  yosys -c flow/synth.tcl)
+
+ifeq ($(LEVEL),hank_pdc)
+partition-abstract:
+	$(MAKE) abstract LEVEL=hank_channel BUILD=build/hank_channel
+floorplan: partition-abstract
+endif
+
+floorplan: synth
+	$(call run_stage,floorplan,$(SDC_FILE) flow/common.tcl flow/floorplan.tcl flow/floorplan.py flow/macros.py flow/pins.py flow/scan.py $(EXTRA_LEFS),$(STAMPS)/synth $(PARTITION_STAMP),$(BUILD)/2_floorplan.odb,\
+	  $(OPENROAD_PYTHON) flow/floorplan.py)
+
+pdn: floorplan
+	$(call run_stage,pdn,flow/common.tcl flow/pdn.tcl,$(STAMPS)/floorplan,$(BUILD)/3_pdn.odb,\
+	  $(OPENROAD) flow/pdn.tcl)
+
+global_place: pdn
+	$(call run_stage,global_place,$(SDC_FILE) flow/common.tcl flow/global_place.tcl flow/scan.py $(EXTRA_LIBS),$(STAMPS)/pdn,$(BUILD)/4_1_global_place.odb,\
+	  $(OPENROAD) flow/global_place.tcl && $(OPENROAD_PYTHON) flow/scan.py stitch)
+
+place: global_place
+	$(call run_stage,place,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/place.tcl $(EXTRA_LIBS),$(STAMPS)/global_place,$(BUILD)/4_place.odb,\
+	  $(OPENROAD) flow/place.tcl)
+
+abstract: place
+	$(call run_stage,abstract,$(ABSTRACT_SDC_FILE) flow/common.tcl flow/abstract.tcl flow/liberty_buses.py,$(STAMPS)/place,$(BUILD)/abstract/$(LEVEL).lib,\
+	  $(OPENROAD) flow/abstract.tcl && python3 flow/liberty_buses.py $(BUILD)/abstract/$(LEVEL).lib)
+
+# CI: the partition through global placement, then the checks that must hold there
+place-ci:
+	$(MAKE) global_place LEVEL=hank_channel BUILD=build/hank_channel
+	$(MAKE) check-ci LEVEL=hank_channel BUILD=build/hank_channel
+
+check-ci:
+	@mkdir -p $(LOGS)
+	@rm -f $(REPORTS)/check_ci.rpt; $(OPENROAD) flow/check.tcl > $(LOGS)/check_ci.log 2>&1; status=$$?; \
+	  cat $(REPORTS)/check_ci.rpt 2>/dev/null || tail -20 $(LOGS)/check_ci.log; exit $$status
+
+# Landing checks, the test command of the README
+ci:
+	bash scripts/ci.sh
+
+clean-level:
+	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v

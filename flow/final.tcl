@@ -1,0 +1,79 @@
+# Fill, supply connections, final database, netlist, DEF and GDS
+
+source flow/common.tcl
+
+set fill_cells [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : "FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"}]
+
+read_db $out/6_route.odb
+read_libraries
+
+# Fill
+# Plain fillers only, because decap cells added after routing can break spacing to wires
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Every row must be full: count the sites that no cell covers
+set block [ord::get_db_block]
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  set row_height [$box dy]
+  set row_base [$box yMin]
+}
+set covered [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set first [expr {$row_base + int(ceil(double([$box yMin] - $row_base) / $row_height)) * $row_height}]
+  for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach segment [dict get $rows $y] {
+      lassign $segment left right
+      set width [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+      if {$width > 0} {
+        dict incr covered $y $width
+      }
+    }
+  }
+}
+set empty_sites 0
+dict for {y segments} $rows {
+  set free [expr {[dict exists $covered $y] ? -[dict get $covered $y] : 0}]
+  foreach segment $segments {
+    lassign $segment left right site_width
+    incr free [expr {$right - $left}]
+  }
+  incr empty_sites [expr {$free / $site_width}]
+}
+set report $reports/7_final.rpt
+set handle [open $report w]
+puts $handle "empty sites after fill: $empty_sites"
+close $handle
+report_design_area >> $report
+
+write_db $out/final.odb
+
+# Netlist without supplies or physical-only cells
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out/final.v
+write_def $out/final.def
+
+# GDS
+set cell_gds {}
+foreach vt {R L SL} {
+  lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+exec klayout -zz -r flow/stream_gds.py \
+  -rd def_file=$out/final.def -rd gds=$out/final.gds -rd top=$level -rd platform=$platform \
+  -rd lefs=[join $lef_files] -rd cell_gds=[join $cell_gds] -rd allow_empty=fakeram.* \
+  >@ stdout 2>@ stderr

@@ -1,0 +1,73 @@
+# Global route, repair at global route, antennas and detailed route
+
+source flow/common.tcl
+source flow/corners.tcl
+
+set sdc $::env(SDC_FILE)
+set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.25}]
+set repair [expr {[info exists ::env(GRT_REPAIR)] ? $::env(GRT_REPAIR) : 1}]
+set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 64}]
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+read_db $out/5_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set report $reports/6_route.rpt
+file delete $report
+
+# Global route
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers $adjustment
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing $report "global route"
+
+# Repair with global-route parasitics, setup in func and hold with scan_en free
+if {$repair} {
+  repair_design
+  read_sdc $::env(FUNC_SDC_FILE)
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_corner_timing $report "global route, after repair"
+}
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 20
+
+# Detailed route
+detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter $end_iteration \
+  -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $reports/6_antennas.rpt
+
+set markers 0
+if {[file exists $reports/6_route_drc.rpt]} {
+  set handle [open $reports/6_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+append_line $report "\nrouter DRC markers: $markers"
+
+# The database goes out before extraction, which drops the router's patches
+write_db $out/6_route.odb
+
+# Extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/6_route.spef
+}
+report_corner_timing $report "detailed route, extracted parasitics"
+report_clock_tree $report
