@@ -3,6 +3,7 @@
 LEVEL ?= hank_channel
 FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
+SHELL := /bin/bash
 
 include flow/config.mk
 
@@ -12,7 +13,12 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 PARTITION_ABSTRACT := build/hank_channel/abstract
 
+# The partition reads only its own sources, so that an edit of the top's RTL leaves it built
+ifeq ($(LEVEL),hank_channel)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hank_channel.json"))["files"]))')
+else
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
 SDC_FILE := $(firstword $(wildcard constraints/$(LEVEL).sdc) $(BUILD)/interim.sdc)
 FUNC_SDC_FILE := constraints/$(LEVEL)_func.sdc
 ABSTRACT_SDC_FILE := $(firstword $(wildcard constraints/$(LEVEL)_abstract.sdc) $(SDC_FILE))
@@ -59,7 +65,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract place-ci check-ci partition-abstract clean-level ci
+.PHONY: all synth floorplan pdn global_place place abstract place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios signoff-scripts picture
 
 all: place
 
@@ -102,6 +108,40 @@ check-ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(REPORTS)/check_ci.rpt; $(OPENROAD) flow/check.tcl > $(LOGS)/check_ci.log 2>&1; status=$$?; \
 	  cat $(REPORTS)/check_ci.rpt 2>/dev/null || tail -20 $(LOGS)/check_ci.log; exit $$status
+
+# The project's own checks of the targets that signoff does not measure, on the latest stage
+STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,4_place)
+
+scan-sim:
+	@mkdir -p $(REPORTS)
+	set -o pipefail; python3 scripts/scan_shift_sim.py $(BUILD)/$(STAGE).v | tee $(REPORTS)/scan_sim.txt
+
+xcheck:
+	@mkdir -p $(REPORTS)
+	set -o pipefail; python3 scripts/reset_xcheck.py $(BUILD)/$(STAGE).v | tee $(REPORTS)/xcheck.txt
+
+cell-shares:
+	@mkdir -p $(REPORTS)
+	set -o pipefail; python3 scripts/cell_shares.py $(BUILD)/$(STAGE).odb | tee $(REPORTS)/cell_shares.txt
+
+clock-slew:
+	@mkdir -p $(REPORTS)
+	set -o pipefail; DATABASE=$(BUILD)/$(STAGE).odb $(OPENROAD) scripts/clock_slew.tcl | tee $(REPORTS)/clock_slew.txt
+
+power-ratios:
+	@mkdir -p $(REPORTS)
+	set -o pipefail; python3 scripts/power_ratios.py | tee $(REPORTS)/power_ratios.txt
+
+signoff-scripts: scan-sim xcheck cell-shares clock-slew
+
+# Placement picture of a level for runs/ (flops coloured by unit)
+picture:
+	@mkdir -p $(REPORTS)
+	echo 'read_db $(BUILD)/$(STAGE).odb; write_def $(BUILD)/$(STAGE).def' > $(BUILD)/picture.tcl
+	$(OPENROAD) $(BUILD)/picture.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd placed=$(BUILD)/$(STAGE).def \
+	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(EXTRA_LEFS)" \
+	  -rd out=$(REPORTS)/$(LEVEL)_$(STAGE).png
 
 # Landing checks, the test command of the README
 ci:

@@ -68,5 +68,8 @@ set_input_delay {*}$core_edge -min 0 $test_enables
 # covers the wire to a partition and its own 266 ps
 set_input_delay {*}$core_edge -max 444 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 444 [get_ports scan_out*]
+
+# Outside shift, scan_out only shows the chain tails, which end wherever their columns
+# do. A nominal 100 ps keeps the path timed without pulling the tails to the pins.
+set_output_delay {*}$core_edge -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

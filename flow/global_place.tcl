@@ -4,7 +4,33 @@ source flow/common.tcl
 load_stage $out/3_pdn.odb
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Ingress flops in the west band beside the link pins. The links leave 309 ps for
+# tready, and without the region the placer drew the far links' flops towards the
+# partitions.
+if {$::env(LEVEL) eq "hank_pdc"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band [expr {round($::env(WEST_BAND) * [$block getDbUnitsPerMicron])}]
+  set region [odb::dbRegion_create $block ingress]
+  odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + $band}] [$core yMax]
+  set group [odb::dbGroup_create $region ingress]
+  foreach inst [$block getInsts] {
+    if {[string match {g_link*u_ingress*} [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  puts "ingress region: [llength [$group getInsts]] flops"
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# The region has served global placement. Repair buffers join no group, and the
+# legalizer treats a region as a fence, so it goes before they come.
+if {$::env(LEVEL) eq "hank_pdc"} {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -3,6 +3,10 @@
 source flow/common.tcl
 load_stage $out/4_1_global_place.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# One tie cell beside each load, since a shared one ran its constant across the die
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 estimate_parasitics -placement
 
 # Electrical repair and port buffers. The fanout limit is the flow's own, so that wide

@@ -217,7 +217,7 @@ def buffer_scan_enable(block, fanout=16, columns=8):
             y = sum(iterm.getInst().getLocation()[1] for iterm in group) // len(group)
             buffer.setLocation(x, y)
             buffer.setPlacementStatus("PLACED")
-            output = odb.dbNet_create(block, name)
+            output = odb.dbNet_create(block, f"{name}_net")
             nets.append(output)
             buffer.findITerm("Y").connect(output)
             for iterm in group:
@@ -242,13 +242,8 @@ def main():
     block = design.getBlock()
     stitch(block, int(os.environ["SCAN_CHAINS"]), int(os.environ["SCAN_MAX_LENGTH"]),
            f"{out}/reports/scan_chains.txt")
-    tree = buffer_scan_enable(block)
+    buffer_scan_enable(block)
     design.evalTclString("global_connect")
-
-    # Repair may size the tree's buffers but not take them out, which it would do in func,
-    # where scan_en is constant
-    for net in tree:
-        net.setDoNotTouch(True)
     design.writeDb(f"{out}/4_1_global_place.odb")
 
 

@@ -144,7 +144,9 @@ module axil_registers (
   end
 
   always_ff @(posedge clk) begin
-    if (commit) begin
+    if (!reset_n) begin
+      s_axil_bresp <= OKAY;
+    end else if (commit) begin
       if (!write_mapped) begin
         s_axil_bresp <= DECERR;
       end else if ((write_address == ADDRESS_COMMAND) & core_in_reset_q) begin
@@ -299,6 +301,13 @@ module axil_registers (
       read_address <= ar_address;
       read_core_q  <= (ar_address == ADDRESS_STATUS) | read_channel_region;
       read_local_q <= local_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s_axil_rresp <= OKAY;
+    end else if (ar_take) begin
       s_axil_rresp <= read_mapped ? OKAY : DECERR;
     end
   end

@@ -48,10 +48,19 @@ module stream_egress (
     end
   end
 
-  // pin flops
+  // pin flops, with the beat's control fields reset so that they are never unknown
   always_ff @(posedge clk) begin
     if (pop) begin
-      {m_tdest, m_tlast, m_tdata} <= entry_q[read_pointer_q];
+      m_tdata <= entry_q[read_pointer_q][63:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      m_tdest <= 2'd0;
+      m_tlast <= 1'b0;
+    end else if (pop) begin
+      {m_tdest, m_tlast} <= entry_q[read_pointer_q][66:64];
     end
   end
 

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS in func with 5% OCV and 27 ps of
+setup uncertainty, at the placement estimate (ideal clocks). Hold, overflow and DRC need
+a clock tree and routing, which no run has reached yet (--).
+
+=====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
+run    commit     level         stage reached   WNS (ps)   TNS (ps)      hold    overflow  DRC    cells, util       record
+=====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
+M1     20d8a4e    model         review cases    --         --            --      --        --     --                ``model_review_cases.rst``
+P1     (tree)     hank_channel  placed          -187.7     -55,514       --      --        --     27,293, 53.4%     ``channel_synthesis.rst``
+P2     e774825    hank_channel  placed          +10.1      0             --      --        --     43,648, 54.4%     ``channel_synthesis.rst``
+T1     e74f314    hank_pdc      scan stitch     --         --            --      --        --     28,730            ``top_placement.rst``
+T2     e774825    hank_pdc      placed          -49.0      -186.9        --      --        --     28,730, 72.5%     ``top_placement.rst``
+T3     (tree)     hank_pdc      placed          -97.6      -139.2        --      --        --     28,687, 72.5%     ``top_placement.rst``
+T4     FIGURES    hank_pdc      placed          +0.1       0             --      --        --     28,687, 72.5%     ``top_placement.rst``
+P3     FIGURES    hank_channel  placed          +10.1      0             --      --        --     43,648, 54.4%     ``channel_synthesis.rst``
+=====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
+
+Cells are those of the synthesized netlist (the top's own, partitions as macros).
+Utilization counts standard cells, taps and macros over the core, and the top's counts
+the four partitions as macros. P1 and T3 ran on working trees between commits. T1 and T2
+placed the top with the partitions' views of their day.
+
+The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P3 and T4
+by ``make picture LEVEL=...`` (``scripts/layout_picture.py``): flops are coloured by unit,
+other cells are grey and the SRAMs and partitions dark grey.
