@@ -14,8 +14,8 @@ P2     e774825    hank_channel  placed          +10.1      0             --     
 T1     e74f314    hank_pdc      scan stitch     --         --            --      --        --     28,730            ``top_placement.rst``
 T2     e774825    hank_pdc      placed          -49.0      -186.9        --      --        --     28,730, 72.5%     ``top_placement.rst``
 T3     (tree)     hank_pdc      placed          -97.6      -139.2        --      --        --     28,687, 72.5%     ``top_placement.rst``
-T4     FIGURES    hank_pdc      placed          +0.1       0             --      --        --     28,687, 72.5%     ``top_placement.rst``
-P3     FIGURES    hank_channel  placed          +10.1      0             --      --        --     43,648, 54.4%     ``channel_synthesis.rst``
+T4     e81fae9    hank_pdc      placed          +0.1       0             --      --        --     28,687, 72.5%     ``top_placement.rst``
+P3     e81fae9    hank_channel  placed          +10.1      0             --      --        --     43,648, 54.4%     ``channel_synthesis.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).

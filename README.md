@@ -8,7 +8,7 @@ The picture shows the placed partition (122.7 x 181.4 um) with its six SRAMs in 
 
 ## Targets and results
 
-Figures are from runs P3 and T4 of `runs/README.rst` and from the testbench and scripts at the same commit (FIGURES). The flow stops at detailed placement, so no level is signed off, and every check that needs a clock tree, routing or a GDS is open. Slack is the placement estimate at SS in func with ideal clocks.
+Figures are from runs P3 and T4 of `runs/README.rst` and from the testbench and scripts at the same commit (e81fae9). The flow stops at detailed placement, so no level is signed off, and every check that needs a clock tree, routing or a GDS is open. Slack is the placement estimate at SS in func with ideal clocks.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
