@@ -530,12 +530,15 @@ chirp and ``tlast`` on bin 511. There is no ``tkeep`` or ``tstrb``. Link c
 feeds channel c only. A beat is taken in a cycle where ``tvalid`` and
 ``tready`` are both 1.
 
-``tready`` comes from a flop and is raised only when the link's 2-entry skid
-buffer can take both the beat in its pin stage and one more. The link is open
-while its channel is enabled and in ``RUN``. A link that is not open (core
-reset, ``OFF``, ``INIT``, ``DRAIN``, ``FLUSH``, or a disabled channel) still
-takes beats through the ``tlast`` of a chirp that it has begun, and then
-holds ``tready`` low. A channel takes at most one bin per 4 cycles (its
+``tready`` comes from a flop and depends on registered state only, because
+every link input goes straight into a flop beside its pin. It is raised only
+when the link's 2-entry skid buffer can take the beat in its pin stage, a beat
+that may be arriving in the same cycle, and one more. The link is open while
+its channel is enabled and in ``RUN``. A link that is not open (core reset,
+``OFF``, ``INIT``, ``DRAIN``, ``FLUSH``, or a disabled channel) still takes
+beats through the ``tlast`` of a chirp that it has begun, with ``tready`` high
+at most every other cycle so that the ``tlast`` of each taken beat is known
+before the next is allowed, and then holds ``tready`` low. A channel takes at most one bin per 4 cycles (its
 credits and metering), so a link runs at a quarter of the clock when
 sustained, and ``tready`` falls whenever the partition's FIFO and the skid
 are full.

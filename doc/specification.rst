@@ -634,11 +634,17 @@ Input
 -----
 
 Each link passes through a ``stream_ingress`` with a flop beside each pin, a
-2-entry skid buffer and ``tready`` driven from a flop. ``tready`` is raised
-only when the skid can take both the beat in the pin stage and one more. The
-link is open while its channel is enabled and in ``RUN``. A closed link still
-accepts beats through the ``tlast`` of a chirp that it has begun, and then
-holds ``tready`` low.
+2-entry skid buffer and ``tready`` driven from a flop. The source leaves only
+35% of the period, so ``tvalid`` and the beat go into the pin flops and nothing
+else, and ``tready`` is decided from registered state. It is raised only when
+the skid can take the beat in the pin stage, a beat that may be arriving in the
+same cycle, and one more. The link is open while its channel is enabled and in
+``RUN``. A closed link still accepts beats through the ``tlast`` of a chirp
+that it has begun, with ``tready`` high at most every other cycle, because the
+``tlast`` of a beat is known only once it sits in the pin stage. It then holds
+``tready`` low. After the enable bit is cleared the channel stays enabled for
+three more cycles, which is the time that a first beat taken in the last open
+cycle needs to reach the count of chirps started at the link.
 
 The partition's input FIFO holds 8 bins (64 data, 16 radius and ``last``
 bits each). The top starts with 8 credits per channel after reset and sends a
@@ -793,10 +799,10 @@ wide and 158.3 um tall. The flow sets the width so that the east SRAMs end
 flush with the core on the site grid, and adds a 2.16 um margin on each
 side.
 
-The first synthesis of the current RTL gives 27,287 cells and 4,562 flops in
-4,111 um^2 (taps excluded), from which the floorplan makes a core of
-110.2 x 166.3 um at 53.4% with 63 um^2 of taps. These figures follow the RTL
-until it is frozen.
+The partition is mapped for delay, and its synthesis gives 43,648 cells and
+4,646 flops in 5,606 um^2 with scan flops (run P2 in the table of runs). At 54%
+the floorplan makes a core of 118.4 x 177.1 um and a die of 122.7 x 181.4 um,
+and placement ends at 54.4%. These figures follow the RTL until it is frozen.
 
 ``u_spectra_a0`` (mirrored) and ``u_spectra_b0`` sit in the south-west and
 south-east corners. ``u_coef_bank0`` stands on the west edge, mirrored so
@@ -828,8 +834,10 @@ pins, at least 33.25 + 20 um.
 With the first estimate of the partition (about 110 x 163 um outline) the top comes to about
 583 x 198 um (*plan*), from 163 + 30 um plus margins in height, and 30 + 4 x 110
 + 3 x 12 = 506 um of west band and row with about 75 um of east band. With
-the partition of the first synthesis (114.6 x 170.6 um) it grows to about
-616 x 205 um with an east band of about 87 um (*estimate*).
+the partition as synthesized (122.7 x 181.4 um die) the top's die is
+661.0 x 220.3 um, with 11.66 um channels, a 30.2 um north strip and a 96.3 um
+east band, and placement ends at 72.5% with the partitions counted as macros
+(run T4).
 
 The north strip carries the input distribution eastward (256 bits falling to
 64 as channels are passed), the combined outputs, each channel's statistics

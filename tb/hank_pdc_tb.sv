@@ -487,6 +487,7 @@ module hank_pdc_tb;
   longint spectrum_end_cycle [MAX_SPECTRA];
   longint spectrum_end_bins [MAX_SPECTRA];
   longint spectrum_power [MAX_SPECTRA];
+  longint spectrum_done_cycle [CHANNELS];
   int open_channel = -1;
   longint bins_out = 0;
 
@@ -598,6 +599,7 @@ module hank_pdc_tb;
           spectrum_end_bins[s] = bins_out;
         end
         spectra_done[c] = s + 1;
+        spectrum_done_cycle[c] = cycle;
         beat_in_spectrum[c] = 0;
         open_channel = -1;
       end else begin
@@ -684,6 +686,25 @@ module hank_pdc_tb;
     end
   end
 
+  // Ready rises on the third clk_cfg edge after rst_cfg_n rises, two for the synchronizer and one for the
+  // ready flops. Nothing can be outstanding then, so awready, wready and arready all follow it.
+  initial begin
+    forever begin
+      @(posedge rst_cfg_n);
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        @(posedge clk_cfg);
+        @(negedge clk_core);
+        if (!rst_cfg_n) begin
+          break;
+        end
+        if ({axil_awready, axil_wready, axil_arready} !== {3{edge_count == 3}}) begin
+          fail($sformatf("clk_cfg edge %0d after cfg reset release: awready %b wready %b arready %b", edge_count,
+                         axil_awready, axil_wready, axil_arready));
+        end
+      end
+    end
+  end
+
   // Served in order of request, so a polling loop cannot starve another process
   task automatic axil_lock();
     int ticket;
@@ -764,6 +785,62 @@ module hank_pdc_tb;
       @(negedge clk_core);
       axil_awvalid = !address_taken;
       axil_wvalid = !data_taken;
+    end
+  endtask
+
+  // Address and data presented "lead" clk_cfg cycles apart, data first when lead > 0. The address bus keeps
+  // its last value while awvalid is low, as an interconnect may leave it.
+  task automatic axil_write_split(input logic [11:0] address, input logic [31:0] data, input int lead,
+                                  output logic [1:0] response);
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    axil_lock();
+    response = 2'bxx;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    waited = 0;
+    axil_bready = 1'b1;
+    if (lead > 0) begin
+      axil_wdata = data;
+      axil_wstrb = 4'hF;
+      axil_wvalid = 1'b1;
+    end else begin
+      axil_awaddr = address;
+      axil_awvalid = 1'b1;
+    end
+    while (1) begin
+      @(posedge clk_cfg);
+      if (axil_bvalid && axil_bready) begin
+        if (!address_taken || !data_taken) begin
+          fail("write response before address and data");
+        end
+        response = axil_bresp;
+        @(negedge clk_core);
+        axil_idle();
+        return;
+      end
+      if (axil_awvalid && axil_awready) begin
+        address_taken = 1'b1;
+      end
+      if (axil_wvalid && axil_wready) begin
+        data_taken = 1'b1;
+      end
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("split write of %03h not answered", address));
+        @(negedge clk_core);
+        axil_idle();
+        return;
+      end
+      @(negedge clk_core);
+      if (waited == (lead > 0 ? lead : -lead)) begin
+        axil_awaddr = address;
+        axil_wdata = data;
+        axil_wstrb = 4'hF;
+      end
+      axil_awvalid = !address_taken && (lead <= 0 || waited >= lead);
+      axil_wvalid = !data_taken && (lead > 0 || waited >= -lead);
     end
   endtask
 
@@ -1227,7 +1304,7 @@ module hank_pdc_tb;
       source_copy(0, r * case_chirps * BINS, 0, case_chirps);
     end
     clear_link_counts(0);
-    source_start(0, 0, total * BINS);
+    source_start(0, 0, 3 * BINS);
     expect_chirps(0, 0, case_chirps - 1);
     for (int k = case_chirps - 1; k < total; k++) begin
       expect_spectrum(0, k, 0);
@@ -1238,6 +1315,18 @@ module hank_pdc_tb;
       watch_weights(0, case_chirps);
     join_none
     enable_channels(case_mask);
+
+    // A NOISE_WINDOW written in mid-chirp waits for the next chirp, so chirp 2 keeps the case's window. The
+    // link pauses for the restore, for less than the divisions take, so chirp 3 still latches the weights
+    // of chirp 1 as the model does.
+    wait_position(0, 2, 300, 8000);
+    write_register(REG_NOISE_WINDOW, 32'(config_value(4) | (config_value(4) << 16)));
+    wait_chirps_ended(0, 3, 4000);
+    repeat (40) @(posedge clk_core);
+    configure_case();
+    rate_armed[0] = 1'b0;
+    source_end[0] = total * BINS;
+
     wait_chirps_ended(0, total, total * 2600 + 2000);
     flush_after_gap(case_mask);
     wait_spectra(0, total, 8000);
@@ -1704,6 +1793,23 @@ module hank_pdc_tb;
     write_register(REG_FLUSH_TIMEOUT, 32'h0001_0000);
     write_register(REG_ADAPT, 32'h0000_0204);
 
+    // address and data apart, with the address bus still on FLUSH_TIMEOUT from the write before
+    write_register(REG_FLUSH_TIMEOUT, 32'h0000_2345);
+    axil_write_split(REG_NOISE_WINDOW, 32'h0150_0010, 3, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("write with its data ahead answered %b", response));
+    end
+    expect_register(REG_NOISE_WINDOW, 32'h01FF_01FF, 32'h0150_0010, "NOISE_WINDOW written data first");
+    expect_register(REG_FLUSH_TIMEOUT, 32'h00FF_FFFF, 32'h0000_2345, "FLUSH_TIMEOUT after a write elsewhere");
+    axil_write_split(REG_ADAPT, 32'h0000_0A03, -2, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("write with its address ahead answered %b", response));
+    end
+    expect_register(REG_ADAPT, 32'h0F0F, 32'h0A03, "ADAPT written address first");
+    expect_register(REG_FLUSH_TIMEOUT, 32'h00FF_FFFF, 32'h0000_2345, "FLUSH_TIMEOUT after split writes");
+    write_register(REG_FLUSH_TIMEOUT, 32'h0001_0000);
+    write_register(REG_ADAPT, 32'h0000_0204);
+
     // weights rule on zero windows and an all-zero chirp
     load_case("zero");
     run_case(1'b0);
@@ -1884,9 +1990,15 @@ module hank_pdc_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       wait_chirps_ended(c, case_chirps, case_chirps * 2600 + 4000);
     end
-    flush_after_gap(case_mask);
+
+    // FLUSH_TIMEOUT alone closes the last chirp of channels 0, 1 and 3, after the divisions as the model
+    // assumes, so the last spectra are exact
     for (int c = 0; c < CHANNELS; c++) begin
-      wait_spectra(c, expect_count[c], 8000);
+      wait_spectra(c, expect_count[c], 9000);
+      if (c != 2 && spectrum_done_cycle[c] < last_end_cycle[c] + 3000 + 2048) begin
+        fail($sformatf("channel %0d: last spectrum %0d cycles after the last beat, FLUSH_TIMEOUT is 3000", c,
+                       spectrum_done_cycle[c] - last_end_cycle[c]));
+      end
     end
     check_channel_registers(0, case_chirps - 1, 1'b1, 1'b1);
     check_channel_registers(1, case_chirps - 1, 1'b1, 1'b1);
@@ -1907,6 +2019,10 @@ module hank_pdc_tb;
     source_end[0] = 3 * BINS;
     source_end[1] = 2 * BINS;
     rate_check[3] = 1'b1;
+
+    // link 2 sends chirp 2 twice, the first copy to be aborted before any of it is issued
+    source_copy(2, 3 * BINS, 2, case_chirps - 2);
+    source_start(2, 0, 2 * BINS + 3);
     enable_channels(4'hF);
 
     fork
@@ -1951,9 +2067,25 @@ module hank_pdc_tb;
         source_end[1] = case_chirps * BINS;
       end
 
-      // ABORT on link 2 in mid-chirp, input discarded through the chirp's tlast
+      // FLUSH on link 2 while chirp 1 is issued, so the first three beats of chirp 2 wait in the FIFO during
+      // the flush. An ABORT then discards all of that copy, and chirp 2 sent again is exact. The FIFO is
+      // kept part full so that its write pointer is clear of the chirp's first entry.
       begin
-        wait_position(2, 3, 200, 10000);
+        logic [31:0] status;
+        wait_position(2, 1, 300, 8000);
+        write_register(REG_COMMAND, 32'h04);
+        wait_position(2, 2, 3, 4000);
+        repeat (30) @(posedge clk_core);
+        read_register(REG_STATUS, status);
+        if (status[8:6] !== STATE_FLUSH) begin
+          fail($sformatf("channel 2 not in FLUSH with chirp 2 waiting: STATUS %08h", status));
+        end
+        write_register(REG_COMMAND, 32'h40);
+        repeat (30) @(posedge clk_core);
+        source_end[2] = (case_chirps + 1) * BINS;
+
+        // ABORT on link 2 in mid-chirp, input discarded through the chirp's tlast
+        wait_position(2, 4, 200, 10000);
         limit_spectrum(2, 2, 150);
         drop_spectra_from(2, 3);
         expect_spectrum(2, 4, 0);
@@ -1963,7 +2095,7 @@ module hank_pdc_tb;
     join
 
     for (int c = 0; c < CHANNELS; c++) begin
-      wait_chirps_ended(c, case_chirps, case_chirps * 2600 + 4000);
+      wait_chirps_ended(c, case_chirps + (c == 2), case_chirps * 2600 + 4000);
     end
     flush_after_gap(case_mask);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1972,8 +2104,8 @@ module hank_pdc_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       check_channel_registers(c, case_chirps - 1, c != 2, c != 2);
     end
-    expect_register(channel_register(2, REG_CH_CHIRPS), 32'hFFFF_FFFF, {16'd1, 16'(case_chirps - 1)},
-                    "chirp counts after ABORT");
+    expect_register(channel_register(2, REG_CH_CHIRPS), 32'hFFFF_FFFF, {16'd2, 16'(case_chirps - 1)},
+                    "chirp counts after two ABORTs");
     expect_register(REG_LENGTH_ERROR, 32'hF, 32'h0, "ABORT sets no length error");
     close_run(case_mask);
   endtask
