@@ -799,10 +799,10 @@ wide and 158.3 um tall. The flow sets the width so that the east SRAMs end
 flush with the core on the site grid, and adds a 2.16 um margin on each
 side.
 
-The partition is mapped for delay, and its synthesis gives 43,648 cells and
-4,646 flops in 5,606 um^2 with scan flops (run P2 in the table of runs). At 54%
-the floorplan makes a core of 118.4 x 177.1 um and a die of 122.7 x 181.4 um,
-and placement ends at 54.4%. These figures follow the RTL until it is frozen.
+The synthesis of the partition gives 27,399 cells and 4,646 flops (run P4 in
+the table of runs). At 54% the floorplan makes a core of 110.4 x 166.3 um and a
+die of 114.8 x 170.6 um, and placement ends at 54.7%. These figures follow the
+RTL until it is frozen.
 
 ``u_spectra_a0`` (mirrored) and ``u_spectra_b0`` sit in the south-west and
 south-east corners. ``u_coef_bank0`` stands on the west edge, mirrored so
@@ -834,10 +834,9 @@ pins, at least 33.25 + 20 um.
 With the first estimate of the partition (about 110 x 163 um outline) the top comes to about
 583 x 198 um (*plan*), from 163 + 30 um plus margins in height, and 30 + 4 x 110
 + 3 x 12 = 506 um of west band and row with about 75 um of east band. With
-the partition as synthesized (122.7 x 181.4 um die) the top's die is
-661.0 x 220.3 um, with 11.66 um channels, a 30.2 um north strip and a 96.3 um
-east band, and placement ends at 72.5% with the partitions counted as macros
-(run T4).
+the partition as synthesized (114.8 x 170.6 um die) the top's die is
+628.6 x 209.5 um, with 11.83 um channels and a 95.2 um east band, and placement ends at 71.8% with the partitions counted as
+macros (run T5).
 
 The north strip carries the input distribution eastward (256 bits falling to
 64 as channels are passed), the combined outputs, each channel's statistics

@@ -7,14 +7,11 @@ CLOCK_PERIOD_PS := 888.89
 
 # Synthesis
 SRAM_MODELS := fakeram_256x64 fakeram_256x128 fakeram7_256x256
-# In the partition, ORFS's area script maps against the -D target. It gave a placed WNS of
-# +12 ps where Yosys's own delay script left -170 ps, for about 60% more cells. The top
-# keeps Yosys's script, which already puts it near its cell ceiling.
-ifeq ($(LEVEL),hank_channel)
-ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
-else
+# Both levels map with Yosys's own ABC script against the period. In the partition,
+# ORFS's abc_area.script placed at +10 ps where this one places at -33 ps, but it took
+# 43,600 cells against 27,400 and the plan's 24,000. The remaining paths are left to
+# repair after the clock tree.
 ABC_SCRIPT :=
-endif
 ifeq ($(LEVEL),hank_channel)
 MACROS := fakeram_256x64 fakeram_256x128
 BLACKBOX_MODULES :=

@@ -16,13 +16,15 @@ T2     e774825    hank_pdc      placed          -49.0      -186.9        --     
 T3     (tree)     hank_pdc      placed          -97.6      -139.2        --      --        --     28,687, 72.5%     ``top_placement.rst``
 T4     e81fae9    hank_pdc      placed          +0.1       0             --      --        --     28,687, 72.5%     ``top_placement.rst``
 P3     e81fae9    hank_channel  placed          +10.1      0             --      --        --     43,648, 54.4%     ``channel_synthesis.rst``
+P4     FIGURES    hank_channel  placed          -32.8      -496          --      --        --     27,399, 54.7%     ``channel_synthesis.rst``
+T5     FIGURES    hank_pdc      placed          +10.2      0             --      --        --     28,687, 71.8%     ``top_placement.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
 Utilization counts standard cells, taps and macros over the core, and the top's counts
-the four partitions as macros. P1 and T3 ran on working trees between commits. T1 and T2
-placed the top with the partitions' views of their day.
+the four partitions as macros. P1 and T3 ran on working trees between commits. Each top run placed the
+partitions' views of its day, and T5 is the first with P4's smaller partition.
 
-The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P3 and T4
+The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5
 by ``make picture LEVEL=...`` (``scripts/layout_picture.py``): flops are coloured by unit,
 other cells are grey and the SRAMs and partitions dark grey.

@@ -43,9 +43,17 @@ T1    5 chains                                    stopped at the stitch
 T2    8 chains                                    -49.0 ps      -186.9 ps
 T3    pin flops, tie cells, scan-enable tree      -97.6 ps      -139.2 ps
 T4    ingress region, ``scan_out`` budget         +0.1 ps       0
+T5    T4 with the smaller partition of P4         +10.2 ps      0
 ====  ==========================================  ============  ============
 
-Still open after T4: 86 slew violations at the placement estimate, most on the distribution
+Cells of T4 by unit (28,676 in all, partitions as macros): output reorder 5,637,
+chirp statistics 3,754 each (15,016 for four), divider 2,165, distribution 1,823,
+AXI4-Lite registers and read-out 1,085, egress 511, ingress 499 each, power control
+230, command transfer 175. The statistics are half of the top: each has a squarer
+and three wide sums that are held until the partition's verdict on the chirp. The
+top is 2.05 times its planned 14,000 cells and 2.5% over the ceiling of 28,000.
+
+Still open after T5: 79 slew violations (86 in T4) at the placement estimate, most on the distribution
 registers of channel 3 at the far end of the row (up to 712 ps against 320 ps) and on
 the scan-enable tree. They are left to the clock-tree and routing stages, which are not
 built yet. With ``scan_en`` free under the flow's own constraints the top reads -773.5 ps

@@ -19,6 +19,35 @@ sdc = ["constraints/hank_channel_shift.sdc"]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.622]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Functional outputs keep 70% for the top's side; scan_out alone falls under the entry above
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.622]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.622]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.622]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_credit"
+modes = ["func"]
 output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

@@ -4,22 +4,22 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Placed hank_channel, flops coloured by unit](runs/hank_channel_placed.png)
 
-The picture shows the placed partition (122.7 x 181.4 um) with its six SRAMs in grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel` from the placement of run P3 in `runs/README.rst`. The top's placement is in `runs/hank_pdc_placed.png`.
+The picture shows the placed partition (114.8 x 170.6 um) with its six SRAMs in grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel` from the placement of run P4 in `runs/README.rst`. The top's placement is in `runs/hank_pdc_placed.png`.
 
 ## Targets and results
 
-Figures are from runs P3 and T4 of `runs/README.rst` and from the testbench and scripts at the same commit (e81fae9). The flow stops at detailed placement, so no level is signed off, and every check that needs a clock tree, routing or a GDS is open. Slack is the placement estimate at SS in func with ideal clocks.
+Figures are from runs P4 and T5 of `runs/README.rst` and from the testbench and scripts at the same commit (FIGURES). The flow stops at detailed placement, so no level is signed off, and every check that needs a clock tree, routing or a GDS is open. Slack is the placement estimate at SS in func with ideal clocks.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold in func and shift, at SS and FF, 5% OCV | setup +10.1 ps (partition), +0.1 ps (top) at SS func, placed; hold, FF and shift not run | P3, T4 | open |
-| Partition size, planned 24,000 cells (limit 48,000) | 43,648 cells after synthesis | P3 | over plan, within limit |
-| Top's own size, planned 14,000 cells (ceiling 28,000) | 28,687 cells after synthesis | T4 | 2.5% over the ceiling, open |
-| Partition outline 1:1.5 at 54% starting utilization | 122.7 x 181.4 um die, 53.9% at floorplan, 54.4% placed | P3 | met |
-| Top outline about 3:1, partition channels at most 12 um | 661.0 x 220.3 um, channels 11.66 um, 72.5% placed | T4 | met |
-| SLVT at most 32% of cells | 0.3% | `make cell-shares`, P3 and T4 | met at placement |
-| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `make cell-shares`, P3 and T4 | met at placement |
+| Setup and hold in func and shift, at SS and FF, 5% OCV | setup -32.8 ps (partition, within the -44 ps allowed at placement), +10.2 ps (top) at SS func, placed; hold, FF and shift not run | P4, T5 | open |
+| Partition size, planned 24,000 cells (limit 48,000) | 27,399 cells after synthesis | P4 | 14% over plan, within limit |
+| Top's own size, planned 14,000 cells (ceiling 28,000) | 28,687 cells after synthesis | T5 | 2.5% over the ceiling, open |
+| Partition outline 1:1.5 at 54% starting utilization | 114.8 x 170.6 um die, 53.5% at floorplan, 54.7% placed | P4 | met |
+| Top outline about 3:1, partition channels at most 12 um | 628.6 x 209.5 um, channels 11.83 um, 71.8% placed | T5 | met |
+| SLVT at most 32% of cells | 2.7% over the whole design (3.4% in the partition) | `make cell-shares`, P4 and T5 | met at placement |
+| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `make cell-shares`, P4 and T5 | met at placement |
 | Scan chains of at most 1,200 flops | longest 1,075 (top), 930 (partition); every partition chain shifts in netlist simulation | `make cell-shares`, `make scan-sim` | met at placement |
 | No control output unknown after reset | none in the four-state RTL run | `make xcheck` | met on RTL, netlists not run |
 | No enabled SRAM access in an idle channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in simulation |
@@ -37,10 +37,11 @@ Open, each listed in `signoff/pending` or `tb/pending` where sign-off judges it:
 - Clock trees, routing, GDS and every sign-off check that needs them (timing with parasitics, hold, slew, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings).
 - Mutants at the top: 20 of 30 caught (26 needed) on the first run, and the testbench is being extended for the survivors. The partition's mutant check passes.
 - Coverage: branches at 89.2% against 90%; lines pass.
-- The top's own size is 2.5% over its ceiling, and the partition is 1.8 times its plan, mostly in the multiplier bank (20,568 cells) because the partition is mapped for delay.
+- The top's own size is 2.05 times its plan and 2.5% over its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 14% over its plan.
+- The partition's placed slack is -32.8 ps (smoothing shift into the multiplier operands, rho sums), left to repair after the clock tree.
 - Power figures: the netlist simulation gives activity on too few pins, so the idle and one-channel ratios are estimates.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
-- 86 slew violations at the top's placement estimate, mostly on channel 3's distribution registers at the far end of the row.
+- Slew violations at the top's placement estimate, mostly on channel 3's distribution registers at the far end of the row.
 
 ## Tools
 
