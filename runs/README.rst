@@ -16,8 +16,8 @@ T2     e774825    hank_pdc      placed          -49.0      -186.9        --     
 T3     (tree)     hank_pdc      placed          -97.6      -139.2        --      --        --     28,687, 72.5%     ``top_placement.rst``
 T4     e81fae9    hank_pdc      placed          +0.1       0             --      --        --     28,687, 72.5%     ``top_placement.rst``
 P3     e81fae9    hank_channel  placed          +10.1      0             --      --        --     43,648, 54.4%     ``channel_synthesis.rst``
-P4     FIGURES    hank_channel  placed          -32.8      -496          --      --        --     27,399, 54.7%     ``channel_synthesis.rst``
-T5     FIGURES    hank_pdc      placed          +10.2      0             --      --        --     28,687, 71.8%     ``top_placement.rst``
+P4     d4e7f64    hank_channel  placed          -32.8      -496          --      --        --     27,399, 54.7%     ``channel_synthesis.rst``
+T5     d4e7f64    hank_pdc      placed          +10.2      0             --      --        --     28,687, 71.8%     ``top_placement.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).

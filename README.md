@@ -8,7 +8,7 @@ The picture shows the placed partition (114.8 x 170.6 um) with its six SRAMs in 
 
 ## Targets and results
 
-Figures are from runs P4 and T5 of `runs/README.rst` and from the testbench and scripts at the same commit (FIGURES). The flow stops at detailed placement, so no level is signed off, and every check that needs a clock tree, routing or a GDS is open. Slack is the placement estimate at SS in func with ideal clocks.
+Figures are from runs P4 and T5 of `runs/README.rst` and from the testbench and scripts at the same commit (d4e7f64). The flow stops at detailed placement, so no level is signed off, and every check that needs a clock tree, routing or a GDS is open. Slack is the placement estimate at SS in func with ideal clocks.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
