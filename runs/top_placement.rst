@@ -52,6 +52,9 @@ AXI4-Lite registers and read-out 1,085, egress 511, ingress 499 each, power cont
 230, command transfer 175. The statistics are half of the top: each has a squarer
 and three wide sums that are held until the partition's verdict on the chirp. The
 top is 2.05 times its planned 14,000 cells and 2.5% over the ceiling of 28,000.
+Mapping the top with ABC's default script instead of the delay target gave the same
+28,687 cells, so the size follows the RTL's content (held sums, the 256-bit gathers and
+read word of the reorder, skids) and not the mapping.
 
 Still open after T5: 79 slew violations (86 in T4) at the placement estimate, most on the distribution
 registers of channel 3 at the far end of the row (up to 712 ps against 320 ps) and on
