@@ -65,7 +65,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios signoff-scripts picture
+.PHONY: all synth floorplan pdn global_place place abstract cts route final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios signoff-scripts picture
 
 all: place
 
@@ -98,6 +98,24 @@ place: global_place
 abstract: place
 	$(call run_stage,abstract,$(ABSTRACT_SDC_FILE) flow/common.tcl flow/abstract.tcl flow/liberty_buses.py,$(STAMPS)/place,$(BUILD)/abstract/$(LEVEL).lib,\
 	  $(OPENROAD) flow/abstract.tcl && python3 flow/liberty_buses.py $(BUILD)/abstract/$(LEVEL).lib)
+
+# Clock tree, routing and the final database, so far for the partition
+cts: place
+	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/cts.tcl,$(STAMPS)/place,$(BUILD)/5_cts.odb,\
+	  $(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call run_stage,route,flow/common.tcl flow/corners.tcl flow/route.tcl,$(STAMPS)/cts,$(BUILD)/6_route.odb,\
+	  $(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py,$(STAMPS)/route,$(BUILD)/final.gds,\
+	  $(OPENROAD) flow/final.tcl)
+
+# Timing views of the routed partition, one corner a session
+views: final
+	$(call run_stage,views,$(ABSTRACT_SDC_FILE) flow/common.tcl flow/corners.tcl flow/views.tcl,$(STAMPS)/final,$(BUILD)/abstract/$(LEVEL)_ff.lib,\
+	  VIEW_CORNER=ss $(OPENROAD) flow/views.tcl && VIEW_CORNER=ff $(OPENROAD) flow/views.tcl)
 
 # CI: the partition through global placement, then the checks that must hold there
 place-ci:

@@ -102,9 +102,16 @@ proc report_clock_tree {report} {
   }
   append_line $report "clock buffers: $buffers"
   append_line $report [format "worst clock-network slew (SS): %.1f ps at %s" $worst $worst_pin]
+  # Register latency spread, SRAM clock pins left out
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   foreach corner {ss ff} {
-    append_line $report [format "mean register insertion delay %s: %.1f ps" $corner \
-      [mean_clock_arrival clk_core $corner]]
+    set values {}
+    dict for {pin corners} [dict get $latencies clk_core] {
+      lappend values [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    append_line $report [format "register insertion delay %s: mean %.1f, min %.1f, max %.1f ps (%d registers)" \
+      $corner $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
   }
   foreach corner {ss ff} {
     report_clock_skew -setup -scenes $corner -digits 1 >> $report

@@ -7,17 +7,17 @@ set sdc $::env(SDC_FILE)
 set func_sdc $::env(FUNC_SDC_FILE)
 set clock_buffers [expr {[info exists ::env(CTS_BUFFERS)] ? $::env(CTS_BUFFERS) : "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"}]
 set root_buffer [expr {[info exists ::env(CTS_ROOT_BUFFER)] ? $::env(CTS_ROOT_BUFFER) : "BUFx16f_ASAP7_75t_L"}]
+set clock_max_wire [expr {[info exists ::env(CTS_MAX_WIRE)] ? $::env(CTS_MAX_WIRE) : 60}]
 set sram_early [expr {[info exists ::env(SRAM_CLOCK_EARLY)] ? $::env(SRAM_CLOCK_EARLY) : 50}]
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
 
 read_db $out/4_place.odb
 read_corner_libraries
 read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The platform estimates clock wires at 51 ohm/um. The tree's long wires end up on M5
 # (19 ohm/um), and the stock value builds a deeper tree than the routed clock needs.
@@ -33,26 +33,54 @@ foreach inst [$block getInsts] {
     continue
   }
   set iterm [$inst findITerm clk]
-  lappend sram_clocks [list $inst $iterm [$iterm getNet]]
+  lappend sram_clocks [list $inst $iterm]
   $iterm disconnect
 }
 
 # Tree
+# With the FF Liberty loaded the builder finds no master for its dummy load cell
+# (CTS-0118), so dummy loads are left out.
 clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# The builder leaves level nets of up to 160 um, over 85 ps of slew at SS. Buffering
+# every clock wire over 60 um brings them under it.
+repair_clock_nets -max_wire_length $clock_max_wire
+
+# Clock port buffer
+# The SDC drives clk_core from a BUFx2, which cannot drive the wire to the tree's root
+# within the 85 ps clock slew. A buffer beside the pin takes that wire.
+set clock_port [$block findBTerm clk_core]
+set port_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clock_port_buffer]
+set trunk [odb::dbNet_create $block clk_core_trunk]
+$trunk setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $trunk
+$port_buffer setLocation [$port_box xMin] [expr {[$port_box yMin] - 2000}]
+$port_buffer setPlacementStatus PLACED
+detailed_placement
 estimate_parasitics -placement
 
 # SRAM clock taps
-# Each SRAM joins the net of the ungated tree whose arrival lies closest to sram_early ps
-# ahead of the mean register arrival at SS. The wire to it counts at 0.5 ps/um.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from a net of the ungated
+# tree, so that the trunk carries no SRAM load (25 fF a pin). The net is chosen by its
+# arrival, sram_early ps ahead of the mean register arrival at SS less about 30 ps for the
+# buffer and its wire, and by its distance at 0.3 ps/um. One more pass corrects each
+# choice by the arrival that the SRAM then sees.
 proc arrival_ps {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $times clk_core $corner] * 1e12}]
 }
 
 proc ungated_tree_nets {root} {
-  set nets [list $root]
+  set nets {}
   set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -73,43 +101,74 @@ proc ungated_tree_nets {root} {
   return $nets
 }
 
-set dbu [$block getDbUnitsPerMicron]
-set register_mean [dict create]
-foreach corner {ss ff} {
-  dict set register_mean $corner [mean_clock_arrival clk_core $corner]
-}
-set tap_report [open $reports/5_sram_clock.rpt w]
-puts $tap_report [format "Register mean arrival: SS %.1f ps, FF %.1f ps" \
-  [dict get $register_mean ss] [dict get $register_mean ff]]
-puts $tap_report [format "%-45s %-28s %8s %8s %8s" SRAM net "SS early" "FF early" "um"]
-foreach entry $sram_clocks {
-  lassign $entry inst iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
+proc nearest_tap {candidates pin_x pin_y target} {
   set best ""
-  foreach net [ungated_tree_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver_pin [get_pins [$driver getName]]
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set early_ss [expr {[dict get $register_mean ss] - [arrival_ps $driver_pin ss]}]
-    set early_ff [expr {[dict get $register_mean ff] - [arrival_ps $driver_pin ff]}]
-    set cost [expr {abs($early_ss - $sram_early) + 0.5 * $distance}]
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    set cost [expr {abs($arrival - $target) + 0.3 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $early_ss $early_ff $distance]
+      set best [list $cost $net $arrival $distance]
     }
   }
-  lassign $best cost net early_ss early_ff distance
-  $iterm connect $net
-  puts $tap_report [format "%-45s %-28s %8.1f %8.1f %8.1f" [$inst getName] [$net getName] \
-    $early_ss $early_ff $distance]
+  return [lrange $best 1 end]
 }
-close $tap_report
-estimate_parasitics -placement
+
+proc sram_early_ps {iterm corner} {
+  set pin [get_pins [$iterm getName]]
+  return [expr {[mean_clock_arrival clk_core $corner] - [arrival_ps $pin $corner]}]
+}
+
+set tap_buffer [expr {[info exists ::env(SRAM_CLOCK_BUFFER)] ? $::env(SRAM_CLOCK_BUFFER) : "BUFx12f_ASAP7_75t_L"}]
+set tap_master [[ord::get_db] findMaster $tap_buffer]
+set dbu [$block getDbUnitsPerMicron]
+set target [expr {[mean_clock_arrival clk_core ss] - $sram_early - 30}]
+set candidates {}
+foreach net [ungated_tree_nets $trunk] {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss]]
+}
+set taps {}
+foreach entry $sram_clocks {
+  lassign $entry inst iterm
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_tap $candidates $pin_x $pin_y $target] net arrival distance
+  regsub -all {[^A-Za-z0-9]+} [string map {.u_macro ""} [$inst getName]] _ base
+  set buffer [odb::dbInst_create $block $tap_master sram_clock_buffer_$base]
+  set branch [odb::dbNet_create $block sram_clock_$base]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend taps [list $inst $iterm $buffer $pin_x $pin_y $arrival]
+}
 detailed_placement
 estimate_parasitics -placement
+
+foreach tap $taps {
+  lassign $tap inst iterm buffer pin_x pin_y arrival
+  set error [expr {[sram_early_ps $iterm ss] - $sram_early}]
+  if {abs($error) > 5} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex [nearest_tap $candidates $pin_x $pin_y [expr {$arrival + $error}]] 0]
+  }
+}
+estimate_parasitics -placement
+
+set tap_report [open $reports/5_sram_clock.rpt w]
+puts $tap_report [format "Register mean arrival: SS %.1f ps, FF %.1f ps" \
+  [mean_clock_arrival clk_core ss] [mean_clock_arrival clk_core ff]]
+puts $tap_report [format "%-45s %-32s %8s %8s" SRAM "tapped net" "SS early" "FF early"]
+foreach tap $taps {
+  lassign $tap inst iterm buffer
+  puts $tap_report [format "%-45s %-32s %8.1f %8.1f" [$inst getName] \
+    [[[$buffer findITerm A] getNet] getName] [sram_early_ps $iterm ss] [sram_early_ps $iterm ff]]
+}
+close $tap_report
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

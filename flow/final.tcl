@@ -2,10 +2,28 @@
 
 source flow/common.tcl
 
-set fill_cells [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : "FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"}]
+# Fillers of each Vt, because the placer matches a filler to the implant beside it
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+if {[info exists ::env(FILL_CELLS)]} {
+  set fill_cells $::env(FILL_CELLS)
+}
 
 read_db $out/6_route.odb
 read_libraries
+
+# Net names
+# A net that has the name of an instance (the scan_en buffers and the SRAM clock buffers
+# drive nets of their own name) is not legal Verilog, and SPEF readers take its nodes
+# for pins of that instance. Such nets get a _net suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 
 # Fill
 # Plain fillers only, because decap cells added after routing can break spacing to wires
@@ -14,7 +32,6 @@ check_placement -verbose
 global_connect
 
 # Every row must be full: count the sites that no cell covers
-set block [ord::get_db_block]
 set rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -52,7 +69,7 @@ set report $reports/7_final.rpt
 set handle [open $report w]
 puts $handle "empty sites after fill: $empty_sites"
 close $handle
-report_design_area >> $report
+report_design_area
 
 write_db $out/final.odb
 

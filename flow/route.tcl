@@ -10,6 +10,7 @@ set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set clock_layers [expr {[info exists ::env(MIN_CLOCK_ROUTING_LAYER)] ? $::env(MIN_CLOCK_ROUTING_LAYER) : "M4"}]-$::env(MAX_ROUTING_LAYER)
 
 read_db $out/5_cts.odb
 read_corner_libraries
@@ -21,7 +22,8 @@ set report $reports/6_route.rpt
 file delete $report
 
 # Global route
-set_routing_layers -signal $layers -clock $layers
+# Clock nets stay on M4 and above, where the tree was built for M5's resistance
+set_routing_layers -signal $layers -clock $clock_layers
 set_global_routing_layer_adjustment $layers $adjustment
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_congestion.rpt -verbose

@@ -11,7 +11,8 @@ read_db $out/final.odb
 read_corner_libraries [list $corner]
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC_FILE)
-read_spef -corner $corner $out/6_route.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 file mkdir $out/abstract
 set lef $out/abstract/$level.lef
