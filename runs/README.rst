@@ -2,8 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Slack is at SS in func with 5% OCV and 27 ps of
-setup uncertainty, at the placement estimate (ideal clocks). Hold, overflow and DRC need
-a clock tree and routing, which no run has reached yet (--).
+setup uncertainty, at the placement estimate (ideal clocks) up to T5. R1 is routed and
+timed by sign-off (hold at FF, the worst corner). Overflow and DRC need routing (--).
 
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 run    commit     level         stage reached   WNS (ps)   TNS (ps)      hold    overflow  DRC    cells, util       record
@@ -18,6 +18,7 @@ T4     e81fae9    hank_pdc      placed          +0.1       0             --     
 P3     e81fae9    hank_channel  placed          +10.1      0             --      --        --     43,648, 54.4%     ``channel_synthesis.rst``
 P4     d4e7f64    hank_channel  placed          -32.8      -496          --      --        --     27,399, 54.7%     ``channel_synthesis.rst``
 T5     d4e7f64    hank_pdc      placed          +10.2      0             --      --        --     28,687, 71.8%     ``top_placement.rst``
+R1     b7228c7    hank_channel  routed, GDS     +1.8       0             -0.9    0         0      43,642 of P3     ``channel_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).

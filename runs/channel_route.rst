@@ -1,0 +1,44 @@
+Partition clock tree and routing
+================================
+
+Run R1 took the partition from placement to a filled, routed database and GDS with the new
+clock-tree, routing and final stages. It ran on the placement of P3 (the delay-mapped
+netlist of 43,642 cells), before the partition went back to Yosys's mapping in P4, so its
+figures show what the stages do and not the current netlist.
+
+The tree has 626 buffers, and hold repair added 2,049 buffers after the tree and 698 after global routing. At SS the register insertion delay is 277.7 to 341.5 ps
+(mean 306.8 ps), the six SRAM clocks arrive 26 to 52 ps ahead of the register mean, and
+the worst clock slew is 83.3 ps against the SDC's 85 ps. Three things were needed for
+that: a buffer beside the ``clk_core`` pin (the SDC's BUFx2 driving cell gave 149 ps on
+the wire to the root), ``repair_clock_nets -max_wire_length 60`` (one 160 um level net
+was over 85 ps), and a buffer of its own beside each SRAM clock pin (hung straight on the
+tree, the SRAMs slowed the ungated registers by 30 to 40 ps).
+
+Global routing had no overflow on any layer (M2 30.7%, M3 34.8%, M4 14.4%), so the
+platform's layer adjustment was kept. Detailed routing ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+=============================  ===============  ===========  ==============  ==============
+state                          SS setup (ps)    SS hold      FF setup        FF hold (ps)
+=============================  ===============  ===========  ==============  ==============
+after the tree                 -11.8            +16.9        +111.7          -2.3
+global route, before repair    -34.0            +18.5        +92.4           -8.7
+global route, after repair     +8.1             +25.2        +99.7           -7.2
+detailed route, extracted      +11.2            +26.6        +113.0          -7.9
+sign-off (timing, layout)      +1.8             +28.2        +117.6          -0.9
+=============================  ===============  ===========  ==============  ==============
+
+The last hold miss is ``scan_in[2]`` into ``weight_x_pin[0]/SI`` at FF. Every remaining
+FF hold miss is an input port into its pin register, where the 0 ps minimum input delay
+leaves little room and each hold buffer costs about four times at SS what it buys at FF.
+Sign-off passed placement, macros, grid, routing, antenna, corners, parasitics, clocks,
+electrical, constrained and exceptions on this database. Power and IR drop did not run:
+synthesis splits the ports into single bits (``splitnets -ports``), and sign-off's
+netlist then differs from the RTL's bus ports. DRC and LVS were not run.
+
+A second run on the P4 placement built the tree at -21.1 ps (SS setup), and global-route
+repair stopped at -30 ps with 118 failing endpoints, so it was stopped before detailed
+routing. The paths are those of P4 (smoothing shift into the multiplier operands and
+the rho sums), which now need an RTL change or SLVT repair.
