@@ -153,7 +153,8 @@ These runs exist. A cover marked *planned* does not exist yet.
      - Each bin's own ``(|x|^2 + |y|^2) / 2`` as its radius, computed in the top
        and sent with the bin.
      - ``review_cases.py`` target to noise, in which the output ratio must not
-       fall below the input ratio
+       fall below the input ratio. It misses by 0.09 dB, because the per-bin
+       quadrant also aligns the noise (``runs/model_review_cases.rst``).
    * - R3
      - The statistics of a dropped chirp are applied to a later valid chirp.
      - serious
