@@ -55,6 +55,8 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 | `make ci` | the test command: model tests, sign-off's lock, design, bench and mutant checks at both levels, the partition through global placement, the early constraint runs and the floorplan and scan check |
 | `make place LEVEL=hank_channel` | the partition from RTL to detailed placement |
 | `make place LEVEL=hank_pdc` | the top, after the partition's placement and abstract |
+| `make final LEVEL=hank_channel` | the partition's clock tree, routing, fill and GDS (the top has no such stages yet) |
+| `make signoff-scripts LEVEL=...` | the project's own checks on the latest stage (scan shift, four-state reset, cell shares, clock slew) |
 | `python3 model/make_cases.py` | writes the vector sets in `tests/cases/` |
 | `python3 model/review_cases.py` | the model runs of the design review's cases |
 
