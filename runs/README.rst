@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slack is at SS in func with 5% OCV and 27 ps of
 setup uncertainty, at the placement estimate (ideal clocks) up to T5. R1 is routed and
-timed by sign-off (hold at FF, the worst corner). Overflow and DRC need routing (--).
+timed by sign-off, R2 by the flow with extracted parasitics (hold at FF, the worst corner). Overflow and DRC need routing (--).
 
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 run    commit     level         stage reached   WNS (ps)   TNS (ps)      hold    overflow  DRC    cells, util       record
@@ -19,6 +19,7 @@ P3     e81fae9    hank_channel  placed          +10.1      0             --     
 P4     d4e7f64    hank_channel  placed          -32.8      -496          --      --        --     27,399, 54.7%     ``channel_synthesis.rst``
 T5     d4e7f64    hank_pdc      placed          +10.2      0             --      --        --     28,687, 71.8%     ``top_placement.rst``
 R1     b7228c7    hank_channel  routed, GDS     +1.8       0             -0.9    0         0      43,642 of P3     ``channel_route.rst``
+R2     13e18e5    hank_channel  routed, GDS     -18.3      -597          -5.5    0         0      27,399 of P4     ``channel_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).

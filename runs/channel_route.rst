@@ -42,3 +42,14 @@ A second run on the P4 placement built the tree at -21.1 ps (SS setup), and glob
 repair stopped at -30 ps with 118 failing endpoints, so it was stopped before detailed
 routing. The paths are those of P4 (smoothing shift into the multiplier operands and
 the rho sums), which now need an RTL change or SLVT repair.
+
+Run R2 then took the current partition (P4, 27,399 cells) through the same stages to a
+filled database and GDS, letting detailed routing start at -33.7 ps after global-route
+repair, within 4% of the period. Global routing had no overflow (16.9% of the resources
+used), detailed routing ended with no violation after its iterations (6,861, 897, 528,
+7, 4, 0), and the antenna check found none. The tree has 622 buffers, a worst clock slew
+of 69.9 ps at SS and a register insertion delay of 236.5 to 295.5 ps. With extracted
+parasitics the flow reads -18.3 ps setup at SS (TNS -597 ps) and -5.5 ps hold at FF (TNS
+-28 ps); the worst setup path still starts at the slot phase register
+(``u_channel_sequencer.phase[1]`` into ``u_adaptation_loop.prior_minus_high``). Routing
+took 71 minutes on four threads. Sign-off was not run on R2.

@@ -34,7 +34,7 @@ Done: the specification, interface and design review table (`doc/`), the bit-exa
 
 Open, each listed in `signoff/pending` or `tb/pending` where sign-off judges it:
 
-- Clock trees, routing, GDS and every sign-off check that needs them (timing with parasitics, hold, slew, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings). The partition's clock-tree, routing and final stages exist (`make final LEVEL=hank_channel`) and routed an earlier, larger netlist clean with sign-off slack of +1.8 ps setup and -0.9 ps hold (run R1, `runs/channel_route.rst`); the current netlist misses setup by about 30 ps after global routing, and the top has no such stages yet.
+- Clock trees, routing, GDS and every sign-off check that needs them (timing with parasitics, hold, slew, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings). The partition's clock-tree, routing and final stages exist (`make final LEVEL=hank_channel`) and routed an earlier, larger netlist clean with sign-off slack of +1.8 ps setup and -0.9 ps hold (run R1, `runs/channel_route.rst`); the current netlist is routed clean too (run R2: no overflow, 0 DRC, 0 antenna) at -18.3 ps setup (SS) and -5.5 ps hold (FF) by the flow's extraction, not yet run through sign-off, and the top has no such stages yet.
 - Sign-off's power and IR checks cannot read the netlists yet, because synthesis splits the ports into single bits.
 - Mutants at the top: 20 of 30 caught (26 needed) on the first run, and the testbench is being extended for the survivors. The partition's mutant check passes.
 - Coverage: branches at 89.2% against 90%; lines pass.
