@@ -174,6 +174,12 @@ W      F      s    W+((F-W)>>>s)    W+(F>>>s)-(W>>>s)           borrow
 
 With the borrow both rows give the formula's value (0 and -2).
 
+Two details of the RTL serve timing only. The shift s is read from the chirp's
+parameter set one cycle before the terms (in phase 1 for row x and phase 3 for
+row y), and an assertion checks that the set has not changed by the time the
+terms are formed. The adaptation loop also runs on its own copy of the phase
+counter, so that its wide row selects do not load the sequencer's counter.
+
 Apply
 -----
 

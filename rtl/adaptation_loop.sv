@@ -108,12 +108,16 @@ module adaptation_loop (
   // (stage A), phase 0 for row y (stage B). The finished row of bin b-3 is
   // taken from the F unit when it finishes in that same cycle. Bins 0 to 2
   // take W itself as the neighbour, which makes the smoothed prior W.
+  // The smoothing shift is taken from stage A's set a cycle early, in phase 1
+  // for row x and in phase 3 for row y, whose token is then still in stage A.
+  // A set is not latched again while its token is in stages A and B, which the
+  // assertion below checks.
   logic             prepare_row_y;
   logic             prepare_load;
   logic [3:0]       prepare_smooth;
   logic [15:0]      prepare_mask;
-  logic [1:0]       prepare_ring;
-  logic             prepare_bypass;
+  logic [1:0]       prepare_bypass;
+  logic [1:0][63:0] prepare_neighbour;
   logic [3:0][15:0] prior_minus_high;
   logic [3:0][14:0] prior_low;
   logic [3:0]       smooth;
@@ -127,12 +131,43 @@ module adaptation_loop (
   logic                  finish_x;
   logic                  finish_y;
 
-  assign prepare_row_y  = ~phase[1];
-  assign prepare_load   = (phase2 && stage_pass1[0]) || (phase0 && stage_pass1[1]);
-  assign prepare_smooth = set_smooth_shift[prepare_row_y ? set_b : set_a];
-  assign prepare_mask   = ~(16'hffff << prepare_smooth);
-  assign prepare_ring   = prepare_row_y ? ring_b : ring_a;
-  assign prepare_bypass = prepare_row_y ? (finish_y && ring_e == ring_b) : (finish_x && ring_d == ring_a);
+  assign prepare_row_y     = ~phase[1];
+  assign prepare_load      = (phase2 && stage_pass1[0]) || (phase0 && stage_pass1[1]);
+  assign prepare_mask      = ~(16'hffff << prepare_smooth);
+  assign prepare_bypass[0] = finish_x && ring_d == ring_a;
+  assign prepare_bypass[1] = finish_y && ring_e == ring_b;
+
+  always_ff @(posedge clk) begin
+    if (phase1 || phase3) begin
+      prepare_smooth <= set_smooth_shift[set_a];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase2 && stage_pass1[0]) begin
+      assert (prepare_smooth === set_smooth_shift[set_a]);
+    end
+    if (phase0 && stage_pass1[1]) begin
+      assert (prepare_smooth === set_smooth_shift[set_b]);
+    end
+  end
+
+  always_comb begin
+    if (bin_a < 9'd3) begin
+      prepare_neighbour[0] = prior[3:0];
+    end else if (prepare_bypass[0]) begin
+      prepare_neighbour[0] = finished;
+    end else begin
+      prepare_neighbour[0] = finished_x[ring_a];
+    end
+    if (bin_b < 9'd3) begin
+      prepare_neighbour[1] = prior[7:4];
+    end else if (prepare_bypass[1]) begin
+      prepare_neighbour[1] = finished;
+    end else begin
+      prepare_neighbour[1] = finished_y[ring_b];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (prepare_load) begin
@@ -142,15 +177,9 @@ module adaptation_loop (
         prior_minus_high[k] <= part + ~16'(signed'(part) >>> prepare_smooth);
         prior_low[k]        <= 15'(part & prepare_mask);
       end
-      smooth   <= prepare_smooth;
-      low_mask <= prepare_mask[14:0];
-      if (prepare_row_y ? (bin_b < 9'd3) : (bin_a < 9'd3)) begin
-        neighbour <= prepare_row_y ? prior[7:4] : prior[3:0];
-      end else if (prepare_bypass) begin
-        neighbour <= finished;
-      end else begin
-        neighbour <= prepare_row_y ? finished_y[prepare_ring] : finished_x[prepare_ring];
-      end
+      smooth    <= prepare_smooth;
+      low_mask  <= prepare_mask[14:0];
+      neighbour <= prepare_neighbour[prepare_row_y];
     end
   end
 

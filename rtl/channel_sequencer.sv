@@ -19,6 +19,7 @@ module channel_sequencer (
   output logic [2:0]      state,
   output logic            power_on,
   output logic [1:0]      phase,
+  output logic [1:0]      loop_phase,
   output logic            pop,
   output logic            issue_data,
   output logic            parameter_load,
@@ -152,6 +153,20 @@ module channel_sequencer (
         slot_parity <= ~slot_parity;
       end
     end
+  end
+
+  // Copy of the phase for the adaptation loop, whose wide row selects would
+  // otherwise hang a deep buffer tree on the counter above
+  always_ff @(posedge clk) begin
+    if (reset || (state == StateInit && init_address == 8'd255)) begin
+      loop_phase <= 2'd0;
+    end else begin
+      loop_phase <= loop_phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (loop_phase === phase);
   end
 
   // Channel state

@@ -114,6 +114,7 @@ module hank_channel #(
   logic [2:0]      state;
   logic            power_on;
   logic [1:0]      phase;
+  logic [1:0]      loop_phase;
   logic            issue_data;
   logic            parameter_load;
   logic            parameter_index;
@@ -160,6 +161,7 @@ module hank_channel #(
     .state            (state),
     .power_on         (power_on),
     .phase            (phase),
+    .loop_phase       (loop_phase),
     .pop              (pop),
     .issue_data       (issue_data),
     .parameter_load   (parameter_load),
@@ -292,7 +294,7 @@ module hank_channel #(
     .clk              (clk_core),
     .reset            (reset),
     .clear            (init_write),
-    .phase            (phase),
+    .phase            (loop_phase),
     .issue_data       (issue_data),
     .head_data        (head_data),
     .head_radius      (head_radius),
