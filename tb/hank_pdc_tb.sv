@@ -1402,6 +1402,52 @@ module hank_pdc_tb;
     close_run(case_mask);
   endtask
 
+  // A sink that takes one cycle in five, slower than four links at full rate. The reorder must hold the
+  // channels before a spectrum can overrun one that is still being read, so the links slow down to the
+  // sink's pace and no spectrum is damaged.
+  localparam int SLOW_SINK_CHIRPS = 4;
+
+  task automatic test_slow_sink();
+    longint start;
+    longint slowest;
+    clear_checker();
+    prepare_case_links(case_mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      rate_check[c] = 1'b0;
+      source_end[c] = SLOW_SINK_CHIRPS * BINS;
+    end
+    // chirps that start late latch newer weights, so spectra from chirp 2 on keep their structure alone
+    for (int c = 0; c < CHANNELS; c++) begin
+      drop_spectra_from(c, SLOW_SINK_CHIRPS);
+      for (int k = 2; k < SLOW_SINK_CHIRPS; k++) begin
+        limit_spectrum(c, k, 0);
+      end
+    end
+    stall_percent = 80;
+    start = cycle;
+    enable_channels(case_mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_chirps_ended(c, SLOW_SINK_CHIRPS, SLOW_SINK_CHIRPS * 12000);
+    end
+
+    // links held back by the reorder take well over 2,048 cycles a chirp
+    slowest = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      slowest = (last_end_cycle[c] > slowest) ? last_end_cycle[c] : slowest;
+    end
+    $display("slow sink: %0d chirps on every link in %0d cycles", SLOW_SINK_CHIRPS, slowest - start);
+    if (slowest - start < SLOW_SINK_CHIRPS * 3 * 2048 / 2) begin
+      fail($sformatf("slow sink: %0d chirps in %0d cycles, the links were never held", SLOW_SINK_CHIRPS,
+                     slowest - start));
+    end
+    flush_after_gap(case_mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_spectra(c, SLOW_SINK_CHIRPS, 20000);
+    end
+    stall_percent = 0;
+    close_run(case_mask);
+  endtask
+
   // Core reset alone, cfg reset alone and both, each in mid-chirp at its minimum length
   task automatic test_resets();
     logic [31:0] data;
@@ -2010,6 +2056,67 @@ module hank_pdc_tb;
     close_run(case_mask);
   endtask
 
+  // Channel 3 against a busy reorder. After a core reset every channel fills the same reorder half first. Link 3
+  // then starts one chirp after links 0 to 2, so channel 3 fills the SRAM from which the spectra of the other
+  // three are read, and its word writes keep meeting reads and the other channels' writes. Channel 3 gets a
+  // CONTROL write of its own, which shifts its slots against the others', so its words end between theirs.
+  task automatic test_reorder_load();
+    pulse_core_reset(16);
+    repeat (40) @(posedge clk_core);
+    clear_checker();
+    control_shadow = 4'h0;
+    write_register(REG_FLUSH_TIMEOUT, 32'h0001_0000);
+    prepare_case_links(case_mask);
+
+    // starts held past INIT, so that the bench sets every link's offset
+    for (int c = 0; c < CHANNELS; c++) begin
+      rate_check[c] = 1'b1;
+      source_gap[c] = (c == 3) ? 400 + 2048 : 400;
+    end
+    stall_percent = 15;
+    enable_channels(4'h7);
+    enable_channels(4'hF);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_chirps_ended(c, case_chirps, case_chirps * 2600 + 4000);
+    end
+    stall_percent = 0;
+    flush_after_gap(case_mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_spectra(c, case_chirps, 8000);
+      check_channel_registers(c, case_chirps - 1, 1'b1, 1'b1);
+    end
+    close_run(case_mask);
+  endtask
+
+  localparam int ABORTED_BEATS = 9;
+
+  // A short chirp of full-scale X-only beats at source word "at", with its tlast on the last beat
+  task automatic aborted_copy(input int c, input int at);
+    for (int i = 0; i < ABORTED_BEATS; i++) begin
+      source_beat[c * SOURCE_WORDS + at + i] = {i == ABORTED_BEATS - 1, 32'h0000_0000, 32'h7000_7000};
+    end
+  endtask
+
+  // FLUSH of link 2 while its chirp number "chirp" (counted at the link) is issued, then an ABORT while
+  // the first three beats of the copy at source word "copy" wait in the FIFO
+  task automatic abort_waiting_copy(input int chirp, input int copy);
+    logic [31:0] status;
+    wait_position(2, chirp, 300, 8000);
+    write_register(REG_COMMAND, 32'h04);
+    wait_position(2, chirp + 1, 3, 4000);
+    if (source_next[2] != copy + 3) begin
+      fail($sformatf("link 2 at source word %0d, not 3 beats into the copy at %0d", source_next[2], copy));
+    end
+    repeat (30) @(posedge clk_core);
+    read_register(REG_STATUS, status);
+    if (status[8:6] !== STATE_FLUSH) begin
+      fail($sformatf("channel 2 not in FLUSH with the copy after link chirp %0d waiting: STATUS %08h", chirp, status));
+    end
+    write_register(REG_COMMAND, 32'h40);
+    repeat (30) @(posedge clk_core);
+  endtask
+
   // FLUSH and ABORT between chirps, ABORT in mid-chirp
   task automatic test_flush_abort();
     load_case("workload");
@@ -2020,8 +2127,14 @@ module hank_pdc_tb;
     source_end[1] = 2 * BINS;
     rate_check[3] = 1'b1;
 
-    // link 2 sends chirp 2 twice, the first copy to be aborted before any of it is issued
-    source_copy(2, 3 * BINS, 2, case_chirps - 2);
+    // Link 2 sends a short copy before chirps 2 and 3, each to be aborted before any of it is issued. A copy
+    // is nine strong X-only beats, so that any beat of it issued would pull the coefficients of bins 0 to 2
+    // far from the model's. The two copies start in different entries of the partition's input FIFO.
+    source_copy(2, 0, 0, 2);
+    aborted_copy(2, 2 * BINS);
+    source_copy(2, 2 * BINS + ABORTED_BEATS, 2, 1);
+    aborted_copy(2, 3 * BINS + ABORTED_BEATS);
+    source_copy(2, 3 * BINS + 2 * ABORTED_BEATS, 3, case_chirps - 3);
     source_start(2, 0, 2 * BINS + 3);
     enable_channels(4'hF);
 
@@ -2067,35 +2180,27 @@ module hank_pdc_tb;
         source_end[1] = case_chirps * BINS;
       end
 
-      // FLUSH on link 2 while chirp 1 is issued, so the first three beats of chirp 2 wait in the FIFO during
-      // the flush. An ABORT then discards all of that copy, and chirp 2 sent again is exact. The FIFO is
-      // kept part full so that its write pointer is clear of the chirp's first entry.
+      // FLUSH on link 2 while chirp 1 is issued, so the first three beats of the next copy wait in the FIFO
+      // during the flush. An ABORT then discards the whole copy, and the chirp that follows is exact. The
+      // FIFO is kept part full so that its write pointer is clear of the copy's first entry. The same
+      // again with chirp 2 and the second copy, then an ABORT of chirp 4 in mid-chirp, input discarded
+      // through the chirp's tlast.
       begin
-        logic [31:0] status;
-        wait_position(2, 1, 300, 8000);
-        write_register(REG_COMMAND, 32'h04);
-        wait_position(2, 2, 3, 4000);
-        repeat (30) @(posedge clk_core);
-        read_register(REG_STATUS, status);
-        if (status[8:6] !== STATE_FLUSH) begin
-          fail($sformatf("channel 2 not in FLUSH with chirp 2 waiting: STATUS %08h", status));
-        end
-        write_register(REG_COMMAND, 32'h40);
-        repeat (30) @(posedge clk_core);
-        source_end[2] = (case_chirps + 1) * BINS;
+        abort_waiting_copy(1, 2 * BINS);
+        source_end[2] = 3 * BINS + ABORTED_BEATS + 3;
+        abort_waiting_copy(3, 3 * BINS + ABORTED_BEATS);
+        source_end[2] = case_chirps * BINS + 2 * ABORTED_BEATS;
 
-        // ABORT on link 2 in mid-chirp, input discarded through the chirp's tlast
-        wait_position(2, 4, 200, 10000);
-        limit_spectrum(2, 2, 150);
-        drop_spectra_from(2, 3);
-        expect_spectrum(2, 4, 0);
+        wait_position(2, 6, 200, 10000);
+        limit_spectrum(2, 3, 150);
+        drop_spectra_from(2, 4);
         expect_spectrum(2, 5, 0);
         write_register(REG_COMMAND, 32'h40);
       end
     join
 
     for (int c = 0; c < CHANNELS; c++) begin
-      wait_chirps_ended(c, case_chirps + (c == 2), case_chirps * 2600 + 4000);
+      wait_chirps_ended(c, case_chirps + ((c == 2) ? 2 : 0), case_chirps * 2600 + 6000);
     end
     flush_after_gap(case_mask);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -2104,10 +2209,67 @@ module hank_pdc_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       check_channel_registers(c, case_chirps - 1, c != 2, c != 2);
     end
-    expect_register(channel_register(2, REG_CH_CHIRPS), 32'hFFFF_FFFF, {16'd2, 16'(case_chirps - 1)},
-                    "chirp counts after two ABORTs");
+    expect_register(channel_register(2, REG_CH_CHIRPS), 32'hFFFF_FFFF, {16'd3, 16'(case_chirps - 1)},
+                    "chirp counts after three ABORTs");
     expect_register(REG_LENGTH_ERROR, 32'hF, 32'h0, "ABORT sets no length error");
     close_run(case_mask);
+  endtask
+
+  // An ABORT swept in steps of one cycle across the arrival of a chirp's tlast. Link 2 holds back the last
+  // three beats of every chirp and releases them "lead" cycles before the ABORT write starts, so that the
+  // tlast enters the input FIFO behind beats of its chirp that are not yet issued. Each chirp is then
+  // either dropped or kept whole, and no length error may follow in either case.
+  localparam int HELD_BEATS = 3;
+  localparam int ABORT_LEADS = 24;
+
+  task automatic test_abort_at_tlast();
+    logic [31:0] counts_before;
+    logic [31:0] counts_after;
+    int kept;
+    int dropped;
+
+    clear_checker();
+    rate_check[2] = 1'b0;
+    read_register(channel_register(2, REG_CH_CHIRPS), counts_before);
+    for (int k = 0; k < ABORT_LEADS; k++) begin
+      source_copy(2, k * BINS, k % case_chirps, 1);
+      expect_spectrum(2, k % case_chirps, 0);
+    end
+    clear_link_counts(2);
+    source_start(2, 0, BINS - HELD_BEATS);
+    enable_channels(4'h4);
+
+    for (int k = 0; k < ABORT_LEADS; k++) begin
+      wait_beats(2, k * BINS + BINS - HELD_BEATS, 4000);
+      repeat (100) @(posedge clk_core);
+
+      // Both steps start on a clk_cfg edge, so that the lead moves the tlast against the ABORT one cycle
+      // at a time.
+      @(posedge clk_cfg);
+      source_end[2] = (k + 1) * BINS;
+      repeat (ABORT_LEADS - k) @(posedge clk_core);
+      write_register(REG_COMMAND, 32'h40);
+      wait_chirps_ended(2, k + 1, 1000);
+      repeat (60) @(posedge clk_core);
+      if (k + 1 < ABORT_LEADS) begin
+        source_end[2] = (k + 2) * BINS - HELD_BEATS;
+      end
+    end
+
+    // every chirp kept gives one spectrum
+    write_register(REG_COMMAND, 32'h04);
+    repeat (3000) @(posedge clk_core);
+    read_register(channel_register(2, REG_CH_CHIRPS), counts_after);
+    kept = int'(counts_after[15:0]) - int'(counts_before[15:0]);
+    dropped = int'(counts_after[31:16]) - int'(counts_before[31:16]);
+    $display("ABORT across the tlast: %0d chirps kept, %0d dropped", kept, dropped);
+    if (kept + dropped != ABORT_LEADS || kept == 0 || dropped == 0) begin
+      fail($sformatf("ABORT across the tlast: %0d chirps kept and %0d dropped of %0d", kept, dropped,
+                     ABORT_LEADS));
+    end
+    expect_count[2] = kept;
+    expect_register(REG_LENGTH_ERROR, 32'hF, 32'h0, "no length error from an ABORT at a tlast");
+    close_run(4'h4);
   endtask
 
   // Early and missing tlast
@@ -2196,6 +2358,9 @@ module hank_pdc_tb;
       "workload": watchdog_cycles = 40000;
       "idle": watchdog_cycles = 10000;
       "commands": watchdog_cycles = 160000;
+      "channels": watchdog_cycles = 80000;
+      "flush_abort": watchdog_cycles = 120000;
+      "stalls": watchdog_cycles = 120000;
       "one_channel": watchdog_cycles = 90000;
       default: watchdog_cycles = 60000;
     endcase
@@ -2205,12 +2370,21 @@ module hank_pdc_tb;
       "workload": test_workload();
       "idle": test_idle();
       "one_channel": test_one_channel();
-      "stalls": test_stalls();
+      "stalls": begin
+        test_stalls();
+        test_slow_sink();
+      end
       "resets": test_resets();
       "commands": test_commands();
       "registers": test_registers();
-      "channels": test_channels();
-      "flush_abort": test_flush_abort();
+      "channels": begin
+        test_channels();
+        test_reorder_load();
+      end
+      "flush_abort": begin
+        test_flush_abort();
+        test_abort_at_tlast();
+      end
       "length": test_length();
       "params": begin
         load_case("params");
