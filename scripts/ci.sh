@@ -26,8 +26,8 @@ step() {
 step model python3 -m pytest -q tests
 
 # Sources and bench
-step channel_sources signoff run signoff/hank_channel.toml --only lock,design,bench,mutants -j 12 --out "$out/hank_channel"
-step top_sources signoff run signoff/hank_pdc.toml --only lock,design,bench,mutants -j 12 --out "$out/hank_pdc"
+step channel_sources signoff run signoff/hank_channel.toml --only lock,design,bench,coverage,mutants -j 12 --out "$out/hank_channel"
+step top_sources signoff run signoff/hank_pdc.toml --only lock,design,bench,coverage,mutants -j 12 --out "$out/hank_pdc"
 
 # Partition through global placement
 step channel_place make place-ci

@@ -1,9 +1,12 @@
 # Slew at every pin of the clock network, for each corner and mode, against 85 ps
 #
 # Run: DATABASE=build/hank_channel/final.odb openroad -no_init -no_splash -threads 4 -exit scripts/clock_slew.tcl
-# Optional: SPEF_SS and SPEF_FF (extracted parasitics; else they are estimated from placement)
+# SPEF_SS and SPEF_FF give extracted parasitics, which a routed database needs. Before routing
+# they are estimated from placement. PARTITION_VIEWS names the folder of the partition's Liberty.
 
 set limit_ps 85.0
+# Input ports that drive nothing get no SPEF net
+set max_unannotated 20
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(FLOW_HOME)]} {
@@ -91,7 +94,7 @@ if {![dict exists $modes $mode]} {
   fail "mode $mode is not in $config"
 }
 
-# Libraries of the corner; the SRAMs and the partition's view come in one corner only
+# Libraries of the corner, and the SRAMs' single view
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach file [list asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
@@ -112,15 +115,28 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x256} {
     read_liberty $lib_dir/$macro.lib
   }
 }
+# The partition's view of the corner, or else its placed view, which serves both corners
 if {[dict exists $masters hank_channel]} {
-  set view $root/build/hank_channel/abstract/hank_channel.lib
-  if {![file isfile $view]} {
-    fail "partition view $view is missing"
+  set views $root/build/hank_channel/abstract
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    set views $::env(PARTITION_VIEWS)
+  }
+  set names [dict get {SS {slow ss} FF {fast ff}} $corner]
+  set view ""
+  foreach name $names {
+    if {[file isfile $views/hank_channel_$name.lib]} {
+      set view $views/hank_channel_$name.lib
+      break
+    }
+  }
+  if {$view eq ""} {
+    set view $views/hank_channel.lib
+    if {![file isfile $view]} {
+      fail "no partition view in $views"
+    }
+    puts "NOTE $corner $mode: the partition's clock pin load is from $view"
   }
   read_liberty $view
-  if {$corner ne "SS"} {
-    puts "NOTE $corner $mode: the partition's clock pin load is from its SS view"
-  }
 }
 
 # Constraints of the mode, with the tree propagated
@@ -132,9 +148,34 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 if {[info exists ::env(SPEF_$corner)]} {
-  read_spef $::env(SPEF_$corner)
+  set spef $::env(SPEF_$corner)
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    fail "SPEF_$corner names no SPEF file ($spef)"
+  }
+  read_spef $spef
   set parasitics "extracted"
+
+  # A SPEF of another stage leaves renamed or new nets without wires
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "no parasitic annotation report after reading $spef"
+  }
+  if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    incr unannotated $partial
+  }
+  puts "FIGURE clock_slew_[string tolower ${corner}_$mode]_unannotated_drivers $unannotated"
+  if {$unannotated > $max_unannotated} {
+    fail "$unannotated drivers without parasitics from $spef (at most $max_unannotated)"
+  }
 } else {
+  # Placement estimates stand in only before routing
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      fail "[$net getName] is routed: give the extracted parasitics in SPEF_SS and SPEF_FF"
+    }
+  }
   source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"

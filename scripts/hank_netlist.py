@@ -12,7 +12,7 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 LIB_DIR = PLATFORM / "lib" / "NLDM"
 SRAM_MODEL_DIR = PLATFORM / "verilog"
-SCRATCH = ROOT / "build" / "scripts"
+SCRATCH = Path(os.environ.get("SCRIPTS_SCRATCH", ROOT / "build" / "scripts")).resolve()
 SRAMS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x256")
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
@@ -424,3 +424,26 @@ def wrapper(module, name):
     text = f"module {name} (\n" + ",\n".join(lines) + "\n);\n"
     text += f"  {module.name} u_gates (\n    " + ",\n    ".join(connections(module.ports, lambda base: base)) + "\n  );\n"
     return text + "endmodule\n"
+
+
+def split_ports(module):
+    """True when the module's buses are written as single-bit ports (in_data[0] as a name of its own)."""
+    return any(width is None and re.fullmatch(r".+\[\d+\]", name) for name, _, width in module.ports)
+
+
+def partition_sources(path, modules, name, work):
+    """Simulation sources of a partition netlist that a top instantiates with bus connections.
+
+    A partition whose ports are split into bits cannot take the top's bus connections, so
+    its module is renamed and a wrapper with bus ports takes its name.
+    """
+    module = top_module(modules, name)
+    if not split_ports(module):
+        return [simulation_copy(path, modules, Path(work) / f"{name}_{Path(path).name}")[0]]
+    gates = f"{name}_gates"
+    copy, _ = simulation_copy(path, modules, Path(work) / f"{name}_{Path(path).name}", {name: gates})
+    inner = Module(gates)
+    inner.ports = module.ports
+    wrapped = Path(work) / f"{name}_wrapper.sv"
+    wrapped.write_text(wrapper(inner, name))
+    return [copy, wrapped]

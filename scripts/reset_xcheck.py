@@ -20,16 +20,23 @@ BINS = 512
 DATA_OUTPUTS = ("m_axis_out_tdata", "s_axil_rdata", "scan_out")
 QUALIFIERS = {"m_axis_out_tlast": "m_axis_out_tvalid", "m_axis_out_tdest": "m_axis_out_tvalid",
               "s_axil_bresp": "s_axil_bvalid", "s_axil_rresp": "s_axil_rvalid"}
+# Control outputs of the enabled channel, watched at its boundary once it is enabled. The
+# RTL around a partition takes an unknown condition as false, so an open or unknown
+# partition output can vanish before it reaches a port of the top.
+CHANNEL = "dut.u_channel0"
+CHANNEL_CONTROLS = ("in_credit", "out_valid", "stat_valid", "stat_drop", "sts_state", "sts_idle", "sts_length_error")
 
 
-def rtl_ports():
+def rtl_ports(folder):
     """Ports of hank_pdc from its RTL header."""
-    text = (nl.ROOT / "rtl" / f"{TOP}.sv").read_text()
+    path = folder / f"{TOP}.sv"
+    nl.require(path.is_file(), f"{path} does not exist")
+    text = path.read_text()
     header = text[text.index(f"module {TOP}"):text.index(");")]
     ports = []
     for direction, high, low, name in re.findall(r"\b(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)", header):
         ports.append((name, direction, (int(high), int(low)) if high else None))
-    nl.require(ports, f"no ports found in rtl/{TOP}.sv")
+    nl.require(ports, f"no ports found in {path}")
     return ports
 
 
@@ -66,6 +73,14 @@ def testbench(ports):
                   f"      if ({qualifier} !== 1'b0) unknown_while_valid[{index}]++;",
                   "    end"]
     lines += ["    if (unknown) x_cycles[phase]++;", "  end", ""]
+
+    # Boundary of the enabled channel
+    watched = ", ".join(f"{CHANNEL}.{name}" for name in CHANNEL_CONTROLS)
+    lines += ["  int channel_x_cycles = 0;",
+              "  always @(negedge clk_core) if (phase == 2) begin",
+              f"    if ((^{{{watched}}}) === 1'bx || ({CHANNEL}.out_valid === 1'b1 && {CHANNEL}.out_last === 1'bx))",
+              "      channel_x_cycles++;",
+              "  end", ""]
     report = ["    $timeformat(-9, 3, \" ns\", 0);"]
     for index, (base, width) in enumerate(controls):
         report.append(f"    if (unknown_cycles[{index}] > 0) $display(\"XSIGNAL {base} %0d %0d %t\", "
@@ -119,6 +134,7 @@ def testbench(ports):
               "    axil_read(12'h00c);",
               *report,
               "    $display(\"XCHECK output %0d\", output_beats);",
+              "    $display(\"XCHECK channel %0d\", channel_x_cycles);",
               "    $display(\"XCHECK beats %0d x_after_reset %0d x_after_enable %0d\", beats, x_cycles[1], x_cycles[2]);",
               "    $finish;",
               "  end",
@@ -146,7 +162,12 @@ def simulate(name, ports, sources, timeout):
     sram_x = output.count("warning: ce_in=1")
     output_beats = re.search(r"XCHECK output (\d+)", output)
     nl.require(output_beats is not None, f"no output count in {work / 'run.log'}")
-    print(f"FIGURE xcheck_{name}_output_beats {output_beats.group(1)}")
+    output_beats = int(output_beats.group(1))
+    channel = re.search(r"XCHECK channel (\d+)", output)
+    nl.require(channel is not None, f"no channel count in {work / 'run.log'}")
+    channel = int(channel.group(1))
+    print(f"FIGURE xcheck_{name}_output_beats {output_beats}")
+    print(f"FIGURE xcheck_{name}_channel0_x_cycles {channel}")
     print(f"FIGURE xcheck_{name}_x_cycles_after_reset {after_reset}")
     print(f"FIGURE xcheck_{name}_x_cycles_after_enable {after_enable}")
     print(f"FIGURE xcheck_{name}_sram_x_accesses {sram_x}")
@@ -159,7 +180,11 @@ def simulate(name, ports, sources, timeout):
         problems.append(f"{name}: {sram_x} SRAM accesses with an unknown address or write enable")
     if beats == 0:
         problems.append(f"{name}: link 0 took no beat after the enable")
-    return problems
+    if output_beats == 0:
+        problems.append(f"{name}: no output beat after the enable")
+    if channel:
+        problems.append(f"{name}: control outputs of u_channel0 unknown in {channel} cycles after the enable")
+    return problems, output_beats
 
 
 def main():
@@ -167,18 +192,21 @@ def main():
     parser.add_argument("netlist", nargs="?", help="netlist of hank_pdc or hank_channel (4_place.v, final.v); "
                         "a partition netlist runs under the RTL top")
     parser.add_argument("--partition", help="partition netlist for a top netlist (default: the same stage of hank_channel)")
+    parser.add_argument("--rtl", default=str(nl.ROOT / "rtl"), help="RTL folder (default: %(default)s)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     args = parser.parse_args()
 
     models = nl.cell_models()
     srams = nl.sram_models()
-    rtl = sorted((nl.ROOT / "rtl").glob("*.sv"))
-    nl.require(rtl, "no RTL under rtl/")
+    folder = Path(args.rtl).resolve()
+    rtl = sorted(folder.glob("*.sv"))
+    nl.require(rtl, f"no RTL in {folder}")
     problems = []
 
     # RTL, with the kit's clock gate and SRAM models
     print("RTL")
-    problems += simulate("rtl", rtl_ports(), [*rtl, models, *srams], args.timeout)
+    found, rtl_beats = simulate("rtl", rtl_ports(folder), [*rtl, models, *srams], args.timeout)
+    problems += found
 
     # Netlist, with the cell models from Liberty
     if args.netlist:
@@ -195,7 +223,7 @@ def main():
             partition_path = Path(args.partition) if args.partition else netlist.parent.parent / PARTITION / netlist.name
             partition_modules = nl.read_netlist(partition_path)
             sources = [nl.simulation_copy(netlist, modules, work / netlist.name)[0],
-                       nl.simulation_copy(partition_path, partition_modules, work / f"{PARTITION}_{partition_path.name}")[0]]
+                       *nl.partition_sources(partition_path, partition_modules, PARTITION, work)]
             modules.update(partition_modules)
             ports = top.ports
             print(f"netlist {netlist} with {partition_path}")
@@ -208,10 +236,13 @@ def main():
             wrapper.write_text(nl.wrapper(top, PARTITION))
             rtl = [path for path in rtl if path.name != f"{PARTITION}.sv"]
             sources = [copy, wrapper, *rtl]
-            ports = rtl_ports()
+            ports = rtl_ports(folder)
             print(f"netlist {netlist} in every channel of the RTL top")
         nl.physical_stubs(modules, directions, stubs)
-        problems += simulate("netlist", ports, [*sources, models, *srams, stubs], args.timeout)
+        found, netlist_beats = simulate("netlist", ports, [*sources, models, *srams, stubs], args.timeout)
+        problems += found
+        if netlist_beats != rtl_beats:
+            problems.append(f"the netlist gave {netlist_beats} output beats and the RTL {rtl_beats}")
 
     for problem in problems:
         print(f"fail: {problem}")

@@ -182,11 +182,13 @@ def main():
         partition = nl.top_module(partition_modules, PARTITION)
         nl.require(PARTITION not in modules, f"{netlist} already defines {PARTITION}")
         modules.update(partition_modules)
-        sources.append(nl.simulation_copy(partition_path, partition_modules, work / f"{PARTITION}_{partition_path.name}")[0])
+        sources += nl.partition_sources(partition_path, partition_modules, PARTITION, work)
         partition_drivers = drivers_of(partition, directions)
         partition_chains = [trace(partition, partition_drivers, index) for index in range(scan_ports(partition))]
-        directions[PARTITION] = {bit: direction for name, direction, width in partition.ports
-                                 for bit in nl.expand_port(name, width)}
+        # The top connects whole buses, so the pins go in by bus name as well as by bit
+        directions[PARTITION] = {base: direction for base, direction, _, _ in nl.buses(partition.ports)}
+        directions[PARTITION].update({bit: direction for name, direction, width in partition.ports
+                                      for bit in nl.expand_port(name, width)})
         print(f"partition {partition_path}: {len(partition_chains)} chains of "
               f"{', '.join(str(len(flops)) for flops, _ in partition_chains)} flops")
 
