@@ -11,7 +11,11 @@ BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-PARTITION_ABSTRACT := build/hank_channel/abstract
+# The top reads the partition from PARTITION_BUILD; with PARTITION_FROZEN=1 it takes the
+# views found there as they are and does not rebuild the partition
+PARTITION_BUILD ?= build/hank_channel
+PARTITION_FROZEN ?= 0
+PARTITION_ABSTRACT := $(PARTITION_BUILD)/abstract
 
 # The partition reads only its own sources, so that an edit of the top's RTL leaves it built
 ifeq ($(LEVEL),hank_channel)
@@ -30,21 +34,36 @@ PARTITION_STAMP :=
 ifeq ($(LEVEL),hank_pdc)
 EXTRA_LEFS := $(PARTITION_ABSTRACT)/hank_channel.lef
 EXTRA_LIBS := $(PARTITION_ABSTRACT)/hank_channel.lib
-PARTITION_STAMP := build/hank_channel/stamps/abstract
+PARTITION_STAMP := $(PARTITION_BUILD)/stamps/abstract
 endif
 
-OPENROAD := openroad -no_init -no_splash -threads 4 -exit
-OPENROAD_PYTHON := openroad -no_init -no_splash -threads 4 -python -exit
+# After placement the top times the partition with its routed view of each corner
+PARTITION_VIEWS :=
+PARTITION_VIEW_LIBS :=
+PARTITION_GDS :=
+CTS_SCRIPT := flow/cts.tcl
+ifeq ($(LEVEL),hank_pdc)
+PARTITION_VIEWS := $(PARTITION_ABSTRACT)
+PARTITION_VIEW_LIBS := $(wildcard $(foreach corner,slow typical fast ss tt ff,$(PARTITION_VIEWS)/hank_channel_$(corner).lib))
+PARTITION_GDS := $(PARTITION_BUILD)/final.gds
+CTS_SCRIPT := flow/cts_top.tcl
+endif
+
+# Results repeat exactly only at one thread count, so it is fixed here
+THREADS ?= 8
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -no_init -no_splash -threads $(THREADS) -python -exit
 
 export LEVEL FLOW_HOME PLATFORM_DIR CLOCK_PERIOD_PS MACROS SRAM_MODELS BLACKBOX_MODULES BLACKBOX_PARAMETERS RTL_FILES SDC_FILE FUNC_SDC_FILE ABSTRACT_SDC_FILE
 export CORE_UTILIZATION ASPECT_RATIO MACRO_HALO WEST_BAND NORTH_STRIP PARTITION_CHANNEL OUTLINE_RATIO
 export ABC_SCRIPT SCAN_CHAINS SCAN_MAX_LENGTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY EXTRA_LEFS EXTRA_LIBS
 export OUT_DIR := $(BUILD)
+export THREADS PARTITION_BUILD PARTITION_VIEWS PARTITION_GDS
 
 SETTINGS = LEVEL=$(LEVEL) MACROS=$(MACROS) BLACKBOX=$(BLACKBOX_MODULES) UTIL=$(CORE_UTILIZATION) \
   ASPECT=$(ASPECT_RATIO) HALO=$(MACRO_HALO) BANDS=$(WEST_BAND)/$(NORTH_STRIP)/$(PARTITION_CHANNEL)/$(OUTLINE_RATIO) \
   SCAN=$(SCAN_CHAINS)/$(SCAN_MAX_LENGTH) LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) DENSITY=$(PLACE_DENSITY) \
-  PERIOD=$(CLOCK_PERIOD_PS) SDC=$(SDC_FILE) ABC=$(ABC_SCRIPT)
+  PERIOD=$(CLOCK_PERIOD_PS) SDC=$(SDC_FILE) ABC=$(ABC_SCRIPT) THREADS=$(THREADS)
 
 # A stage runs again only when the content of its inputs, its settings or the
 # stage before it has changed. Stamps hold those hashes, because a fresh
@@ -65,7 +84,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract cts route final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios signoff-scripts picture
+.PHONY: all synth floorplan pdn global_place place abstract cts route eco final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios signoff-scripts picture
 
 all: place
 
@@ -75,7 +94,11 @@ synth:
 
 ifeq ($(LEVEL),hank_pdc)
 partition-abstract:
+ifeq ($(PARTITION_FROZEN),1)
+	@test -f $(PARTITION_ABSTRACT)/hank_channel.lef || { echo "no partition views in $(PARTITION_ABSTRACT)"; exit 1; }
+else
 	$(MAKE) abstract LEVEL=hank_channel BUILD=build/hank_channel
+endif
 floorplan: partition-abstract
 endif
 
@@ -99,23 +122,36 @@ abstract: place
 	$(call run_stage,abstract,$(ABSTRACT_SDC_FILE) flow/common.tcl flow/abstract.tcl flow/liberty_buses.py,$(STAMPS)/place,$(BUILD)/abstract/$(LEVEL).lib,\
 	  $(OPENROAD) flow/abstract.tcl && python3 flow/liberty_buses.py $(BUILD)/abstract/$(LEVEL).lib)
 
-# Clock tree, routing and the final database, so far for the partition
+# Clock tree, routing and the final database
 cts: place
-	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/cts.tcl,$(STAMPS)/place,$(BUILD)/5_cts.odb,\
-	  $(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(CTS_SCRIPT) $(PARTITION_VIEW_LIBS),$(STAMPS)/place,$(BUILD)/5_cts.odb,\
+	  $(OPENROAD) $(CTS_SCRIPT))
 
 route: cts
-	$(call run_stage,route,flow/common.tcl flow/corners.tcl flow/route.tcl,$(STAMPS)/cts,$(BUILD)/6_route.odb,\
+	$(call run_stage,route,flow/common.tcl flow/corners.tcl flow/route.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/cts,$(BUILD)/6_route.odb,\
 	  $(OPENROAD) flow/route.tcl)
 
-final: route
-	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py,$(STAMPS)/route,$(BUILD)/final.gds,\
+# Timing ECO on the routed database with extracted parasitics
+eco: route
+	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/useful_skew.tcl,$(STAMPS)/route,$(BUILD)/6_eco.odb,\
+	  $(OPENROAD) flow/eco.tcl)
+
+# The top has no ECO stage yet, and its routing skips the repair at global route: its
+# hold repair there ran for over half an hour without converging
+FINAL_FROM := eco
+ifeq ($(LEVEL),hank_pdc)
+FINAL_FROM := route
+export GRT_REPAIR := 0
+endif
+final: $(FINAL_FROM)
+	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/$(FINAL_FROM),$(BUILD)/final.gds,\
 	  $(OPENROAD) flow/final.tcl)
 
-# Timing views of the routed partition, one corner a session
+# Hand-off views of the routed level, one corner a session
 views: final
-	$(call run_stage,views,$(ABSTRACT_SDC_FILE) flow/common.tcl flow/corners.tcl flow/views.tcl,$(STAMPS)/final,$(BUILD)/abstract/$(LEVEL)_ff.lib,\
-	  VIEW_CORNER=ss $(OPENROAD) flow/views.tcl && VIEW_CORNER=ff $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views,$(SDC_FILE) $(ABSTRACT_SDC_FILE) flow/common.tcl flow/corners.tcl flow/views.tcl flow/liberty_buses.py $(PARTITION_VIEW_LIBS),$(STAMPS)/final,$(BUILD)/abstract/$(LEVEL)_fast.lib,\
+	  VIEW_CORNER=ss $(OPENROAD) flow/views.tcl && VIEW_CORNER=tt $(OPENROAD) flow/views.tcl && \
+	  VIEW_CORNER=ff $(OPENROAD) flow/views.tcl)
 
 # CI: the partition through global placement, then the checks that must hold there
 place-ci:
@@ -167,3 +203,37 @@ ci:
 
 clean-level:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v
+
+# Sign-off from a clean checkout: both levels to GDS and views, signoff on each, then the
+# project's own checks on the final results. Every step runs even after one has failed,
+# and the target fails at the end if any did.
+SIGNOFF_LOGS := build/signoff/scripts
+# The views stage extracts the final database. Until it has run, the last routing extraction stands in.
+newest_spef = $$(ls -t build/$(1)/abstract/$(1).spef build/$(1)/6_eco.spef build/$(1)/6_route.spef 2>/dev/null | head -1)
+
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "$(1): $$result in $$(( $$(date +%s) - start )) s ($$(tail -1 $(SIGNOFF_LOGS)/$(1).log))" | tee -a $(SIGNOFF_LOGS)/summary.txt
+endef
+
+.PHONY: signoff
+signoff: export SCRIPTS_SCRATCH := $(SIGNOFF_LOGS)/work
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt
+	$(call signoff_step,channel_build,$(MAKE) final views LEVEL=hank_channel)
+	$(call signoff_step,top_build,$(MAKE) final views LEVEL=hank_pdc)
+	$(call signoff_step,channel_signoff,signoff run signoff/hank_channel.toml --out build/signoff/hank_channel)
+	$(call signoff_step,top_signoff,signoff run signoff/hank_pdc.toml --out build/signoff/hank_pdc)
+	$(call signoff_step,flat_timing,python3 scripts/flat_timing.py --work $(SIGNOFF_LOGS)/flat_timing)
+	$(call signoff_step,scan_channel,python3 scripts/scan_shift_sim.py build/hank_channel/final.v)
+	$(call signoff_step,scan_top,python3 scripts/scan_shift_sim.py build/hank_pdc/final.v --partition build/hank_channel/final.v)
+	$(call signoff_step,reset_xcheck,python3 scripts/reset_xcheck.py build/hank_pdc/final.v --partition build/hank_channel/final.v)
+	$(call signoff_step,cell_shares_channel,python3 scripts/cell_shares.py build/hank_channel/final.odb)
+	$(call signoff_step,cell_shares_top,python3 scripts/cell_shares.py build/hank_pdc/final.odb --partition build/hank_channel/final.odb)
+	$(call signoff_step,clock_slew_channel,spef=$(call newest_spef,hank_channel); \
+	  DATABASE=build/hank_channel/final.odb SPEF_SS=$$spef SPEF_FF=$$spef $(OPENROAD) scripts/clock_slew.tcl)
+	$(call signoff_step,clock_slew_top,spef=$(call newest_spef,hank_pdc); \
+	  DATABASE=build/hank_pdc/final.odb SPEF_SS=$$spef SPEF_FF=$$spef $(OPENROAD) scripts/clock_slew.tcl)
+	$(call signoff_step,power_ratios,python3 scripts/power_ratios.py)
+	@echo "summary in $(SIGNOFF_LOGS)/summary.txt"; ! grep -q FAILED $(SIGNOFF_LOGS)/summary.txt

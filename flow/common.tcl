@@ -6,7 +6,7 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set reports $out/reports
 file mkdir $reports
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # SS corner, all three Vt; SLVT stays for repair only
 set liberty_files {}

@@ -26,6 +26,11 @@ endif
 ifeq ($(LEVEL),hank_channel)
 CORE_UTILIZATION := 54
 ASPECT_RATIO := 1.5
+# Set empty so that a partition build nested in the top's does not inherit the top's values
+WEST_BAND :=
+NORTH_STRIP :=
+PARTITION_CHANNEL :=
+OUTLINE_RATIO :=
 MACRO_HALO := 2.0
 else
 WEST_BAND := 30

@@ -1,20 +1,35 @@
 # SS and FF corners for the stages after placement, and their timing reports
 
-# Standard cells at both corners; the SRAMs and any partition view have a single view,
-# which serves both
+# Standard cells at each corner; the SRAMs have a single view, which serves all
 proc read_corner_libraries {{corners {ss ff}}} {
   define_corners {*}$corners
   source $::platform/liberty_suppressions.tcl
   foreach lib $::liberty_files {
     set single [expr {[string first _SS_ [file tail $lib]] < 0}]
+    set partition [expr {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne "" && $lib in $::env(EXTRA_LIBS)}]
     foreach corner $corners {
-      if {$single} {
+      if {$partition} {
+        read_liberty -corner $corner [partition_view $lib $corner]
+      } elseif {$single} {
         read_liberty -corner $corner $lib
       } else {
         read_liberty -corner $corner [string map [list _SS_ _[string toupper $corner]_] $lib]
       }
     }
   }
+}
+
+# At the top, a partition's routed view of each corner stands in for its placed view
+proc partition_view {lib corner} {
+  set base [file rootname [file tail $lib]]
+  set names [dict get {ss {slow ss} tt {typical tt} ff {fast ff}} $corner]
+  foreach name $names {
+    set view [file join $::env(PARTITION_VIEWS) ${base}_$name.lib]
+    if {[file exists $view]} {
+      return $view
+    }
+  }
+  error "no $corner view of $base in $::env(PARTITION_VIEWS)"
 }
 
 proc append_line {report text} {

@@ -11,7 +11,11 @@ if {[info exists ::env(FILL_CELLS)]} {
   set fill_cells $::env(FILL_CELLS)
 }
 
-read_db $out/6_route.odb
+if {$level eq "hank_pdc"} {
+  read_db $out/6_route.odb
+} else {
+  read_db $out/6_eco.odb
+}
 read_libraries
 
 # Net names
@@ -90,7 +94,11 @@ set cell_gds {}
 foreach vt {R L SL} {
   lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+set stream_options {}
+if {$level eq "hank_pdc"} {
+  lappend stream_options -rd macro_gds=$::env(PARTITION_GDS)
+}
 exec klayout -zz -r flow/stream_gds.py \
   -rd def_file=$out/final.def -rd gds=$out/final.gds -rd top=$level -rd platform=$platform \
-  -rd lefs=[join $lef_files] -rd cell_gds=[join $cell_gds] -rd allow_empty=fakeram.* \
+  -rd lefs=[join $lef_files] -rd cell_gds=[join $cell_gds] -rd allow_empty=fakeram.* {*}$stream_options \
   >@ stdout 2>@ stderr

@@ -1,6 +1,6 @@
 # Streams the routed DEF to GDS with the platform's cell layouts, cells kept as instances.
 # Run: klayout -zz -r flow/stream_gds.py -rd def_file=... -rd gds=... -rd top=... -rd platform=...
-#      -rd lefs="..." -rd cell_gds="..." [-rd allow_empty=REGEX]
+#      -rd lefs="..." -rd cell_gds="..." [-rd allow_empty=REGEX] [-rd macro_gds="..."]
 
 import re
 import sys
@@ -31,6 +31,29 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_gds.split():  # noqa: F821
     layout.read(path)
+
+# A hardened block's own layout replaces its LEF abstract. Cells that the layout holds
+# already (standard cells, vias) are kept, and the block's copies of them are skipped.
+skip_known = pya.LoadLayoutOptions()
+skip_known.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for path in (macro_gds.split() if "macro_gds" in globals() else []):  # noqa: F821
+    block = pya.Layout()
+    block.read(path)
+    block_name = block.top_cell().name
+    if not layout.has_cell(block_name):
+        print(f"[ERROR] {path} holds {block_name}, which the DEF does not place")
+        sys.exit(1)
+    abstract = layout.cell(block_name)
+    abstract.name = f"{block_name}_abstract"
+    layout.read(path, skip_known)
+    full = layout.cell(block_name)
+    for parent in list(abstract.each_parent_cell()):
+        parent_cell = layout.cell(parent)
+        for inst in list(parent_cell.each_inst()):
+            if inst.cell_index == abstract.cell_index():
+                inst.cell_index = full.cell_index()
+    layout.delete_cell(abstract.cell_index())
+    print(f"[INFO] {block_name} from {path}")
 
 # Pins on the drawn datatype as well as the pin datatype. The KLayout deck reads metal on
 # datatype 0 only, and the pin shapes stand for the wire stubs under them.

@@ -105,7 +105,6 @@ foreach module $::env(BLACKBOX_MODULES) {
   }
 }
 
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y

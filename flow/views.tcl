@@ -1,31 +1,69 @@
-# Views of the routed partition for the top: abstract LEF and the Liberty of one corner
+# Hand-off views of a routed level: LEF, GDS, netlist, SPEF and SDC, and the Liberty of one corner
 
 source flow/common.tcl
 source flow/corners.tcl
 
-# One corner a session. With both loaded, the FF view would get the SS clock-to-output
-# and hide hold misses at the top.
+# One corner a session. With several loaded, the fast view would get the slow clock-to-output
+# and hide hold misses at the level above.
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
+set corner_names {ss slow tt typical ff fast}
+if {![dict exists $corner_names $corner]} {
+  error "VIEW_CORNER must be one of [dict keys $corner_names]"
+}
+
+set views $out/abstract
+file mkdir $views
+set spef $views/$level.spef
 
 read_db $out/final.odb
 read_corner_libraries [list $corner]
 set ::clock_tree_built 1
-read_sdc $::env(ABSTRACT_SDC_FILE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-file mkdir $out/abstract
-set lef $out/abstract/$level.lef
-set lib $out/abstract/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner $lib
-set views [list $lib]
+# View constraints
+# write_timing_model would count a driving cell's delay into every arc (about 25 ps), so
+# set_driving_cell is left out of the SDC that the views are written from.
+set view_sdc $views/${level}_view.sdc
+set source [open $::env(ABSTRACT_SDC_FILE)]
+set sink [open $view_sdc w]
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $sink $line
+  }
+}
+close $source
+close $sink
+read_sdc $view_sdc
+
+# Parasitics
+# extract_parasitics alone leaves the timer without wires, so the SPEF is read back.
+# The platform has one set of extraction rules, so the SS session writes it for all corners.
+if {$corner eq "ss" || ![file exists $spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
+
+set lib $views/${level}_[dict get $corner_names $corner].lib
+write_timing_model -library_name ${level}_[dict get $corner_names $corner] $lib
+set escaped [list $lib]
+
+# Corner-free views, once
 if {$corner eq "ss"} {
+  set lef $views/$level.lef
   write_abstract_lef -bloat_occupied_layers $lef
-  lappend views $lef
+  lappend escaped $lef
+  file copy -force $out/final.gds $views/$level.gds
+  file copy -force $out/final.v $views/$level.v
+
+  # The hand-off SDC is the level's own, driving cells included
+  unset -nocomplain ::timing_view
+  read_sdc $::env(SDC_FILE)
+  write_sdc -no_timestamp $views/$level.sdc
 }
 
 # Both writers escape bus bits (in_data\[0\]); plain brackets make them bus bits again
-foreach view $views {
+foreach view $escaped {
   set handle [open $view]
   set text [read $handle]
   close $handle

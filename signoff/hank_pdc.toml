@@ -70,92 +70,112 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after global placement"
 
-# Bump feed points: an estimate for an outline of about 583 x 198 um, until the top's grid is drawn.
-# VDD bumps sit on a 50 um grid from (25, 25) and VSS bumps 25 um off in both axes. Each bump gets
-# a point at its centre and 6 um to either side, across the M9 straps under its 16 um pad.
+# Bump feed points of the drawn grid on the 628.56 x 209.52 um die, written by
+# 'openroad -python -exit flow/bumps.py build/hank_pdc/final.odb OUT'. Each rail's bumps are
+# 50 um apart, VSS 25 um off VDD in both axes, with VDD bumps centred on VDD M9 straps.
+# Each bump feeds the M9 straps under its 16 um pad at its centre and 6 um to either side.
 [power]
 sources.VDD = [
-    ["M9", 19.0, 25.0], ["M9", 25.0, 25.0], ["M9", 31.0, 25.0],
-    ["M9", 69.0, 25.0], ["M9", 75.0, 25.0], ["M9", 81.0, 25.0],
-    ["M9", 119.0, 25.0], ["M9", 125.0, 25.0], ["M9", 131.0, 25.0],
-    ["M9", 169.0, 25.0], ["M9", 175.0, 25.0], ["M9", 181.0, 25.0],
-    ["M9", 219.0, 25.0], ["M9", 225.0, 25.0], ["M9", 231.0, 25.0],
-    ["M9", 269.0, 25.0], ["M9", 275.0, 25.0], ["M9", 281.0, 25.0],
-    ["M9", 319.0, 25.0], ["M9", 325.0, 25.0], ["M9", 331.0, 25.0],
-    ["M9", 369.0, 25.0], ["M9", 375.0, 25.0], ["M9", 381.0, 25.0],
-    ["M9", 419.0, 25.0], ["M9", 425.0, 25.0], ["M9", 431.0, 25.0],
-    ["M9", 469.0, 25.0], ["M9", 475.0, 25.0], ["M9", 481.0, 25.0],
-    ["M9", 519.0, 25.0], ["M9", 525.0, 25.0], ["M9", 531.0, 25.0],
-    ["M9", 569.0, 25.0], ["M9", 575.0, 25.0], ["M9", 581.0, 25.0],
-    ["M9", 19.0, 75.0], ["M9", 25.0, 75.0], ["M9", 31.0, 75.0],
-    ["M9", 69.0, 75.0], ["M9", 75.0, 75.0], ["M9", 81.0, 75.0],
-    ["M9", 119.0, 75.0], ["M9", 125.0, 75.0], ["M9", 131.0, 75.0],
-    ["M9", 169.0, 75.0], ["M9", 175.0, 75.0], ["M9", 181.0, 75.0],
-    ["M9", 219.0, 75.0], ["M9", 225.0, 75.0], ["M9", 231.0, 75.0],
-    ["M9", 269.0, 75.0], ["M9", 275.0, 75.0], ["M9", 281.0, 75.0],
-    ["M9", 319.0, 75.0], ["M9", 325.0, 75.0], ["M9", 331.0, 75.0],
-    ["M9", 369.0, 75.0], ["M9", 375.0, 75.0], ["M9", 381.0, 75.0],
-    ["M9", 419.0, 75.0], ["M9", 425.0, 75.0], ["M9", 431.0, 75.0],
-    ["M9", 469.0, 75.0], ["M9", 475.0, 75.0], ["M9", 481.0, 75.0],
-    ["M9", 519.0, 75.0], ["M9", 525.0, 75.0], ["M9", 531.0, 75.0],
-    ["M9", 569.0, 75.0], ["M9", 575.0, 75.0], ["M9", 581.0, 75.0],
-    ["M9", 19.0, 125.0], ["M9", 25.0, 125.0], ["M9", 31.0, 125.0],
-    ["M9", 69.0, 125.0], ["M9", 75.0, 125.0], ["M9", 81.0, 125.0],
-    ["M9", 119.0, 125.0], ["M9", 125.0, 125.0], ["M9", 131.0, 125.0],
-    ["M9", 169.0, 125.0], ["M9", 175.0, 125.0], ["M9", 181.0, 125.0],
-    ["M9", 219.0, 125.0], ["M9", 225.0, 125.0], ["M9", 231.0, 125.0],
-    ["M9", 269.0, 125.0], ["M9", 275.0, 125.0], ["M9", 281.0, 125.0],
-    ["M9", 319.0, 125.0], ["M9", 325.0, 125.0], ["M9", 331.0, 125.0],
-    ["M9", 369.0, 125.0], ["M9", 375.0, 125.0], ["M9", 381.0, 125.0],
-    ["M9", 419.0, 125.0], ["M9", 425.0, 125.0], ["M9", 431.0, 125.0],
-    ["M9", 469.0, 125.0], ["M9", 475.0, 125.0], ["M9", 481.0, 125.0],
-    ["M9", 519.0, 125.0], ["M9", 525.0, 125.0], ["M9", 531.0, 125.0],
-    ["M9", 569.0, 125.0], ["M9", 575.0, 125.0], ["M9", 581.0, 125.0],
-    ["M9", 19.0, 175.0], ["M9", 25.0, 175.0], ["M9", 31.0, 175.0],
-    ["M9", 69.0, 175.0], ["M9", 75.0, 175.0], ["M9", 81.0, 175.0],
-    ["M9", 119.0, 175.0], ["M9", 125.0, 175.0], ["M9", 131.0, 175.0],
-    ["M9", 169.0, 175.0], ["M9", 175.0, 175.0], ["M9", 181.0, 175.0],
-    ["M9", 219.0, 175.0], ["M9", 225.0, 175.0], ["M9", 231.0, 175.0],
-    ["M9", 269.0, 175.0], ["M9", 275.0, 175.0], ["M9", 281.0, 175.0],
-    ["M9", 319.0, 175.0], ["M9", 325.0, 175.0], ["M9", 331.0, 175.0],
-    ["M9", 369.0, 175.0], ["M9", 375.0, 175.0], ["M9", 381.0, 175.0],
-    ["M9", 419.0, 175.0], ["M9", 425.0, 175.0], ["M9", 431.0, 175.0],
-    ["M9", 469.0, 175.0], ["M9", 475.0, 175.0], ["M9", 481.0, 175.0],
-    ["M9", 519.0, 175.0], ["M9", 525.0, 175.0], ["M9", 531.0, 175.0],
-    ["M9", 569.0, 175.0], ["M9", 575.0, 175.0], ["M9", 581.0, 175.0],
+    ["M9", 13.520, 11.260], ["M9", 13.520, 17.260], ["M9", 13.520, 23.260],
+    ["M9", 63.520, 11.260], ["M9", 63.520, 17.260], ["M9", 63.520, 23.260],
+    ["M9", 113.520, 11.260], ["M9", 113.520, 17.260], ["M9", 113.520, 23.260],
+    ["M9", 163.520, 11.260], ["M9", 163.520, 17.260], ["M9", 163.520, 23.260],
+    ["M9", 213.520, 11.260], ["M9", 213.520, 17.260], ["M9", 213.520, 23.260],
+    ["M9", 263.520, 11.260], ["M9", 263.520, 17.260], ["M9", 263.520, 23.260],
+    ["M9", 313.520, 11.260], ["M9", 313.520, 17.260], ["M9", 313.520, 23.260],
+    ["M9", 363.520, 11.260], ["M9", 363.520, 17.260], ["M9", 363.520, 23.260],
+    ["M9", 413.520, 11.260], ["M9", 413.520, 17.260], ["M9", 413.520, 23.260],
+    ["M9", 463.520, 11.260], ["M9", 463.520, 17.260], ["M9", 463.520, 23.260],
+    ["M9", 513.520, 11.260], ["M9", 513.520, 17.260], ["M9", 513.520, 23.260],
+    ["M9", 563.520, 11.260], ["M9", 563.520, 17.260], ["M9", 563.520, 23.260],
+    ["M9", 613.520, 11.260], ["M9", 613.520, 17.260], ["M9", 613.520, 23.260],
+    ["M9", 13.520, 61.260], ["M9", 13.520, 67.260], ["M9", 13.520, 73.260],
+    ["M9", 63.520, 61.260], ["M9", 63.520, 67.260], ["M9", 63.520, 73.260],
+    ["M9", 113.520, 61.260], ["M9", 113.520, 67.260], ["M9", 113.520, 73.260],
+    ["M9", 163.520, 61.260], ["M9", 163.520, 67.260], ["M9", 163.520, 73.260],
+    ["M9", 213.520, 61.260], ["M9", 213.520, 67.260], ["M9", 213.520, 73.260],
+    ["M9", 263.520, 61.260], ["M9", 263.520, 67.260], ["M9", 263.520, 73.260],
+    ["M9", 313.520, 61.260], ["M9", 313.520, 67.260], ["M9", 313.520, 73.260],
+    ["M9", 363.520, 61.260], ["M9", 363.520, 67.260], ["M9", 363.520, 73.260],
+    ["M9", 413.520, 61.260], ["M9", 413.520, 67.260], ["M9", 413.520, 73.260],
+    ["M9", 463.520, 61.260], ["M9", 463.520, 67.260], ["M9", 463.520, 73.260],
+    ["M9", 513.520, 61.260], ["M9", 513.520, 67.260], ["M9", 513.520, 73.260],
+    ["M9", 563.520, 61.260], ["M9", 563.520, 67.260], ["M9", 563.520, 73.260],
+    ["M9", 613.520, 61.260], ["M9", 613.520, 67.260], ["M9", 613.520, 73.260],
+    ["M9", 13.520, 111.260], ["M9", 13.520, 117.260], ["M9", 13.520, 123.260],
+    ["M9", 63.520, 111.260], ["M9", 63.520, 117.260], ["M9", 63.520, 123.260],
+    ["M9", 113.520, 111.260], ["M9", 113.520, 117.260], ["M9", 113.520, 123.260],
+    ["M9", 163.520, 111.260], ["M9", 163.520, 117.260], ["M9", 163.520, 123.260],
+    ["M9", 213.520, 111.260], ["M9", 213.520, 117.260], ["M9", 213.520, 123.260],
+    ["M9", 263.520, 111.260], ["M9", 263.520, 117.260], ["M9", 263.520, 123.260],
+    ["M9", 313.520, 111.260], ["M9", 313.520, 117.260], ["M9", 313.520, 123.260],
+    ["M9", 363.520, 111.260], ["M9", 363.520, 117.260], ["M9", 363.520, 123.260],
+    ["M9", 413.520, 111.260], ["M9", 413.520, 117.260], ["M9", 413.520, 123.260],
+    ["M9", 463.520, 111.260], ["M9", 463.520, 117.260], ["M9", 463.520, 123.260],
+    ["M9", 513.520, 111.260], ["M9", 513.520, 117.260], ["M9", 513.520, 123.260],
+    ["M9", 563.520, 111.260], ["M9", 563.520, 117.260], ["M9", 563.520, 123.260],
+    ["M9", 613.520, 111.260], ["M9", 613.520, 117.260], ["M9", 613.520, 123.260],
+    ["M9", 13.520, 161.260], ["M9", 13.520, 167.260], ["M9", 13.520, 173.260],
+    ["M9", 63.520, 161.260], ["M9", 63.520, 167.260], ["M9", 63.520, 173.260],
+    ["M9", 113.520, 161.260], ["M9", 113.520, 167.260], ["M9", 113.520, 173.260],
+    ["M9", 163.520, 161.260], ["M9", 163.520, 167.260], ["M9", 163.520, 173.260],
+    ["M9", 213.520, 161.260], ["M9", 213.520, 167.260], ["M9", 213.520, 173.260],
+    ["M9", 263.520, 161.260], ["M9", 263.520, 167.260], ["M9", 263.520, 173.260],
+    ["M9", 313.520, 161.260], ["M9", 313.520, 167.260], ["M9", 313.520, 173.260],
+    ["M9", 363.520, 161.260], ["M9", 363.520, 167.260], ["M9", 363.520, 173.260],
+    ["M9", 413.520, 161.260], ["M9", 413.520, 167.260], ["M9", 413.520, 173.260],
+    ["M9", 463.520, 161.260], ["M9", 463.520, 167.260], ["M9", 463.520, 173.260],
+    ["M9", 513.520, 161.260], ["M9", 513.520, 167.260], ["M9", 513.520, 173.260],
+    ["M9", 563.520, 161.260], ["M9", 563.520, 167.260], ["M9", 563.520, 173.260],
+    ["M9", 613.520, 161.260], ["M9", 613.520, 167.260], ["M9", 613.520, 173.260],
 ]
 sources.VSS = [
-    ["M9", 44.0, 50.0], ["M9", 50.0, 50.0], ["M9", 56.0, 50.0],
-    ["M9", 94.0, 50.0], ["M9", 100.0, 50.0], ["M9", 106.0, 50.0],
-    ["M9", 144.0, 50.0], ["M9", 150.0, 50.0], ["M9", 156.0, 50.0],
-    ["M9", 194.0, 50.0], ["M9", 200.0, 50.0], ["M9", 206.0, 50.0],
-    ["M9", 244.0, 50.0], ["M9", 250.0, 50.0], ["M9", 256.0, 50.0],
-    ["M9", 294.0, 50.0], ["M9", 300.0, 50.0], ["M9", 306.0, 50.0],
-    ["M9", 344.0, 50.0], ["M9", 350.0, 50.0], ["M9", 356.0, 50.0],
-    ["M9", 394.0, 50.0], ["M9", 400.0, 50.0], ["M9", 406.0, 50.0],
-    ["M9", 444.0, 50.0], ["M9", 450.0, 50.0], ["M9", 456.0, 50.0],
-    ["M9", 494.0, 50.0], ["M9", 500.0, 50.0], ["M9", 506.0, 50.0],
-    ["M9", 544.0, 50.0], ["M9", 550.0, 50.0], ["M9", 556.0, 50.0],
-    ["M9", 44.0, 100.0], ["M9", 50.0, 100.0], ["M9", 56.0, 100.0],
-    ["M9", 94.0, 100.0], ["M9", 100.0, 100.0], ["M9", 106.0, 100.0],
-    ["M9", 144.0, 100.0], ["M9", 150.0, 100.0], ["M9", 156.0, 100.0],
-    ["M9", 194.0, 100.0], ["M9", 200.0, 100.0], ["M9", 206.0, 100.0],
-    ["M9", 244.0, 100.0], ["M9", 250.0, 100.0], ["M9", 256.0, 100.0],
-    ["M9", 294.0, 100.0], ["M9", 300.0, 100.0], ["M9", 306.0, 100.0],
-    ["M9", 344.0, 100.0], ["M9", 350.0, 100.0], ["M9", 356.0, 100.0],
-    ["M9", 394.0, 100.0], ["M9", 400.0, 100.0], ["M9", 406.0, 100.0],
-    ["M9", 444.0, 100.0], ["M9", 450.0, 100.0], ["M9", 456.0, 100.0],
-    ["M9", 494.0, 100.0], ["M9", 500.0, 100.0], ["M9", 506.0, 100.0],
-    ["M9", 544.0, 100.0], ["M9", 550.0, 100.0], ["M9", 556.0, 100.0],
-    ["M9", 44.0, 150.0], ["M9", 50.0, 150.0], ["M9", 56.0, 150.0],
-    ["M9", 94.0, 150.0], ["M9", 100.0, 150.0], ["M9", 106.0, 150.0],
-    ["M9", 144.0, 150.0], ["M9", 150.0, 150.0], ["M9", 156.0, 150.0],
-    ["M9", 194.0, 150.0], ["M9", 200.0, 150.0], ["M9", 206.0, 150.0],
-    ["M9", 244.0, 150.0], ["M9", 250.0, 150.0], ["M9", 256.0, 150.0],
-    ["M9", 294.0, 150.0], ["M9", 300.0, 150.0], ["M9", 306.0, 150.0],
-    ["M9", 344.0, 150.0], ["M9", 350.0, 150.0], ["M9", 356.0, 150.0],
-    ["M9", 394.0, 150.0], ["M9", 400.0, 150.0], ["M9", 406.0, 150.0],
-    ["M9", 444.0, 150.0], ["M9", 450.0, 150.0], ["M9", 456.0, 150.0],
-    ["M9", 494.0, 150.0], ["M9", 500.0, 150.0], ["M9", 506.0, 150.0],
-    ["M9", 544.0, 150.0], ["M9", 550.0, 150.0], ["M9", 556.0, 150.0],
+    ["M9", 35.320, 36.260], ["M9", 35.320, 42.260], ["M9", 35.320, 48.260],
+    ["M9", 85.320, 36.260], ["M9", 85.320, 42.260], ["M9", 85.320, 48.260],
+    ["M9", 135.320, 36.260], ["M9", 135.320, 42.260], ["M9", 135.320, 48.260],
+    ["M9", 185.320, 36.260], ["M9", 185.320, 42.260], ["M9", 185.320, 48.260],
+    ["M9", 235.320, 36.260], ["M9", 235.320, 42.260], ["M9", 235.320, 48.260],
+    ["M9", 285.320, 36.260], ["M9", 285.320, 42.260], ["M9", 285.320, 48.260],
+    ["M9", 335.320, 36.260], ["M9", 335.320, 42.260], ["M9", 335.320, 48.260],
+    ["M9", 385.320, 36.260], ["M9", 385.320, 42.260], ["M9", 385.320, 48.260],
+    ["M9", 435.320, 36.260], ["M9", 435.320, 42.260], ["M9", 435.320, 48.260],
+    ["M9", 485.320, 36.260], ["M9", 485.320, 42.260], ["M9", 485.320, 48.260],
+    ["M9", 535.320, 36.260], ["M9", 535.320, 42.260], ["M9", 535.320, 48.260],
+    ["M9", 585.320, 36.260], ["M9", 585.320, 42.260], ["M9", 585.320, 48.260],
+    ["M9", 35.320, 86.260], ["M9", 35.320, 92.260], ["M9", 35.320, 98.260],
+    ["M9", 85.320, 86.260], ["M9", 85.320, 92.260], ["M9", 85.320, 98.260],
+    ["M9", 135.320, 86.260], ["M9", 135.320, 92.260], ["M9", 135.320, 98.260],
+    ["M9", 185.320, 86.260], ["M9", 185.320, 92.260], ["M9", 185.320, 98.260],
+    ["M9", 235.320, 86.260], ["M9", 235.320, 92.260], ["M9", 235.320, 98.260],
+    ["M9", 285.320, 86.260], ["M9", 285.320, 92.260], ["M9", 285.320, 98.260],
+    ["M9", 335.320, 86.260], ["M9", 335.320, 92.260], ["M9", 335.320, 98.260],
+    ["M9", 385.320, 86.260], ["M9", 385.320, 92.260], ["M9", 385.320, 98.260],
+    ["M9", 435.320, 86.260], ["M9", 435.320, 92.260], ["M9", 435.320, 98.260],
+    ["M9", 485.320, 86.260], ["M9", 485.320, 92.260], ["M9", 485.320, 98.260],
+    ["M9", 535.320, 86.260], ["M9", 535.320, 92.260], ["M9", 535.320, 98.260],
+    ["M9", 585.320, 86.260], ["M9", 585.320, 92.260], ["M9", 585.320, 98.260],
+    ["M9", 35.320, 136.260], ["M9", 35.320, 142.260], ["M9", 35.320, 148.260],
+    ["M9", 85.320, 136.260], ["M9", 85.320, 142.260], ["M9", 85.320, 148.260],
+    ["M9", 135.320, 136.260], ["M9", 135.320, 142.260], ["M9", 135.320, 148.260],
+    ["M9", 185.320, 136.260], ["M9", 185.320, 142.260], ["M9", 185.320, 148.260],
+    ["M9", 235.320, 136.260], ["M9", 235.320, 142.260], ["M9", 235.320, 148.260],
+    ["M9", 285.320, 136.260], ["M9", 285.320, 142.260], ["M9", 285.320, 148.260],
+    ["M9", 335.320, 136.260], ["M9", 335.320, 142.260], ["M9", 335.320, 148.260],
+    ["M9", 385.320, 136.260], ["M9", 385.320, 142.260], ["M9", 385.320, 148.260],
+    ["M9", 435.320, 136.260], ["M9", 435.320, 142.260], ["M9", 435.320, 148.260],
+    ["M9", 485.320, 136.260], ["M9", 485.320, 142.260], ["M9", 485.320, 148.260],
+    ["M9", 535.320, 136.260], ["M9", 535.320, 142.260], ["M9", 535.320, 148.260],
+    ["M9", 585.320, 136.260], ["M9", 585.320, 142.260], ["M9", 585.320, 148.260],
+    ["M9", 35.320, 186.260], ["M9", 35.320, 192.260], ["M9", 35.320, 198.260],
+    ["M9", 85.320, 186.260], ["M9", 85.320, 192.260], ["M9", 85.320, 198.260],
+    ["M9", 135.320, 186.260], ["M9", 135.320, 192.260], ["M9", 135.320, 198.260],
+    ["M9", 185.320, 186.260], ["M9", 185.320, 192.260], ["M9", 185.320, 198.260],
+    ["M9", 235.320, 186.260], ["M9", 235.320, 192.260], ["M9", 235.320, 198.260],
+    ["M9", 285.320, 186.260], ["M9", 285.320, 192.260], ["M9", 285.320, 198.260],
+    ["M9", 335.320, 186.260], ["M9", 335.320, 192.260], ["M9", 335.320, 198.260],
+    ["M9", 385.320, 186.260], ["M9", 385.320, 192.260], ["M9", 385.320, 198.260],
+    ["M9", 435.320, 186.260], ["M9", 435.320, 192.260], ["M9", 435.320, 198.260],
+    ["M9", 485.320, 186.260], ["M9", 485.320, 192.260], ["M9", 485.320, 198.260],
+    ["M9", 535.320, 186.260], ["M9", 535.320, 192.260], ["M9", 535.320, 198.260],
+    ["M9", 585.320, 186.260], ["M9", 585.320, 192.260], ["M9", 585.320, 198.260],
 ]

@@ -1,0 +1,56 @@
+Top clock tree and routing
+==========================
+
+Run T6 took the top from placement to a filled, routed database and a GDS with the
+partition's layout merged in, with the new ``cts``, ``route`` and ``final`` stages of
+``hank_pdc`` and eight threads. It placed run R2's partition (``build/r2_channel``, the
+routed partition before the RTL change of R3), timed by views that the current
+``views.tcl`` wrote from R2's final database. Routing itself is clean, and timing is
+far from closed.
+
+=================================  ==============================================
+Stage                              Result
+=================================  ==============================================
+clock tree                         1,142 buffers, worst clock slew 82.6 ps (SS, placement)
+global route, M2 to M7             no overflow (M2 19.1%, M4 18.6%, M6 14.9%)
+detailed route                     0 markers after 65 minutes
+antenna                            no violation
+GDS                                partition GDS merged, its via cells matched by name
+=================================  ==============================================
+
+Sign-off's layout checks (placement, macros, grid, routing, antenna, corners,
+parasitics) passed every item on this database. Timing did not:
+
+=====================  ======================  ======================================
+Check                  Result                  Worst
+=====================  ======================  ======================================
+setup, func, SS        -182.2 ps, 280 ends     ingress ``count_q`` into a clock-gate enable
+hold, func, FF         -46.3 ps, 712 ends      ``s_axis_in2_tdata[0]`` into its pin register
+data slew, SS          432 pins over 320 ps    the same clock-gate enable, 827 ps
+port skew, SS          74 ps (limit 44 ps)     240 of 352 port registers
+clock slew, TT         73.4 ps (limit 60 ps)   one pin
+=====================  ======================  ======================================
+
+The causes are known. The top's repair at global route was switched off (``GRT_REPAIR
+= 0``), because its hold repair there ran for over half an hour without converging, and
+the top has no ECO stage, so no slew, setup or hold repair ran after the tree. The
+tree itself is deep and uneven. It balances the top's registers to the partitions'
+registers (mean 264 ps behind the partition pin, read from the SS view and R2's route
+report), but it does so by delaying the top's own tree: the mean register arrival is
+563 ps at SS, from 108 to 727 ps, and the four root gates stayed above their
+partitions instead of at the ``clk_core`` root, because their reset and enable paths
+missed setup by 382 ps when they were moved there. ``reports/5_clock_balance.rpt``::
+
+    Partition view (SS): clock tree path 188.5 to 291.1 ps, insertion taken as 264.3 ps
+    Mean register arrival ss: clk_core 537.1 ps, clk_cfg 549.0 ps
+    u_channel0 281.7   u_channel1 263.3   u_channel2 265.6   u_channel3 292.2  (SS pin)
+
+The next run needs the root gates at the root so that the partitions are clocked
+early and the top's own tree can stay shallow, a slew repair of the ingress
+enable logic, and a top ECO stage for hold at the ports. The ``scan_in`` budget into
+``u_channel1`` (-39.9 ps at TT) also needs the SDC to allow for the partition's pin
+register being clocked ahead of the mean. DRC, LVS, IR drop and power were not run
+on T6.
+
+Stage times on eight threads, on a shared machine: cts 451 s, route 4,522 s, final
+70 s, views 143 s.
