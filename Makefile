@@ -136,15 +136,15 @@ eco: route
 	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/useful_skew.tcl,$(STAMPS)/route,$(BUILD)/6_eco.odb,\
 	  $(OPENROAD) flow/eco.tcl)
 
-# The top has no ECO stage yet, and its routing skips the repair at global route: its
-# hold repair there ran for over half an hour without converging
-FINAL_FROM := eco
+# The ECO stage is kept out of the chain: its detailed route stops on a pin that the
+# routed database gives no access point (DRT-1231), however few nets change.
+# The top's routing skips the repair at global route, whose hold repair ran for over
+# half an hour without converging.
 ifeq ($(LEVEL),hank_pdc)
-FINAL_FROM := route
 export GRT_REPAIR := 0
 endif
-final: $(FINAL_FROM)
-	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/$(FINAL_FROM),$(BUILD)/final.gds,\
+final: route
+	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/route,$(BUILD)/final.gds,\
 	  $(OPENROAD) flow/final.tcl)
 
 # Hand-off views of the routed level, one corner a session

@@ -5,7 +5,7 @@ source flow/corners.tcl
 
 set sdc $::env(SDC_FILE)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set clock_layers [expr {[info exists ::env(MIN_CLOCK_ROUTING_LAYER)] ? $::env(MIN_CLOCK_ROUTING_LAYER) : "M4"}]-$::env(MAX_ROUTING_LAYER)
 
@@ -48,9 +48,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair: setup in func, then hold with scan_en free
-# Setup repair only sizes and swaps cells. The buffering and unbuffering moves build
-# trees from the global routes, and those of nets routed in detail can be incomplete,
-# which stops the tool (RSZ-0074).
+# Setup repair only swaps Vt, which keeps every footprint, pin and wire. The buffering
+# moves build trees from global routes, which are incomplete for nets routed in detail
+# (RSZ-0074), and a rerouted net whose sink sits among old wires can find no access to
+# it (DRT-1231). Hold buffers go in only where hold fails outright.
 global_route -start_incremental
 read_sdc $::env(FUNC_SDC_FILE)
 source flow/useful_skew.tcl
@@ -64,7 +65,7 @@ if {[llength $skew_nets]} {
   }
 }
 report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 >> $report
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
@@ -72,7 +73,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth] != [[$inst getMaster] getWidth]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -102,7 +103,7 @@ set row_reach [expr {[$block getDbUnitsPerMicron] / 8}]
 set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] && $inst ni $changed} {
     continue
   }
   set box [$inst getBBox]
@@ -133,6 +134,7 @@ foreach inst [$block getInsts] {
 foreach net $skew_nets {
   dict set touched [$net getName] $net
 }
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -143,17 +145,7 @@ append_line $report "\nECO: [llength $changed] new or resized cells, [dict size 
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # Detailed route of the rebuilt nets, antennas checked again
-# Should a pin of an untouched net lose its access (DRT-1231), every signal wire is
-# routed again from the guides
-if {[catch {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  append_line $report "detailed route of the changed nets stopped ($message), so every net was routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
+detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
   repair_antennas -iterations 3 -ratio_margin 20

@@ -11,11 +11,7 @@ if {[info exists ::env(FILL_CELLS)]} {
   set fill_cells $::env(FILL_CELLS)
 }
 
-if {$level eq "hank_pdc"} {
-  read_db $out/6_route.odb
-} else {
-  read_db $out/6_eco.odb
-}
+read_db $out/6_route.odb
 read_libraries
 
 # Net names

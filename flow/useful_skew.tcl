@@ -2,8 +2,8 @@
 #
 # A register that launches many failing paths takes its clock from an earlier net of the
 # ungated tree. The shift is bounded by the setup slack of the paths that end at the
-# register and by the FF hold slack of the paths that start at it, less a margin that
-# the hold repair afterwards need not make up.
+# register and by the FF hold slack of the paths that start at it, so that no hold
+# buffer is needed afterwards.
 
 proc skew_arrival_ps {pin_name corner} {
   set pin [get_pins $pin_name]
@@ -72,7 +72,7 @@ foreach {clock_pin count} $ranked {
   set now [skew_arrival_ps $clock_pin ss]
   set need [expr {$skew_margin - [skew_worst_slack_ps -path_delay max -scenes ss -from [get_pins $clock_pin]]}]
   set room_setup [expr {[skew_worst_slack_ps -path_delay max -scenes ss -to [get_cells $register]] - $skew_margin}]
-  set room_hold [expr {[skew_worst_slack_ps -path_delay min -scenes ff -from [get_pins $clock_pin]] + 10.0}]
+  set room_hold [expr {[skew_worst_slack_ps -path_delay min -scenes ff -from [get_pins $clock_pin]] - 2.0}]
   set shift [expr {min($need, $room_setup, $room_hold / 0.6)}]
   if {$shift < 5.0} {
     puts [format "useful skew: %s left, %d failing paths, room %.1f ps setup and %.1f ps hold" \
