@@ -24,6 +24,10 @@ def main(path):
     with open(path) as handle:
         text = handle.read()
 
+    # A netlist with bus ports gives a model that declares its buses already
+    if re.search(r'\n\s*bus\("?\w+"?\)\s*\{', text):
+        return
+
     bits = {}
     for match in re.finditer(r'\n(\s*)pin\("?([A-Za-z_]\w*)\[(\d+)\]"?\)\s*\{', text):
         end = group_end(text, match.start())

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row a run that decided something. Slack is at SS in func with 5% OCV and 27 ps of
-setup uncertainty, at the placement estimate (ideal clocks) up to T5. R1 is routed and
-timed by sign-off, R2 by the flow with extracted parasitics (hold at FF, the worst corner). Overflow and DRC need routing (--).
+setup uncertainty, at the placement estimate (ideal clocks) up to T5. Routed runs are
+timed with extracted parasitics, R1, R3 and T6 by sign-off and R2 by the flow; hold is
+the worst over the corners. Overflow and DRC need routing (--).
 
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 run    commit     level         stage reached   WNS (ps)   TNS (ps)      hold    overflow  DRC    cells, util       record
@@ -20,6 +21,8 @@ P4     d4e7f64    hank_channel  placed          -32.8      -496          --     
 T5     d4e7f64    hank_pdc      placed          +10.2      0             --      --        --     28,687, 71.8%     ``top_placement.rst``
 R1     b7228c7    hank_channel  routed, GDS     +1.8       0             -0.9    0         0      43,642 of P3     ``channel_route.rst``
 R2     13e18e5    hank_channel  routed, GDS     -18.3      -597          -5.5    0         0      27,399 of P4     ``channel_route.rst``
+R3     c93d32b    hank_channel  routed, GDS     -13.8      -109          +4.8    0         0      27,503, 53.5%    ``channel_route.rst``
+T6     9dd82d1    hank_pdc      routed, GDS     -182.2     -7,401        -46.3   0         0      28,687, 71.5%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -27,6 +30,10 @@ Utilization counts standard cells, taps and macros over the core, and the top's 
 the four partitions as macros. P1 and T3 ran on working trees between commits. Each top run placed the
 partitions' views of its day, and T5 is the first with P4's smaller partition.
 
-The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5
-by ``make picture LEVEL=...`` (``scripts/layout_picture.py``): flops are coloured by unit,
-other cells are grey and the SRAMs and partitions dark grey.
+The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
+``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R3
+and T6, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
+placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
+written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
+its final database is the routed one.

@@ -53,3 +53,55 @@ parasitics the flow reads -18.3 ps setup at SS (TNS -597 ps) and -5.5 ps hold at
 -28 ps); the worst setup path still starts at the slot phase register
 (``u_channel_sequencer.phase[1]`` into ``u_adaptation_loop.prior_minus_high``). Routing
 took 71 minutes on four threads. Sign-off was not run on R2.
+
+Run R3: RTL change, ECO stage and useful skew
+---------------------------------------------
+
+Sign-off on R2 (``signoff run`` on the whole configuration) passed every layout,
+logic and constraint check that could read the netlist, and failed only on slack:
+61 endpoints at -18.3 ps (setup, SS) and six at -2.7 ps (hold, FF, input pins). The
+gate, power and IR checks could not run, because synthesis split the ports into
+single bits. Two changes followed. The RTL gives the adaptation loop its own copy
+of the phase counter and takes the smoothing shift from the parameter set a cycle
+early (checked by an assertion), and synthesis keeps bus ports. The placed worst
+slack went from -47.2 ps (first try, with the row select moved after the
+shifters, which Yosys's resource sharing undid) to -0.5 ps.
+
+=============================  ===============  ===========  ==============
+state, R3                      SS setup (ps)    SS hold      FF hold (ps)
+=============================  ===============  ===========  ==============
+placed (ideal clocks)          -0.5             --           --
+after the tree                 -13.5            +14.1        +4.9
+global route, after repair     -29.0            +23.8        +1.8
+detailed route, extracted      -13.8            +24.2        +1.2
+=============================  ===============  ===========  ==============
+
+The remaining misses all start at the adaptation loop's phase copy, whose clock
+arrives 30 to 50 ps after the registers it feeds. The ECO stage answers that with
+useful skew: the copy's clock pin moves to a tree net 15 ps earlier, after which the
+sizing repair reached +3.2 ps with the resizer's estimates. Routing that change
+failed four times in the same way: the detailed router stopped with
+
+    [ERROR DRT-1231] Pin u_input_fifo.entry_data\[280\]$_DFF_P_/D does not have access point
+
+on a sink of ``in_data_pin[24]``, a net whose driver the repair had resized. It
+happened with the changed nets alone, with every net of the cells within 5 um, with
+one site of padding round the new cells, and with every net of the cells on the
+changed nets. A full reroute after the error ran 64 iterations and stayed at 358
+violations, and a second ``pin_access`` on the routed database broke the connectivity
+of untouched nets. The stage now swaps Vt only, which keeps every footprint and
+wire, so that only the two clock nets of the moved pin are routed again.
+That too stopped on the same pin, so the final stage now reads the routed database.
+
+Sign-off on R3 (``signoff run signoff/hank_channel.toml --record``, figures in
+``runs/signoff.csv``) passed every check but one: design, bench, coverage, mutants
+(28 of 30 and 17 of 20), gate simulation, size, equivalence, RTL match, structure,
+crossings, placement, macros, grid, routing, antenna, power (42.9 mW in the top's
+workload), IR drop, DRC (44 of 216 windows drawn), LVS, corners, parasitics, clocks,
+electrical, constraints and exceptions. Setup fails::
+
+    fail setup/func/SS: -0.013835 ns (at least 0), u_channel_sequencer.loop_phase[1]$_SDFF_PP0_/QN
+         to u_adaptation_loop.rho_im[16]$_DFF_P_/D; 15 of 9933 endpoints miss, by 0.1093 ns in all
+
+Hold passes at every corner (+4.8 ps worst), and the bus ports let the gate, power
+and IR checks read the netlist for the first time.

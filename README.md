@@ -2,47 +2,52 @@
 
 Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW lidar SoC, built in ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V, 100 C). For each range bin of the four receive channels it adapts a 2x2 complex rotation of the X and Y spectra by a constant-modulus, sign-data update, and then combines the two polarizations with maximum-ratio weights into one spectrum per channel. It is one channel partition (`hank_channel`), hardened once and placed four times, under a top (`hank_pdc`) that holds the input skids, the per-chirp statistics and their divider, the output reorder, the AXI4-Lite registers and the power control.
 
-![Placed hank_channel, flops coloured by unit](runs/hank_channel_placed.png)
+![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the placed partition (114.8 x 170.6 um) with its six SRAMs in grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel` from the placement of run P4 in `runs/README.rst`. The top's placement is in `runs/hank_pdc_placed.png`.
+The picture shows the routed partition of run R3 (114.9 x 170.6 um) with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T6 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
-Figures are from runs P4 and T5 of `runs/README.rst` and from the testbench and scripts at the same commit (d4e7f64). The flow stops at detailed placement, so no level is signed off, and every check that needs a clock tree, routing or a GDS is open. Slack is the placement estimate at SS in func with ideal clocks.
+Figures are from runs R3 (partition) and T6 (top) of `runs/README.rst`, from sign-off's run on R3 (`runs/signoff.csv`) and from the testbench and scripts at commit c93d32b. T6 placed the partition of run R2, which has the same ports and outline as R3. Neither level is signed off.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold in func and shift, at SS and FF, 5% OCV | setup -32.8 ps (partition, within the -44 ps allowed at placement), +10.2 ps (top) at SS func, placed; hold, FF and shift not run | P4, T5 | open |
-| Partition size, planned 24,000 cells (limit 48,000) | 27,399 cells after synthesis | P4 | 14% over plan, within limit |
-| Top's own size, planned 14,000 cells (ceiling 28,000) | 28,687 cells after synthesis | T5 | 2.5% over the ceiling, open |
-| Partition outline 1:1.5 at 54% starting utilization | 114.8 x 170.6 um die, 53.5% at floorplan, 54.7% placed | P4 | met |
-| Top outline about 3:1, partition channels at most 12 um | 628.6 x 209.5 um, channels 11.83 um, 71.8% placed | T5 | met |
-| SLVT at most 32% of cells | 2.7% over the whole design (3.4% in the partition) | `make cell-shares`, P4 and T5 | met at placement |
-| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `make cell-shares`, P4 and T5 | met at placement |
-| Scan chains of at most 1,200 flops | longest 1,075 (top), 930 (partition); every partition chain shifts in netlist simulation | `make cell-shares`, `make scan-sim` | met at placement |
-| No control output unknown after reset | none in the four-state RTL run | `make xcheck` | met on RTL, netlists not run |
-| No enabled SRAM access in an idle channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in simulation |
-| Idle standard-cell power at most 15% of full load | 1.0% (estimate, activity on 18.5% of pins) | `scripts/power_ratios.py` | open: the script fails its activity check |
-| One channel at most 40% of full load | 35.6% (same estimate) | `scripts/power_ratios.py` | open, as above |
-| Static IR drop at most 3% per rail at 1.25 times full load | not run | | open |
-| Routing, DRC, LVS, antennas, GDS | not built | | open |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: -13.8 ps setup at SS (15 endpoints), +4.8 ps hold, by sign-off; top: -182.2 ps setup at SS, -46.3 ps hold at FF | R3, T6 | open |
+| Partition size, planned 24,000 cells (limit 48,000) | 27,503 cells after synthesis | R3 | 15% over plan, within limit |
+| Top's own size, planned 14,000 cells (ceiling 28,000) | 28,687 cells after synthesis | T6 | 2.5% over the ceiling, open |
+| Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2), 53.5% at floorplan | R3 | met |
+| Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T6 | met |
+| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R3, T6 | met |
+| SLVT at most 32% of cells | partition 6.7% (R2, final) | `scripts/cell_shares.py` | met |
+| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py`, placed top with R2 | met at placement |
+| Scan chains of at most 1,200 flops | longest 1,075 (top), 930 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` (R2 and placed top) | met |
+| Clock-path slew at most 85 ps | partition 69.9 ps at SS (R2); top 91.1 ps at SS by the flow (T6) | `scripts/clock_slew.tcl`, T6 route report | open at the top |
+| No control output unknown after reset | none, RTL and the gate-level top with R2 partitions | `scripts/reset_xcheck.py` | met |
+| No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in gate simulation |
+| Idle standard-cell power at most 15% of full load | 4.1% (60.5 mW full load, 2.5 mW idle) | `scripts/power_ratios.py` on the R2 partition and the placed top | estimate: the top's wires are estimated |
+| One channel at most 40% of full load | 34.9% (21.1 mW) | as above | estimate |
+| Static IR drop at most 3% per rail at 1.25 times full load | not run by sign-off; the own script's maps give 10.4 mV (1.7%) at the top at full load | `scripts/power_ratios.py` | open |
+| DRC and LVS of the GDS | partition: the kit's deck finds nothing in the 44 of 216 windows that sign-off draws (13,235 markers in 13 rules that stock blocks break too are not judged), and every pin traces to its net; top not run | sign-off on R3 | met at the partition, open at the top |
+| Coverage, lines and branches at least 90% | top 99.3% and 97.3%, partition 98.7% and 95.7% | sign-off | met |
+| Mutants caught, 26 of 30 and 14 of 20 | top 24 of 30 and 19 of 20, partition 28 of 30 and 17 of 20 | sign-off | open at the top |
 
 ## State
 
-Done: the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing, about 3 s of simulation), constraints by level and mode, and the flow through detailed placement at both levels on their designed floorplans with scan chains stitched. CI runs sign-off's lock, design, bench and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
+RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
-Open, each listed in `signoff/pending` or `tb/pending` where sign-off judges it:
+Done: the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
-- Clock trees, routing, GDS and every sign-off check that needs them (timing with parasitics, hold, slew, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings). The partition's clock-tree, routing and final stages exist (`make final LEVEL=hank_channel`) and routed an earlier, larger netlist clean with sign-off slack of +1.8 ps setup and -0.9 ps hold (run R1, `runs/channel_route.rst`); the current netlist is routed clean too (run R2: no overflow, 0 DRC, 0 antenna) at -18.3 ps setup (SS) and -5.5 ps hold (FF) by the flow's extraction, not yet run through sign-off, and the top has no such stages yet.
-- Sign-off's power and IR checks cannot read the netlists yet, because synthesis splits the ports into single bits.
-- Mutants at the top: 20 of 30 caught (26 needed) on the first run, and the testbench is being extended for the survivors. The partition's mutant check passes.
-- Coverage: branches at 89.2% against 90%; lines pass.
-- The top's own size is 2.05 times its plan and 2.5% over its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 14% over its plan.
-- The partition's placed slack is -32.8 ps (smoothing shift into the multiplier operands, rho sums), left to repair after the clock tree.
-- Power figures: the netlist simulation gives activity on too few pins, so the idle and one-channel ratios are estimates.
+Open, each listed in `signoff/pending` where sign-off judges it:
+
+- Partition timing: sign-off passes every check of R3 but setup, which misses by 13.8 ps on 15 endpoints (109 ps in all), each from the adaptation loop's copy of the phase counter, whose clock arrives 30 to 50 ps after the registers it feeds. The ECO stage that closes it (`flow/eco.tcl`, useful skew on the phase copy and Vt swaps) reaches about -1 ps by the resizer's estimate, but its detailed route stops on a pin without access point (DRT-1231) on every attempt, so the final database is the routed one (`runs/channel_route.rst`).
+- Top timing (run T6, `runs/top_route.rst`): -182.2 ps setup at SS, -46.3 ps hold at FF, 432 pins over the slew limit and port registers up to 74 ps from the mean clock arrival. The top's repair at global route is off and it has no ECO; its clock tree is balanced by delaying its own registers to a mean of 563 ps, because the root gates stayed above their partitions. The top was routed on R2's partition and not yet on R3's.
+- The top's sign-off beyond the layout and timing checks (gate simulation, equivalence, power, IR drop, DRC, LVS, crossings) has not been run on T6, and `make signoff` has not been run from a clean checkout.
+- Mutants at the top: 24 of 30 caught (26 needed); the six survivors change nothing seen at the ports (`tb/README.rst`).
+- The top's own size is 2.05 times its plan and 2.5% over its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
+- Power figures are estimates until the top is routed with the final partition; the own IR maps feed the top from a bump grid, not from sign-off's source points.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
-- Slew violations at the top's placement estimate, mostly on channel 3's distribution registers at the far end of the row.
+- Stage stamps do not hash the top's `GRT_REPAIR` setting, which the Makefile sets.
 
 ## Tools
 
@@ -52,11 +57,13 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench and mutant checks at both levels, the partition through global placement, the early constraint runs and the floorplan and scan check |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through global placement, the early constraint runs and the floorplan and scan check |
 | `make place LEVEL=hank_channel` | the partition from RTL to detailed placement |
 | `make place LEVEL=hank_pdc` | the top, after the partition's placement and abstract |
-| `make final LEVEL=hank_channel` | the partition's clock tree, routing, fill and GDS (the top has no such stages yet) |
-| `make signoff-scripts LEVEL=...` | the project's own checks on the latest stage (scan shift, four-state reset, cell shares, clock slew) |
+| `make views LEVEL=hank_channel` | the partition's clock tree, routing, fill, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make views LEVEL=hank_pdc` | the same for the top, on the partition's views |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each, then the project's own checks (flat timing, scan shift, four-state reset, cell shares, clock slew, power ratios) |
+| `make signoff-scripts LEVEL=...` | the project's own checks on the latest stage of one level |
 | `python3 model/make_cases.py` | writes the vector sets in `tests/cases/` |
 | `python3 model/review_cases.py` | the model runs of the design review's cases |
 
