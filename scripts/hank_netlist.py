@@ -5,6 +5,7 @@ import os
 import re
 import shutil
 import subprocess
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -19,6 +20,23 @@ PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
 class CheckError(Exception):
     """A check that cannot run; the caller reports it and fails."""
+
+
+def run_check(main):
+    """Runs a check's main, so that any error ends it with FAIL and exit code 1."""
+    sys.stdout.reconfigure(line_buffering=True)
+    try:
+        code = main()
+    except CheckError as error:
+        print(f"error: {error}")
+        code = None
+    except Exception as error:
+        print(f"error: {type(error).__name__}: {error}")
+        code = None
+    if code is None:
+        print("FAIL")
+        sys.exit(1)
+    sys.exit(code)
 
 
 def require(condition, message):

@@ -270,13 +270,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except nl.CheckError as error:
-        print(f"error: {error}")
-        print("FAIL")
-        sys.exit(1)
-    except Exception as error:
-        print(f"error: {type(error).__name__}: {error}")
-        print("FAIL")
-        sys.exit(1)
+    nl.run_check(main)
