@@ -124,7 +124,7 @@ abstract: place
 
 # Clock tree, routing and the final database
 cts: place
-	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(CTS_SCRIPT) $(PARTITION_VIEW_LIBS),$(STAMPS)/place,$(BUILD)/5_cts.odb,\
+	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(CTS_SCRIPT) flow/useful_skew.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/place,$(BUILD)/5_cts.odb,\
 	  $(OPENROAD) $(CTS_SCRIPT))
 
 route: cts

@@ -174,8 +174,10 @@ close $tap_report
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# Setup repair in func, where scan_en is 0
+# Useful skew, then setup repair in func, where scan_en is 0
 read_sdc $func_sdc
+source flow/useful_skew.tcl
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
-# Useful skew on the routed database, sourced by eco.tcl with the func SDC and SS and FF loaded
+# Useful skew, sourced after the partition's tree (cts.tcl) and by eco.tcl, with the func SDC
+# and SS and FF loaded
 #
 # A register that launches many failing paths takes its clock from an earlier net of the
 # ungated tree. The shift is bounded by the setup slack of the paths that end at the
@@ -61,6 +62,11 @@ while {[llength $queue]} {
   }
 }
 
+set tap_names {}
+foreach tap $taps {
+  lappend tap_names [[lindex $tap 0] getName]
+}
+
 set moved 0
 set skew_nets {}
 foreach {clock_pin count} $ranked {
@@ -69,6 +75,11 @@ foreach {clock_pin count} $ranked {
   }
   set register [string range $clock_pin 0 end-4]
   set iterm [$skew_block findITerm $clock_pin]
+
+  # A register behind a clock gate stays there, since its gate is its enable
+  if {[[$iterm getNet] getName] ni $tap_names} {
+    continue
+  }
   set now [skew_arrival_ps $clock_pin ss]
   set need [expr {$skew_margin - [skew_worst_slack_ps -path_delay max -scenes ss -from [get_pins $clock_pin]]}]
   set room_setup [expr {[skew_worst_slack_ps -path_delay max -scenes ss -to [get_cells $register]] - $skew_margin}]

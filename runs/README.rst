@@ -22,6 +22,7 @@ T5     d4e7f64    hank_pdc      placed          +10.2      0             --     
 R1     b7228c7    hank_channel  routed, GDS     +1.8       0             -0.9    0         0      43,642 of P3     ``channel_route.rst``
 R2     13e18e5    hank_channel  routed, GDS     -18.3      -597          -5.5    0         0      27,399 of P4     ``channel_route.rst``
 R3     c93d32b    hank_channel  routed, GDS     -13.8      -109          +4.8    0         0      27,503, 53.5%    ``channel_route.rst``
+R4     (below)    hank_channel  routed, GDS     -4.2       -4.6          -0.3    0         0      27,503, 53.5%    ``channel_route.rst``
 T6     9dd82d1    hank_pdc      routed, GDS     -182.2     -7,401        -46.3   0         0      28,687, 71.5%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
@@ -31,9 +32,10 @@ the four partitions as macros. P1 and T3 ran on working trees between commits. E
 partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
-``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R3
+``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R4
 and T6, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
-its final database is the routed one.
+its final database is the routed one. R4 ran on the tree of the commit that
+records it, with useful skew in the clock-tree stage.

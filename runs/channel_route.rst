@@ -105,3 +105,32 @@ electrical, constraints and exceptions. Setup fails::
 
 Hold passes at every corner (+4.8 ps worst), and the bus ports let the gate, power
 and IR checks read the netlist for the first time.
+
+Run R4: useful skew before routing
+----------------------------------
+
+Since the routed database could not be rerouted in part, R4 applies the same useful
+skew in the clock-tree stage, before anything is routed. ``useful_skew.tcl`` moved
+four registers of the ungated tree 6 to 16 ps earlier (the phase copy's two bits, a
+stage flag of the sequencer and an input FIFO pointer); registers behind a clock gate
+are never moved, since the gate is their enable. A first try without that rule moved
+two gated registers off their gate, and was stopped before routing.
+
+=============================  ===============  ===========  ==============
+state, R4                      SS setup (ps)    SS hold      FF hold (ps)
+=============================  ===============  ===========  ==============
+after the tree                 -6.6             +14.1        +0.1
+global route, after repair     -13.2            +23.7        -6.6
+detailed route, extracted      +0.9             +24.1        -7.3
+sign-off                       -4.2             --           -0.3
+=============================  ===============  ===========  ==============
+
+Sign-off on R4 passed 26 checks and left only slack open (``SIGNOFF OPEN``)::
+
+    fail setup/func/SS: -0.004174 ns, in_data[48] to in_data_pin[48]$_DFF_P_/D; 2 of 9933 endpoints miss
+    fail hold/func/FF: -0.000329 ns, scan_in[2] to step_shift_pin[3]$_DFF_P_/SI; 1 of 9933 endpoints miss
+
+Both are port paths, where the flow's extraction and sign-off's differ by several ps
+(the flow read -7.3 ps of hold on ``par_weight_y`` inputs that sign-off passes). A
+last ECO that swapped only Vt needed 17 hold buffers by the flow's parasitics, so it
+would have rerouted and was stopped; R4's routed database is the final one.

@@ -4,21 +4,21 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R3 (114.9 x 170.6 um) with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T6 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R4 (114.9 x 170.6 um) with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T6 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
-Figures are from runs R3 (partition) and T6 (top) of `runs/README.rst`, from sign-off's run on R3 (`runs/signoff.csv`) and from the testbench and scripts at commit c93d32b. T6 placed the partition of run R2, which has the same ports and outline as R3. Neither level is signed off.
+Figures are from runs R4 (partition) and T6 (top) of `runs/README.rst`, from sign-off's run on R4 (`runs/signoff.csv`) and from the testbench and scripts at the commit that records R4 (the latest on main when this was written). T6 placed the partition of run R2, which has the same ports and outline as R4. Neither level is signed off: the partition's sign-off is OPEN on slack alone.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: -13.8 ps setup at SS (15 endpoints), +4.8 ps hold, by sign-off; top: -182.2 ps setup at SS, -46.3 ps hold at FF | R3, T6 | open |
-| Partition size, planned 24,000 cells (limit 48,000) | 27,503 cells after synthesis | R3 | 15% over plan, within limit |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: -4.2 ps setup at SS (2 input-port endpoints), -0.3 ps hold at FF (1 endpoint), by sign-off; top: -182.2 ps setup at SS, -46.3 ps hold at FF | R4, T6 | open |
+| Partition size, planned 24,000 cells (limit 48,000) | 27,503 cells after synthesis | R4 | 15% over plan, within limit |
 | Top's own size, planned 14,000 cells (ceiling 28,000) | 28,687 cells after synthesis | T6 | 2.5% over the ceiling, open |
-| Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2), 53.5% at floorplan | R3 | met |
+| Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2), 53.5% at floorplan | R4 | met |
 | Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T6 | met |
-| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R3, T6 | met |
+| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R4, T6 | met |
 | SLVT at most 32% of cells | partition 6.7% (R2, final) | `scripts/cell_shares.py` | met |
 | Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py`, placed top with R2 | met at placement |
 | Scan chains of at most 1,200 flops | longest 1,075 (top), 930 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` (R2 and placed top) | met |
@@ -28,7 +28,7 @@ Figures are from runs R3 (partition) and T6 (top) of `runs/README.rst`, from sig
 | Idle standard-cell power at most 15% of full load | 4.1% (60.5 mW full load, 2.5 mW idle) | `scripts/power_ratios.py` on the R2 partition and the placed top | estimate: the top's wires are estimated |
 | One channel at most 40% of full load | 34.9% (21.1 mW) | as above | estimate |
 | Static IR drop at most 3% per rail at 1.25 times full load | not run by sign-off; the own script's maps give 10.4 mV (1.7%) at the top at full load | `scripts/power_ratios.py` | open |
-| DRC and LVS of the GDS | partition: the kit's deck finds nothing in the 44 of 216 windows that sign-off draws (13,235 markers in 13 rules that stock blocks break too are not judged), and every pin traces to its net; top not run | sign-off on R3 | met at the partition, open at the top |
+| DRC and LVS of the GDS | partition: the kit's deck finds nothing in the 44 of 216 windows that sign-off draws (13,235 markers in 13 rules that stock blocks break too are not judged), and every pin traces to its net; top not run | sign-off on R4 | met at the partition, open at the top |
 | Coverage, lines and branches at least 90% | top 99.3% and 97.3%, partition 98.7% and 95.7% | sign-off | met |
 | Mutants caught, 26 of 30 and 14 of 20 | top 24 of 30 and 19 of 20, partition 28 of 30 and 17 of 20 | sign-off | open at the top |
 
@@ -40,8 +40,8 @@ Done: the specification, interface and design review table (`doc/`), the bit-exa
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Partition timing: sign-off passes every check of R3 but setup, which misses by 13.8 ps on 15 endpoints (109 ps in all), each from the adaptation loop's copy of the phase counter, whose clock arrives 30 to 50 ps after the registers it feeds. The ECO stage that closes it (`flow/eco.tcl`, useful skew on the phase copy and Vt swaps) reaches about -1 ps by the resizer's estimate, but its detailed route stops on a pin without access point (DRT-1231) on every attempt, so the final database is the routed one (`runs/channel_route.rst`).
-- Top timing (run T6, `runs/top_route.rst`): -182.2 ps setup at SS, -46.3 ps hold at FF, 432 pins over the slew limit and port registers up to 74 ps from the mean clock arrival. The top's repair at global route is off and it has no ECO; its clock tree is balanced by delaying its own registers to a mean of 563 ps, because the root gates stayed above their partitions. The top was routed on R2's partition and not yet on R3's.
+- Partition timing: sign-off passes 26 checks of R4 and leaves only slack open, -4.2 ps of setup on two input-port paths (`in_data[48]` into its pin register) and -0.3 ps of hold at FF on `scan_in[2]` into its first flop. Useful skew in the clock-tree stage took the phase copy's paths from -13.8 ps (R3) to positive. The ECO stage that would mend the port paths (`flow/eco.tcl`) stops in detailed routing on a pin without access point (DRT-1231) on every attempt, so the final database is the routed one (`runs/channel_route.rst`).
+- Top timing (run T6, `runs/top_route.rst`): -182.2 ps setup at SS, -46.3 ps hold at FF, 432 pins over the slew limit and port registers up to 74 ps from the mean clock arrival. The top's repair at global route is off and it has no ECO; its clock tree is balanced by delaying its own registers to a mean of 563 ps, because the root gates stayed above their partitions. The top was routed on R2's partition and not yet on R4's.
 - The top's sign-off beyond the layout and timing checks (gate simulation, equivalence, power, IR drop, DRC, LVS, crossings) has not been run on T6, and `make signoff` has not been run from a clean checkout.
 - Mutants at the top: 24 of 30 caught (26 needed); the six survivors change nothing seen at the ports (`tb/README.rst`).
 - The top's own size is 2.05 times its plan and 2.5% over its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
