@@ -22,7 +22,7 @@ T5     d4e7f64    hank_pdc      placed          +10.2      0             --     
 R1     b7228c7    hank_channel  routed, GDS     +1.8       0             -0.9    0         0      43,642 of P3     ``channel_route.rst``
 R2     13e18e5    hank_channel  routed, GDS     -18.3      -597          -5.5    0         0      27,399 of P4     ``channel_route.rst``
 R3     c93d32b    hank_channel  routed, GDS     -13.8      -109          +4.8    0         0      27,503, 53.5%    ``channel_route.rst``
-R4     (below)    hank_channel  routed, GDS     -4.2       -4.6          -0.3    0         0      27,503, 53.5%    ``channel_route.rst``
+R4     0b1e110    hank_channel  routed, GDS     -4.2       -4.6          -0.3    0         0      27,503, 53.5%    ``channel_route.rst``
 T6     9dd82d1    hank_pdc      routed, GDS     -182.2     -7,401        -46.3   0         0      28,687, 71.5%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
@@ -37,5 +37,5 @@ and T6, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``):
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
-its final database is the routed one. R4 ran on the tree of the commit that
-records it, with useful skew in the clock-tree stage.
+its final database is the routed one. R4 ran on the tree of 0b1e110, with useful skew
+in the clock-tree stage.

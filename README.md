@@ -8,7 +8,7 @@ The picture shows the routed partition of run R4 (114.9 x 170.6 um) with its six
 
 ## Targets and results
 
-Figures are from runs R4 (partition) and T6 (top) of `runs/README.rst`, from sign-off's run on R4 (`runs/signoff.csv`) and from the testbench and scripts at the commit that records R4 (the latest on main when this was written). T6 placed the partition of run R2, which has the same ports and outline as R4. Neither level is signed off: the partition's sign-off is OPEN on slack alone.
+Figures are from runs R4 (partition) and T6 (top) of `runs/README.rst`, from sign-off's run on R4 (`runs/signoff.csv`) and from the testbench and scripts at commit 0b1e110. T6 placed the partition of run R2, which has the same ports and outline as R4. Neither level is signed off: the partition's sign-off is OPEN on slack alone.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
