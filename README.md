@@ -21,7 +21,7 @@ Figures are from runs R4 (partition) and T6 (top) of `runs/README.rst`, from sig
 | Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R4, T6 | met |
 | SLVT at most 32% of cells | partition 6.7% (R2, final) | `scripts/cell_shares.py` | met |
 | Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py`, placed top with R2 | met at placement |
-| Scan chains of at most 1,200 flops | longest 1,075 (top), 930 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` (R2 and placed top) | met |
+| Scan chains of at most 1,200 flops | longest 1,075 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` (R3 final, placed top with R2) | met |
 | Clock-path slew at most 85 ps | partition 69.9 ps at SS (R2); top 91.1 ps at SS by the flow (T6) | `scripts/clock_slew.tcl`, T6 route report | open at the top |
 | No control output unknown after reset | none, RTL and the gate-level top with R2 partitions | `scripts/reset_xcheck.py` | met |
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in gate simulation |
