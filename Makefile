@@ -67,13 +67,16 @@ SETTINGS = LEVEL=$(LEVEL) MACROS=$(MACROS) BLACKBOX=$(BLACKBOX_MODULES) UTIL=$(C
 
 # A stage runs again only when the content of its inputs, its settings or the
 # stage before it has changed. Stamps hold those hashes, because a fresh
-# checkout gives every file a new date.
+# checkout gives every file a new date. CHECK_ONLY=1 reports the stages that
+# would run and runs none.
 # $(1) stage, $(2) input files, $(3) stamps of earlier stages, $(4) output, $(5) commands
 define run_stage
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
 	@hash=$$( { cat $(2) $(3) 2>/dev/null; echo '$(SETTINGS)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(4) ] && [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
 	  echo "$(LEVEL) $(1): up to date"; \
+	elif [ -n "$(CHECK_ONLY)" ]; then \
+	  echo "$(LEVEL) $(1): out of date (CHECK_ONLY, not run)"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
 	  echo "$(LEVEL) $(1): running, log in $(LOGS)/$(1).log"; \
@@ -131,20 +134,19 @@ route: cts
 	$(call run_stage,route,flow/common.tcl flow/corners.tcl flow/route.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/cts,$(BUILD)/6_route.odb,\
 	  $(OPENROAD) flow/route.tcl)
 
-# Timing ECO on the routed database with extracted parasitics
+# Timing ECO on the routed database: swaps between threshold-voltage flavours, which keep
+# every wire, in sessions of one corner each as sign-off times them (flow/eco.tcl)
 eco: route
-	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/useful_skew.tcl,$(STAMPS)/route,$(BUILD)/6_eco.odb,\
-	  $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
+	  bash flow/eco.sh)
 
-# The ECO stage is kept out of the chain: its detailed route stops on a pin that the
-# routed database gives no access point (DRT-1231), however few nets change.
 # The top's routing skips the repair at global route, whose hold repair ran for over
 # half an hour without converging.
 ifeq ($(LEVEL),hank_pdc)
 export GRT_REPAIR := 0
 endif
-final: route
-	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/route,$(BUILD)/final.gds,\
+final: eco
+	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/eco,$(BUILD)/final.gds,\
 	  $(OPENROAD) flow/final.tcl)
 
 # Hand-off views of the routed level, one corner a session

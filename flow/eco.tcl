@@ -1,167 +1,231 @@
-# Timing ECO on the routed database: repair with extracted parasitics, then reroute what changed
+# Timing ECO on the routed database by threshold-voltage swaps, one corner a session
+#
+# Sign-off times each corner in a session of its own, and at_mean_arrival picks the port
+# budgets' reference register for the corners that are loaded. With SS and FF in one
+# session the flow's reference register differs from sign-off's, which moved port slacks
+# by several ps (hold at FF read -7.3 ps in such a session where sign-off read -0.3).
+# Each step here therefore loads one corner, reads the routing's extracted parasitics and
+# the level's constraints, as sign-off does.
+#
+# A swap between the R, L and SL flavours of a cell keeps its footprint, pins and wires,
+# so the routing and its parasitics stay valid and no net is rerouted. (Buffer insertion
+# needs an incremental detailed route, which on the routed partition stopped with
+# DRT-1231 on untouched pins; see the partition's routing record.)
+#
+# ECO_STEP:
+#   holds   FF: the failing hold endpoints with the cells of each one's worst path, and
+#           the hold slack at every cell's output
+#   repair  SS: faster flavours on failing setup paths where hold allows, then slower
+#           flavours on the hold list's paths where setup allows
+#   report  ECO_CORNER: slack and the worst paths, for the stage report
+# flow/eco.sh runs the steps in order.
 
 source flow/common.tcl
 source flow/corners.tcl
 
-set sdc $::env(SDC_FILE)
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set clock_layers [expr {[info exists ::env(MIN_CLOCK_ROUTING_LAYER)] ? $::env(MIN_CLOCK_ROUTING_LAYER) : "M4"}]-$::env(MAX_ROUTING_LAYER)
-
-read_db $out/6_route.odb
-read_corner_libraries
-set ::clock_tree_built 1
-read_sdc $sdc
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $layers -clock $clock_layers
-set block [ord::get_db_block]
+set step $::env(ECO_STEP)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 1.0}]
+# A cell made slower for hold keeps this much setup slack at SS
+set hold_swap_setup_margin [expr {[info exists ::env(ECO_HOLD_SWAP_SETUP_MARGIN)] ? $::env(ECO_HOLD_SWAP_SETUP_MARGIN) : 15.0}]
+set database $out/6_eco.odb
+set hold_list $out/6_eco_holds.txt
+set hold_slacks $out/6_eco_hold_slacks.txt
+# A cell made faster for setup keeps this much hold slack at FF
+set hold_swap_margin [expr {[info exists ::env(ECO_SETUP_SWAP_HOLD_MARGIN)] ? $::env(ECO_SETUP_SWAP_HOLD_MARGIN) : 10.0}]
 set report $reports/6_eco.rpt
-file delete $report
 
-proc extract_both {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/6_eco.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::out/6_eco.spef
+proc load_corner {corner} {
+  read_db $::database
+  read_corner_libraries [list $corner]
+  set ::clock_tree_built 1
+  # Extracted parasitics only: a swap changes no wire. (Estimates taken first make every
+  # swap call the global router's callback, which crashed on this database.)
+  source $::platform/setRC.tcl
+  read_spef -corner $corner $::out/6_route.spef
+  read_sdc $::env(SDC_FILE)
+}
+
+# Flavours from slow to fast
+proc flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return [list $base $vt]
   }
+  return {}
 }
 
-# Global routes of the routed nets, which the incremental reroute starts from
-set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.25}]
-set_global_routing_layer_adjustment $layers $adjustment
-pin_access
-global_route -congestion_iterations 30
-
-# Placement estimates first, which the resizer then uses for every net that it changes,
-# and extracted parasitics over them for all the others
-estimate_parasitics -placement
-extract_both
-report_corner_timing $report "routed, before the ECO"
-
-# Cells as they stand
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair: setup in func, then hold with scan_en free
-# Setup repair only swaps Vt, which keeps every footprint, pin and wire. The buffering
-# moves build trees from global routes, which are incomplete for nets routed in detail
-# (RSZ-0074), and a rerouted net whose sink sits among old wires can find no access to
-# it (DRT-1231). Hold buffers go in only where hold fails outright.
-global_route -start_incremental
-read_sdc $::env(FUNC_SDC_FILE)
-source flow/useful_skew.tcl
-
-# The moved clock pins leave the resizer's parasitics inconsistent (EST-0104), so they are
-# set up again as at the start. The new pins have no parasitics until the reroute.
-if {[llength $skew_nets]} {
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out/6_eco.spef
+proc neighbour_master {master direction} {
+  set found [flavour $master]
+  if {![llength $found]} {
+    return ""
   }
+  lassign $found base vt
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + $direction}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $base[lindex $order $index]
+  if {[llength [get_lib_cells -quiet $name]] == 0} {
+    return ""
+  }
+  return $name
 }
-report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 >> $report
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# Only new and resized cells may move: every other cell is locked while they are legalized
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth] != [[$inst getMaster] getWidth]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Failing endpoints of one side with the cells of each one's worst path, from the endpoint
+# back, the launching register left out: {endpoint slack_ps {cell ...}}
+proc failing_ends {side margin} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  set found {}
+  foreach end $ends {
+    set cells {}
+    foreach pin [lrange [[$end path] pins] 1 end-1] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells [get_full_name [$pin instance]]
+      }
+    }
+    lappend found [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] $cells]
   }
+  return $found
 }
-# A site of room on either side keeps the pins of the cells beside them reachable
-if {[llength $changed]} {
-  set names {}
-  foreach inst $changed {
-    lappend names [$inst getName]
-  }
-  set_placement_padding -instances [get_cells $names] -left 1 -right 1
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are rebuilt, and those of the cells
-# within 5 um of it in its own and the next rows too. Their pins can lose every access
-# point to the old wires around the changed cell, which stops the router (DRT-1231).
-set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-set row_reach [expr {[$block getDbUnitsPerMicron] / 8}]
-set boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] && $inst ni $changed} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_reach}]]
-}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      set near 1
-      break
+proc output_slack {inst side} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
   }
-  if {!$near} {
-    continue
+  return $worst
+}
+
+switch $step {
+  holds {
+    # Hold with scan_en free covers the functional and the shift mode's checks
+    load_corner ff
+    set ends [failing_ends min $hold_margin]
+    set handle [open $hold_list w]
+    foreach end $ends {
+      puts $handle $end
+    }
+    close $handle
+    append_line $report "FF: [llength $ends] endpoints with hold slack under $hold_margin ps"
+    foreach end $ends {
+      append_line $report [format "  %-50s %8.2f ps  %s" {*}$end]
+    }
+    # Hold slack at each cell's output, which a setup swap at SS must leave in place
+    set handle [open $hold_slacks w]
+    foreach pin [get_pins -filter "direction == output" */*] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne ""} {
+        puts $handle "[get_full_name [$pin instance]] $slack"
+      }
+    }
+    close $handle
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  repair {
+    load_corner ss
+    read_sdc $::env(FUNC_SDC_FILE)
+    set hold_at [dict create]
+    set handle [open $hold_slacks]
+    while {[gets $handle line] >= 0} {
+      lassign $line name slack
+      if {![dict exists $hold_at $name] || $slack < [dict get $hold_at $name]} {
+        dict set hold_at $name $slack
+      }
+    }
+    close $handle
+
+    # Setup: along each failing endpoint's worst path, the first cell whose faster flavour
+    # improves the endpoint and whose output keeps the hold margin at FF; until no endpoint
+    # fails or no swap helps. (repair_timing -sequence vt_swap crashed in the global
+    # router's callback on this database.)
+    set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set swaps 0
+    for {set pass 0} {$pass < 20} {incr pass} {
+      set ends [failing_ends max $setup_margin]
+      set progress 0
+      foreach end $ends {
+        lassign $end endpoint slack cells
+        foreach name $cells {
+          set faster [neighbour_master [get_property [get_cells $name] ref_name] 1]
+          if {$faster eq "" || ![dict exists $hold_at $name] || [dict get $hold_at $name] < $hold_swap_margin} {
+            continue
+          }
+          set inst [get_cells $name]
+          set old [get_property $inst ref_name]
+          replace_cell $inst [get_lib_cells $faster]
+          set now [get_property [get_pins $endpoint] slack_max]
+          if {$now > $slack + 0.05} {
+            append_line $report [format "setup %s (%.2f ps): %s %s -> %s, now %.2f ps" $endpoint $slack $name $old $faster $now]
+            incr swaps
+            set progress 1
+            break
+          }
+          replace_cell $inst [get_lib_cells $old]
+        }
+      }
+      if {!$progress} {
+        break
+      }
+    }
+    set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    append_line $report [format "SS: %d setup swaps, worst setup %.2f -> %.2f ps" $swaps $before $after]
+
+    # Hold: for each endpoint of the FF list, the first cell from its end that can be made
+    # slower and keep its setup margin at SS
+    set handle [open $hold_list]
+    set ends [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach end $ends {
+      if {$end eq ""} {
+        continue
+      }
+      lassign $end endpoint slack cells
+      set done ""
+      foreach name $cells {
+        set inst [get_cells $name]
+        set old [get_property $inst ref_name]
+        set slower [neighbour_master $old -1]
+        if {$slower eq ""} {
+          continue
+        }
+        replace_cell $inst [get_lib_cells $slower]
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set local [output_slack $inst max]
+        if {$local < $hold_swap_setup_margin || $worst < min($after, 0) - 0.01} {
+          replace_cell $inst [get_lib_cells $old]
+          continue
+        }
+        set done [format "%s %s -> %s (setup slack there %.1f ps)" $name $old $slower $local]
+        break
+      }
+      if {$done eq ""} {
+        append_line $report [format "hold %s (%.2f ps): no cell on its path can be made slower" $endpoint $slack]
+      } else {
+        append_line $report [format "hold %s (%.2f ps): %s" $endpoint $slack $done]
+      }
+    }
+    write_db $database
+  }
+  report {
+    set corner $::env(ECO_CORNER)
+    load_corner $corner
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    read_sdc $::env(FUNC_SDC_FILE)
+    append_line $report [format "%s: setup (func) %.2f ps, hold (scan_en free) %.2f ps" \
+      $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] $hold]
+    if {$corner eq "ss"} {
+      report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 2 >> $report
+    }
+    if {$corner eq "ff"} {
+      unset_case_analysis [get_ports scan_en]
+      report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 2 >> $report
     }
   }
-}
-foreach net $skew_nets {
-  dict set touched [$net getName] $net
-}
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  default {
+    error "ECO_STEP must be holds, repair or report"
   }
 }
-append_line $report "\nECO: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-
-# Detailed route of the rebuilt nets, antennas checked again
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas
-if {[ant::antenna_violation_count] > 0} {
-  repair_antennas -iterations 3 -ratio_margin 20
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $reports/6_eco_antennas.rpt
-
-set markers 0
-if {[file exists $reports/6_eco_drc.rpt]} {
-  set handle [open $reports/6_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
-append_line $report "router DRC markers: $markers"
-global_connect
-write_db $out/6_eco.odb
-
-extract_both
-report_corner_timing $report "after the ECO, extracted parasitics"

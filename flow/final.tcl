@@ -11,7 +11,7 @@ if {[info exists ::env(FILL_CELLS)]} {
   set fill_cells $::env(FILL_CELLS)
 }
 
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 read_libraries
 
 # Net names

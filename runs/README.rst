@@ -24,6 +24,7 @@ R2     13e18e5    hank_channel  routed, GDS     -18.3      -597          -5.5   
 R3     c93d32b    hank_channel  routed, GDS     -13.8      -109          +4.8    0         0      27,503, 53.5%    ``channel_route.rst``
 R4     0b1e110    hank_channel  routed, GDS     -4.2       -4.6          -0.3    0         0      27,503, 53.5%    ``channel_route.rst``
 T6     9dd82d1    hank_pdc      routed, GDS     -182.2     -7,401        -46.3   0         0      28,687, 71.5%    ``top_route.rst``
+R5     (tree)     hank_channel  ECO, GDS        +2.5       0             +1.2    0         0      27,503, 53.5%    ``channel_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -38,4 +39,5 @@ are coloured by unit, other cells are grey and the SRAMs and partitions dark gre
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
 its final database is the routed one. R4 ran on the tree of 0b1e110, with useful skew
-in the clock-tree stage.
+in the clock-tree stage. R5 is R4's routed database after the Vt-swap ECO stage, run on
+the working tree that became the commit recording it.

@@ -134,3 +134,42 @@ Both are port paths, where the flow's extraction and sign-off's differ by severa
 (the flow read -7.3 ps of hold on ``par_weight_y`` inputs that sign-off passes). A
 last ECO that swapped only Vt needed 17 hold buffers by the flow's parasitics, so it
 would have rerouted and was stopped; R4's routed database is the final one.
+
+Run R5: a Vt-swap ECO timed as sign-off times it
+-----------------------------------------------
+
+The gap between the flow's and sign-off's port slacks came from the constraints, not
+from extraction: the flow's SPEF of R4 and sign-off's are equal line for line. The port
+budgets count from the register nearest the mean clock arrival (``at_mean_arrival``),
+and with SS and FF loaded in one session that register is the best compromise over
+both corners, while sign-off picks one for each corner in a session of its own. Loaded
+one corner at a time, the flow read R4 exactly as sign-off did (-4.17 ps at SS, -0.33
+ps at FF).
+
+The ECO stage (``flow/eco.sh`` running ``flow/eco.tcl``) now works that way. An FF
+session lists the failing hold endpoints and the hold slack at every cell output, an
+SS session makes cells on failing setup paths faster (R to L to SL) where their FF
+hold slack is at least 10 ps, and makes one cell on each failing hold path slower
+where its SS setup slack stays at least 15 ps. A swap keeps the footprint, pins and
+wires, so nothing is rerouted and the extracted parasitics stay valid. Rounds go on
+until FF shows no failing hold endpoint. ``repair_timing -sequence vt_swap`` crashed
+in the global router's callback on the routed database, so the swaps are the stage's
+own. On R4's routed database it took 110 s and ten swaps in one round:
+
+==================================  ==============================  ====================
+endpoint                            swap                            slack after (ps)
+==================================  ==============================  ====================
+``in_data_pin[48]`` (-4.17 ps)      hold buffer BUFx2 R to L        +4.07
+``in_data_pin[44]`` (-0.39 ps)      hold buffer BUFx2 R to L        +7.57
+three more input pins, one          hold buffers R to L, one phase  +5.7 to +8.6
+phase-copy path (0.17 to 1.12 ps)   copy flop SDFHx1 R to L
+``step_shift_pin[3]/SI`` (-0.33)    input buffer BUFx2 L to R       +2.17 (FF hold)
+three parameter pins (0.3 to 0.7)   input buffers BUFx2 L to R      above +1
+==================================  ==============================  ====================
+
+The stage report (``reports/6_eco.rpt``) then reads setup +2.50 ps at SS, hold +13.84
+ps at TT and +1.19 ps at FF. Sign-off on R5 (``signoff run signoff/hank_channel.toml
+--record``) passed every check, ``SIGNOFF PASS hank_channel: 28 passed``, with setup
++2.5 ps, hold +1.2 ps and 42.8 mW. The hold margin at FF is thin. It is met as sign-off
+measures it on this layout, and flat timing at the top, where hold inside a block can
+read a few ps worse, has not yet been run on this partition.
