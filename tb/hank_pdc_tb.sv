@@ -1448,6 +1448,30 @@ module hank_pdc_tb;
     close_run(case_mask);
   endtask
 
+  // Registers that change with the report of a chirp end (CH_RADIUS, CH_RHO_RE, CH_RHO_IM, CH_CHIRPS)
+  localparam int CHIRP_END_WORDS [4] = '{0, 4, 5, 6};
+
+  // The first chirp after a core reset in mid-chirp must report its own sums, with nothing kept from the chirp
+  // that the reset cut. The registers are read early in chirp 1, before chirp 1 can report.
+  task automatic check_first_chirp_sums();
+    string label;
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_position(c, 1, 64, 4000);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      label = $sformatf("channel %0d chirp 0 after core reset", c);
+      foreach (CHIRP_END_WORDS[i]) begin
+        expect_register(channel_register(c, REG_CH_RADIUS + 12'(4 * CHIRP_END_WORDS[i])), 32'hFFFF_FFFF,
+                        model_register(c, 0, CHIRP_END_WORDS[i]), label);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (chirps_ended[c] != 1) begin
+        fail($sformatf("link %0d ended chirp %0d before the sums of chirp 0 were read", c, chirps_ended[c] - 1));
+      end
+    end
+  endtask
+
   // Core reset alone, cfg reset alone and both, each in mid-chirp at its minimum length
   task automatic test_resets();
     logic [31:0] data;
@@ -1482,6 +1506,7 @@ module hank_pdc_tb;
     clear_checker();
     prepare_case_links(case_mask);
     expect_register(REG_CONTROL, 32'hF, {28'd0, case_mask}, "CONTROL after core reset");
+    check_first_chirp_sums();
 
     // cfg reset alone drains every channel
     wait_position(0, 2, 100 + $urandom_range(300), 8000);
