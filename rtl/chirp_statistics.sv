@@ -102,7 +102,30 @@ module chirp_statistics (
   end
 
   // Squaring in two edges. The magnitude is split into bytes a and b, and
-  // a*a, a*b and b*b are registered before they are summed.
+  // a*a, a*b and b*b are registered before they are summed. The byte squares
+  // add each symmetric pair of partial products once at double weight, which
+  // halves their arrays against a general multiplier.
+  function automatic logic [15:0] byte_square(input logic [7:0] value);
+    logic [15:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      sum[2 * i] = value[i];
+    end
+    for (int i = 0; i < 7; i++) begin
+      sum = sum + ((16'(value >> (i + 1)) & {16{value[i]}}) << (2 * i + 2));
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [15:0] byte_product(input logic [7:0] left, input logic [7:0] right);
+    logic [15:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      sum = sum + ((16'(left) & {16{right[i]}}) << i);
+    end
+    return sum;
+  endfunction
+
   logic [15:0] partial_high_q;
   logic [15:0] partial_cross_q;
   logic [15:0] partial_low_q;
@@ -114,9 +137,9 @@ module chirp_statistics (
 
   always_ff @(posedge clk) begin
     if (operand_valid_q) begin
-      partial_high_q  <= operand_q[15:8] * operand_q[15:8];
-      partial_cross_q <= operand_q[15:8] * operand_q[7:0];
-      partial_low_q   <= operand_q[7:0] * operand_q[7:0];
+      partial_high_q  <= byte_square(operand_q[15:8]);
+      partial_cross_q <= byte_product(operand_q[15:8], operand_q[7:0]);
+      partial_low_q   <= byte_square(operand_q[7:0]);
       partial_index_q <= operand_index_q;
     end
   end
@@ -258,77 +281,145 @@ module chirp_statistics (
 
   // Three sums: the chirp total and the two noise-window sums. Each adds its
   // 32-bit squares in two 16-bit segments, and the carry out of a segment
-  // joins the next one a cycle later. A start drops the pending carries,
-  // which belong to the chirp before, so that chirp still reads them through
-  // its resolved value on the closing edge.
-  logic [2:0]        sum_add;
-  logic [2:0][41:0]  resolved;
+  // joins the next one later. A start drops the pending carries, which belong
+  // to the chirp before, so that chirp still reads them through its resolved
+  // value on the closing edge.
+  logic [15:0] total_low_q;
+  logic [15:0] total_middle_q;
+  logic [9:0]  total_high_q;
+  logic        total_low_carry_q;
+  logic        total_middle_carry_q;
+  logic [16:0] total_low_add;
+  logic [16:0] total_middle_add;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] total_middle_resolved;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]  total_high_resolved;
+  logic        sum_clear;
 
-  assign sum_add = {late_add_y_q, late_add_x_q, late_valid_q};
+  assign total_low_add    = {1'b0, total_low_q} + {1'b0, late_square_q[15:0]};
+  assign total_middle_add = {1'b0, total_middle_q} + {1'b0, late_valid_q ? late_square_q[31:16] : 16'd0}
+                          + 17'(total_low_carry_q);
 
-  for (genvar k = 0; k < 3; k++) begin : g_sum
+  // a start always comes with its square
+  always_ff @(posedge clk) begin
+    if (late_start_q) begin
+      total_low_q <= late_square_q[15:0];
+    end else if (late_valid_q) begin
+      total_low_q <= total_low_add[15:0];
+    end
+  end
 
-    localparam int HIGH_BITS = (k == 0) ? 10 : 9;
+  always_ff @(posedge clk) begin
+    if (late_start_q) begin
+      total_middle_q <= late_square_q[31:16];
+    end else if (late_valid_q | total_low_carry_q) begin
+      total_middle_q <= total_middle_add[15:0];
+    end
+  end
 
-    logic [15:0]          low_q;
-    logic [15:0]          middle_q;
-    logic [HIGH_BITS-1:0] high_q;
-    logic                 low_carry_q;
-    logic                 middle_carry_q;
-    logic [16:0]          low_add;
-    logic [16:0]          middle_add;
-    logic [16:0]          middle_resolved;
-    logic                 add;
+  always_ff @(posedge clk) begin
+    if (late_start_q) begin
+      total_high_q <= 10'd0;
+    end else if (total_middle_carry_q) begin
+      total_high_q <= total_high_q + 10'd1;
+    end
+  end
 
-    assign add        = sum_add[k];
-    assign low_add    = {1'b0, low_q} + {1'b0, late_square_q[15:0]};
-    assign middle_add = {1'b0, middle_q} + {1'b0, add ? late_square_q[31:16] : 16'd0} + 17'(low_carry_q);
+  assign sum_clear = !reset_n | late_start_q;
+
+  always_ff @(posedge clk) begin
+    if (sum_clear) begin
+      total_low_carry_q    <= 1'b0;
+      total_middle_carry_q <= 1'b0;
+    end else if (late_valid_q | total_low_carry_q | total_middle_carry_q) begin
+      total_low_carry_q    <= late_valid_q & total_low_add[16];
+      total_middle_carry_q <= (late_valid_q | total_low_carry_q) & total_middle_add[16];
+    end
+  end
+
+  assign total_middle_resolved = {1'b0, total_middle_q} + 17'(total_low_carry_q);
+  assign total_high_resolved   = total_high_q + 10'(total_middle_carry_q) + 10'(total_middle_resolved[16]);
+
+  // The x parts and the y parts of a bin are squared in different cycles, so
+  // S_x and S_y share one pair of segment adders. A low carry then waits for
+  // the next add to its own sum, or for the resolved value at the close.
+  logic [1:0][15:0] window_low_q;
+  logic [1:0][15:0] window_middle_q;
+  logic [1:0][8:0]  window_high_q;
+  logic [1:0]       window_low_carry_q;
+  logic [1:0]       window_middle_carry_q;
+  logic [1:0]       window_add;
+  logic [16:0]      window_low_add;
+  logic [16:0]      window_middle_add;
+  logic [1:0][40:0] window_resolved;
+
+  assign window_add        = {late_add_y_q, late_add_x_q};
+  assign window_low_add    = {1'b0, window_low_q[late_add_y_q]} + {1'b0, late_square_q[15:0]};
+  assign window_middle_add = {1'b0, window_middle_q[late_add_y_q]} + {1'b0, late_square_q[31:16]}
+                           + 17'(window_low_carry_q[late_add_y_q]);
+
+  for (genvar w = 0; w < 2; w++) begin : g_window
+
+    logic        add;
+    logic [16:0] middle_resolved;
+    logic [8:0]  high_resolved;
+
+    assign add = window_add[w];
 
     always_ff @(posedge clk) begin
       if (late_start_q) begin
-        low_q <= add ? late_square_q[15:0] : 16'd0;
+        window_low_q[w] <= add ? late_square_q[15:0] : 16'd0;
       end else if (add) begin
-        low_q <= low_add[15:0];
+        window_low_q[w] <= window_low_add[15:0];
       end
     end
 
     always_ff @(posedge clk) begin
       if (late_start_q) begin
-        middle_q <= add ? late_square_q[31:16] : 16'd0;
-      end else if (add | low_carry_q) begin
-        middle_q <= middle_add[15:0];
+        window_middle_q[w] <= add ? late_square_q[31:16] : 16'd0;
+      end else if (add) begin
+        window_middle_q[w] <= window_middle_add[15:0];
       end
     end
 
     always_ff @(posedge clk) begin
       if (late_start_q) begin
-        high_q <= '0;
-      end else if (middle_carry_q) begin
-        high_q <= high_q + 1'b1;
+        window_high_q[w] <= 9'd0;
+      end else if (window_middle_carry_q[w]) begin
+        window_high_q[w] <= window_high_q[w] + 9'd1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!reset_n | late_start_q) begin
-        low_carry_q    <= 1'b0;
-        middle_carry_q <= 1'b0;
-      end else if (add | low_carry_q | middle_carry_q) begin
-        low_carry_q    <= add & low_add[16];
-        middle_carry_q <= (add | low_carry_q) & middle_add[16];
+      if (sum_clear) begin
+        window_low_carry_q[w] <= 1'b0;
+      end else if (add) begin
+        window_low_carry_q[w] <= window_low_add[16];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (sum_clear) begin
+        window_middle_carry_q[w] <= 1'b0;
+      end else if (add | window_middle_carry_q[w]) begin
+        window_middle_carry_q[w] <= add & window_middle_add[16];
       end
     end
 
     // value with the pending carries folded in
-    assign middle_resolved = {1'b0, middle_q} + 17'(low_carry_q);
-    assign resolved[k]     = 42'({high_q + HIGH_BITS'(middle_carry_q) + HIGH_BITS'(middle_resolved[16]),
-                                  middle_resolved[15:0], low_q});
+    assign middle_resolved    = {1'b0, window_middle_q[w]} + 17'(window_low_carry_q[w]);
+    assign high_resolved      = window_high_q[w] + 9'(window_middle_carry_q[w]) + 9'(middle_resolved[16]);
+    assign window_resolved[w] = {high_resolved, middle_resolved[15:0], window_low_q[w]};
 
   end
 
   // hold a whole chirp for the verdict
   logic        close_q;
   logic        close_late_q;
-  logic [16:0] held_scaled_q;
+  logic [15:0] held_radius_q;
+  logic [40:0] held_sum_x_n;
+  logic [40:0] held_sum_y_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -346,13 +437,19 @@ module chirp_statistics (
     end
   end
 
+  // Only the radius min(T >> 25, 0xFFFF) is used later, so T is held as that.
+  // The window sums are held in complement, because the mapped flop has only
+  // an inverted output and the ports then need no inverter.
   always_ff @(posedge clk) begin
     if (close_late_q) begin
-      held_sum_x    <= resolved[1][40:0];
-      held_sum_y    <= resolved[2][40:0];
-      held_scaled_q <= resolved[0][41:25];
+      held_sum_x_n  <= ~window_resolved[0];
+      held_sum_y_n  <= ~window_resolved[1];
+      held_radius_q <= total_high_resolved[9] ? 16'hFFFF : {total_high_resolved[8:0], total_middle_resolved[15:9]};
     end
   end
+
+  assign held_sum_x = ~held_sum_x_n;
+  assign held_sum_y = ~held_sum_y_n;
 
   // verdict
   logic [31:0] rho_re_q;
@@ -361,6 +458,7 @@ module chirp_statistics (
   logic [15:0] dropped_chirps_q;
   logic        verdict_valid;
   logic        verdict_drop;
+  logic [15:0] chirp_count;
 
   assign verdict_valid = stat_valid & ~stat_drop;
   assign verdict_drop  = stat_valid & stat_drop;
@@ -372,13 +470,22 @@ module chirp_statistics (
     end
   end
 
+  // one incrementer for both counts
+  assign chirp_count = (stat_drop ? dropped_chirps_q : valid_chirps_q) + 16'd1;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      valid_chirps_q   <= 16'd0;
+      valid_chirps_q <= 16'd0;
+    end else if (verdict_valid) begin
+      valid_chirps_q <= chirp_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       dropped_chirps_q <= 16'd0;
-    end else if (stat_valid) begin
-      valid_chirps_q   <= valid_chirps_q + 16'(verdict_valid);
-      dropped_chirps_q <= dropped_chirps_q + 16'(verdict_drop);
+    end else if (verdict_drop) begin
+      dropped_chirps_q <= chirp_count;
     end
   end
 
@@ -398,7 +505,7 @@ module chirp_statistics (
   // the radius is published with the division results
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      radius_q  <= held_scaled_q[16] ? 16'hFFFF : held_scaled_q[15:0];
+      radius_q  <= held_radius_q;
       noise_x_q <= result_noise_x;
       noise_y_q <= result_noise_y;
     end

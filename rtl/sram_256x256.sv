@@ -13,7 +13,7 @@ module sram_256x256 (
   logic           enable_q;
   logic           write_q;
   logic [7:0]     address_q;
-  logic [255:0] write_data_q;
+  logic [255:0] write_data_n_q;
 
   // Disabled when the channel is off and during scan shift
   always_ff @(posedge clk) begin
@@ -27,9 +27,11 @@ module sram_256x256 (
     end
   end
 
+  // The write data is held in complement, so that the inverted output of the
+  // mapped flop drives the macro pin without an inverter
   always_ff @(posedge clk) begin
     if (access & write) begin
-      write_data_q <= write_data;
+      write_data_n_q <= ~write_data;
     end
   end
 
@@ -45,7 +47,7 @@ module sram_256x256 (
     .ce_in   (enable_q),
     .we_in   (write_q),
     .addr_in (address_q),
-    .wd_in   (write_data_q),
+    .wd_in   (~write_data_n_q),
     .rd_out  (read_data)
   );
 

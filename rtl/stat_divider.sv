@@ -47,7 +47,6 @@ module stat_divider (
   logic [41:0] remainder_q;
   logic [31:0] shift_q;
   logic [41:0] divisor_q;
-  logic [31:0] quotient_q;
   logic [5:0]  steps_q;
   logic        half_q;
   logic [21:0] low_difference_q;
@@ -77,7 +76,8 @@ module stat_divider (
     end
   end
 
-  // one step in two halves
+  // One step in two halves. The quotient bits enter shift_q from the right as
+  // the dividend bits leave it, so after the last step it holds the quotient.
   assign trial           = {remainder_q, shift_q[31]};
   assign low_difference  = {1'b0, trial[21:0]} - {1'b0, divisor_q[21:0]};
   assign high_difference = {1'b0, trial[42:22]} - {2'b00, divisor_q[41:22]} - 22'(low_borrow_q);
@@ -193,8 +193,7 @@ module stat_divider (
         low_borrow_q     <= low_difference[22];
       end else begin
         remainder_q <= negative ? trial[41:0] : {high_difference[19:0], low_difference_q};
-        shift_q     <= {shift_q[30:0], 1'b0};
-        quotient_q  <= {quotient_q[30:0], ~negative};
+        shift_q     <= {shift_q[30:0], ~negative};
         steps_q     <= steps_q - 6'd1;
       end
     end
@@ -209,13 +208,13 @@ module stat_divider (
       result_noise_x <= 32'd0;
       result_noise_y <= 32'd0;
     end else if ((state_q == LOAD) & (division_q == 2'd1) & (length_q != 10'd0)) begin
-      result_noise_x <= quotient_q;
+      result_noise_x <= shift_q;
     end else if ((state_q == LOAD) & (division_q == 2'd2) & (length_q != 10'd0)) begin
-      result_noise_y <= quotient_q;
+      result_noise_y <= shift_q;
     end
   end
 
-  assign ratio      = quotient_q[15:0];
+  assign ratio      = shift_q[15:0];
   assign complement = 16'h8000 - ratio;
 
   always_ff @(posedge clk) begin

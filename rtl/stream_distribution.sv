@@ -107,7 +107,7 @@ module stream_distribution (
     // inbound mid-row stage
     if (INBOUND_STAGE[c]) begin : g_inbound_stage
       logic        stage_valid_q;
-      logic [63:0] stage_data_q;
+      logic [63:0] stage_data_n_q;
       logic        stage_last_q;
       logic        stage_credit_q;
 
@@ -119,10 +119,13 @@ module stream_distribution (
         end
       end
 
+      // The stage holds the bin in complement. With the inverting output of
+      // the mapped flop, neither the send register nor the stage then needs
+      // an inverter on its output.
       always_ff @(posedge clk) begin
         if (sent_valid_q) begin
-          stage_data_q <= sent_data_q;
-          stage_last_q <= sent_last_q;
+          stage_data_n_q <= ~sent_data_q;
+          stage_last_q   <= sent_last_q;
         end
       end
 
@@ -135,7 +138,7 @@ module stream_distribution (
       end
 
       assign bin_valid[c]  = stage_valid_q;
-      assign bin_data[c]   = stage_data_q;
+      assign bin_data[c]   = ~stage_data_n_q;
       assign bin_last[c]   = stage_last_q;
       assign credit_return = stage_credit_q;
     end else begin : g_inbound_direct

@@ -35,7 +35,7 @@ module stream_ingress (
   logic        pin_last_q;
   logic        in_chirp_q;
 
-  logic [64:0] entry_q [2];
+  logic [64:0] entry_n_q [2];
   logic        write_pointer_q;
   logic        read_pointer_q;
   logic [1:0]  count_q;
@@ -71,10 +71,11 @@ module stream_ingress (
     end
   end
 
-  // skid buffer
+  // Skid buffer. The entries hold the beat in complement, so that they take
+  // the inverted outputs of the mapped pin flops without an inverter.
   always_ff @(posedge clk) begin
     if (pin_valid_q) begin
-      entry_q[write_pointer_q] <= {pin_last_q, pin_data_q};
+      entry_n_q[write_pointer_q] <= ~{pin_last_q, pin_data_q};
     end
   end
 
@@ -93,8 +94,8 @@ module stream_ingress (
   end
 
   assign head_valid = count_q != 2'd0;
-  assign head_data  = entry_q[read_pointer_q][63:0];
-  assign head_last  = entry_q[read_pointer_q][64];
+  assign head_data  = ~entry_n_q[read_pointer_q][63:0];
+  assign head_last  = ~entry_n_q[read_pointer_q][64];
 
   // ready for the next cycle, counting a beat that may arrive now
   assign occupancy_worst = {1'b0, count_next} + {2'b00, tready_q};
