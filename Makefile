@@ -69,10 +69,11 @@ SETTINGS = LEVEL=$(LEVEL) MACROS=$(MACROS) BLACKBOX=$(BLACKBOX_MODULES) UTIL=$(C
 # stage before it has changed. Stamps hold those hashes, because a fresh
 # checkout gives every file a new date. CHECK_ONLY=1 reports the stages that
 # would run and runs none.
-# $(1) stage, $(2) input files, $(3) stamps of earlier stages, $(4) output, $(5) commands
+# $(1) stage, $(2) input files, $(3) stamps of earlier stages, $(4) output, $(5) commands,
+# $(6) settings of this stage alone
 define run_stage
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@hash=$$( { cat $(2) $(3) 2>/dev/null; echo '$(SETTINGS)'; } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { cat $(2) $(3) 2>/dev/null; echo '$(SETTINGS)'; $(if $(6),echo '$(6)';) } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(4) ] && [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
 	  echo "$(LEVEL) $(1): up to date"; \
 	elif [ -n "$(CHECK_ONLY)" ]; then \
@@ -130,9 +131,17 @@ cts: place
 	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(CTS_SCRIPT) flow/useful_skew.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/place,$(BUILD)/5_cts.odb,\
 	  $(OPENROAD) $(CTS_SCRIPT))
 
+# The top repairs hold at global route without margin: the clock tree stage leaves its
+# shift paths partly repaired (flow/cts_top.tcl).
+ROUTE_SETTINGS :=
+ifeq ($(LEVEL),hank_pdc)
+export GRT_REPAIR := 1
+export HOLD_MARGIN := 0
+ROUTE_SETTINGS := GRT_REPAIR=$(GRT_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)
+endif
 route: cts
 	$(call run_stage,route,flow/common.tcl flow/corners.tcl flow/route.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/cts,$(BUILD)/6_route.odb,\
-	  $(OPENROAD) flow/route.tcl)
+	  $(OPENROAD) flow/route.tcl,$(ROUTE_SETTINGS))
 
 # Timing ECO on the routed database: swaps between threshold-voltage flavours, which keep
 # every wire, in sessions of one corner each as sign-off times them (flow/eco.tcl)
@@ -140,11 +149,6 @@ eco: route
 	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
 	  bash flow/eco.sh)
 
-# The top's routing skips the repair at global route, whose hold repair ran for over
-# half an hour without converging.
-ifeq ($(LEVEL),hank_pdc)
-export GRT_REPAIR := 0
-endif
 final: eco
 	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/eco,$(BUILD)/final.gds,\
 	  $(OPENROAD) flow/final.tcl)

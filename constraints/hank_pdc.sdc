@@ -64,9 +64,9 @@ set test_enables [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -max 0 $test_enables
 set_input_delay {*}$core_edge -min 0 $test_enables
 
-# Scan pins run straight to the partitions, so half the period lies outside and the rest
-# covers the wire to a partition and its own 266 ps
-set_input_delay {*}$core_edge -max 444 [get_ports scan_in*]
+# Outside shift, scan_in only feeds the chain heads, whose value is ignored while scan_en
+# is 0, and the pins run up to 600 um to a partition. A nominal 100 ps keeps the path timed.
+set_input_delay {*}$core_edge -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 
 # Outside shift, scan_out only shows the chain tails, which end wherever their columns

@@ -914,8 +914,12 @@ Clock tree and gating
 The ``clk_core`` root is at the north centre of the top. Four root gates
 (``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``, one per partition)
 drive trunks to the partitions' clock pins. Their enable flops sit beside
-them on the ungated root net, because an enable launched from the leaves
-would lose the insertion delay out of an 889 ps cycle. SRAM clock pins are
+them on the top's register tree. On the root net the flops would take their
+own inputs from registers on the leaves, about 420 ps later, and those paths
+failed by 218 ps. From the tree, the flop loses that insertion delay only on
+the short hop to its gate, which leaves about 280 ps at SS. The core reset
+synchronizer is clocked 150 ps ahead of the top's mean, because its output is
+ORed into the root gates' enables. SRAM clock pins are
 tapped about 50 ps early, which gives their inputs the 50 ps hold time
 without hold buffers.
 
@@ -931,10 +935,10 @@ partitions count in full. The flops of the top must be gated by channel
 (statistics, distribution and reorder gather of a channel that is ``OFF``) to
 bring the share to 92%. With 4 x 4,562 partition flops from the first
 synthesis and about 4,840 top flops (*plan*), at most about 1,850 flops may
-stay ungated, so about 3,000 top flops need a gate. The current RTL has the
-four root gates only, which leaves the share near 79% (*estimate*), so the
-top's gates are still to be added. The test enable of each gate is ``scan_en``, and the
-reset of its domain is ORed into its enable.
+stay ungated, so about 3,000 top flops need a gate. The top's own gates hold
+6,287 of its 7,711 flops on the placed top of run T6, and the share over the
+flattened block is 94.6% with the root gates and 91.1% without them. The test
+enable of each gate is ``scan_en``, and the reset of its domain is ORed into its enable.
 
 
 Power grid and IR drop

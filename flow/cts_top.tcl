@@ -57,9 +57,11 @@ close $handle
 set partition_insertion [expr {$partition_latest - ($latest - $mean)}]
 
 # Sinks off the builder's tree
-# The root gates and their enable flops go back on the root net beside the port after the
-# tree is built, so that the partitions, whose own trees are long, are clocked from the
-# root. The SRAMs are tapped off the register tree at the end instead of being left to
+# The root gates go back on the root net after the tree is built, so that the partitions,
+# whose own trees are long, are clocked from the root. Their enable flops stay on the
+# tree: their inputs come from registers on the leaves, and on the root net those paths
+# lost the tree's insertion delay (setup -218 ps), while the short hop from the flop to
+# its gate keeps about 280 ps. The SRAMs are tapped off the register tree at the end instead of being left to
 # the builder's macro tree.
 set root_pins {}
 set root_gates [dict create]
@@ -67,7 +69,7 @@ set sram_clocks {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[regexp {^u_power_control\.g_channel\\?\[(\d)\\?\]\.(u_root_gate\.u_icg|gate_enable_q)} $name -> channel kind]} {
+  if {[regexp {^u_power_control\.g_channel\\?\[(\d)\\?\]\.(u_root_gate\.u_icg)} $name -> channel kind]} {
     set iterm [$inst findITerm CLK]
     lappend root_pins $iterm
     $iterm disconnect
@@ -80,8 +82,8 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-if {[llength $root_pins] != 8} {
-  error "expected four root gates and four enable flops, found [llength $root_pins] pins"
+if {[llength $root_pins] != 4} {
+  error "expected four root gates, found [llength $root_pins]"
 }
 
 # Tree
@@ -331,6 +333,207 @@ foreach tap $taps {
 }
 estimate_parasitics -placement
 
+# Port register taps
+# Sign-off holds every register on a port path to within 5% of the period of its clock's
+# mean arrival. The builder's tree spreads the top's registers over about 200 ps, so the
+# ungated port registers that land too far from the mean are moved to taps of their own:
+# a buffer over each group of nearby registers, fed from the nearest tree net that
+# arrives early enough, with delay stages ahead of it until the group meets the mean.
+# Gated port registers stay on their gate's branch and are reported.
+set port_tolerance [expr {[info exists ::env(PORT_CLOCK_TOLERANCE)] ? $::env(PORT_CLOCK_TOLERANCE) : 15}]
+set port_group_size 16
+set port_group_reach [expr {25 * $dbu}]
+
+# Registers that a port reaches through buffers and inverters alone
+proc port_registers {ports} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach port [get_ports $ports] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set queue [list [$bterm getNet]]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {$input != [$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+          dict set found [$inst getName] $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          lappend queue [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Empty for a register of another clock
+proc register_arrival {inst corner clock} {
+  set pin [get_pins [[$inst findITerm CLK] getName]]
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+proc group_lead {clock {early 0}} {
+  set total 0.0
+  foreach inst $::group_members {
+    set total [expr {$total + [register_arrival $inst ss $clock]}]
+  }
+  return [expr {[mean_clock_arrival $clock ss] - $early - $total / [llength $::group_members]}]
+}
+
+# A buffer over a group of registers, fed from the nearest tree net that arrives early
+# enough, then delayed until the group leads the mean by early ps
+proc tap_group {name clock members candidates center_x center_y {early 0}} {
+  set target [expr {[mean_clock_arrival $clock ss] - $early - 40}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    if {$arrival > $target} {
+      continue
+    }
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::tap_master $name]
+  set branch [odb::dbNet_create $block ${name}_y]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm Y] connect $branch
+  foreach inst $members {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+  }
+  $buffer setLocation [expr {int($center_x)}] [expr {int($center_y)}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set ::group_members $members
+  delay_before $buffer ${name}_delay [list group_lead $clock $early]
+  return 1
+}
+
+set port_report {}
+set port_tap_count 0
+foreach {clock trunk_net ports} [list clk_core $trunk {s_axis_in* m_axis_out* scan_out*} \
+    clk_cfg $cfg_trunk {s_axil_*}] {
+  set tree_nets [ungated_tree_nets $trunk_net]
+  set tree_names [dict create]
+  foreach net $tree_nets {
+    dict set tree_names [$net getName] 1
+  }
+  set mean [mean_clock_arrival $clock ss]
+  set movable {}
+  set gated 0
+  foreach inst [port_registers $ports] {
+    set arrival [register_arrival $inst ss $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) <= $port_tolerance} {
+      continue
+    }
+    if {![dict exists $tree_names [[[$inst findITerm CLK] getNet] getName]]} {
+      incr gated
+      continue
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    lappend movable [list $inst $x $y]
+  }
+
+  # Groups of nearby registers, in rows of the west to east order
+  set groups {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $movable]] {
+    lassign $entry inst x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] members center_x center_y
+      if {[llength $members] < $port_group_size && abs($x - $center_x) + abs($y - $center_y) < $port_group_reach} {
+        lappend members $inst
+        set count [llength $members]
+        set center_x [expr {($center_x * ($count - 1) + $x) / $count}]
+        set center_y [expr {($center_y * ($count - 1) + $y) / $count}]
+        lset groups $index [list $members $center_x $center_y]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $inst] $x $y]
+    }
+  }
+
+  # Candidate tap nets with their arrival
+  set candidates {}
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss $clock]]
+  }
+
+  set index 0
+  foreach group $groups {
+    lassign $group members center_x center_y
+    incr index [tap_group port_clock_${clock}_$index $clock $members $candidates $center_x $center_y]
+  }
+  set port_tap_count [expr {$port_tap_count + $index}]
+  lappend port_report [format "%s: %d port registers moved to %d taps, %d gated ones beyond %d ps left on their gates" \
+    $clock [llength $movable] $index $gated $port_tolerance]
+}
+detailed_placement
+repair_clock_nets -max_wire_length $clock_max_wire
+estimate_parasitics -placement
+
+# Core reset synchronizer tap
+# The synchronized core reset is ORed into the root gates' enables, which the root net
+# clocks early, and it fans out to every register of the top. Clocked reset_early ps
+# ahead of the mean, the synchronizer leaves the enables that much more of the period,
+# and the fan-out tree still reaches the registers after their hold window.
+set reset_early [expr {[info exists ::env(RESET_SYNC_EARLY)] ? $::env(RESET_SYNC_EARLY) : 150}]
+set reset_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core_reset_sync.stage*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend reset_flops $inst
+  }
+}
+if {[llength $reset_flops] != 2} {
+  error "expected two core reset synchronizer flops, found [llength $reset_flops]"
+}
+lassign [[[lindex $reset_flops 0] findITerm CLK] getAvgXY] found reset_x reset_y
+set reset_candidates {}
+foreach net [ungated_tree_nets $trunk] {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  lappend reset_candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss]]
+}
+if {![tap_group reset_sync_clock clk_core $reset_flops $reset_candidates $reset_x $reset_y $reset_early]} {
+  error "no tree net early enough for the reset synchronizer"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Balance report
 set balance_report [open $reports/5_clock_balance.rpt w]
 puts $balance_report [format "Partition view (SS): clock tree path %.1f to %.1f ps, insertion taken as %.1f ps" \
@@ -340,6 +543,26 @@ puts $balance_report [format "Delay stages (%s): register tree %d, root gate bra
 foreach corner {ss ff} {
   puts $balance_report [format "Mean register arrival %s: clk_core %.1f ps, clk_cfg %.1f ps" $corner \
     [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_cfg $corner]]
+}
+foreach line $port_report {
+  puts $balance_report $line
+}
+puts $balance_report [format "Core reset synchronizer at SS: %.1f ps, %.1f ps ahead of the mean" \
+  [register_arrival [lindex $reset_flops 1] ss clk_core] \
+  [expr {[mean_clock_arrival clk_core ss] - [register_arrival [lindex $reset_flops 1] ss clk_core]}]]
+foreach {clock ports} {clk_core {s_axis_in* m_axis_out* scan_out*} clk_cfg s_axil_*} {
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival $clock $corner]
+    set offsets {}
+    foreach inst [port_registers $ports] {
+      set arrival [register_arrival $inst $corner $clock]
+      if {$arrival ne ""} {
+        lappend offsets [expr {$arrival - $mean}]
+      }
+    }
+    puts $balance_report [format "Port registers of %s at %s: %d, from %.1f to %.1f ps off the mean" $clock $corner \
+      [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
 }
 puts $balance_report [format "\n%-12s %8s %10s %10s" Partition stages "SS pin" "FF pin"]
 foreach channel {0 1 2 3} {
@@ -354,6 +577,9 @@ foreach tap $taps {
 }
 close $balance_report
 
+# The tree before repair, for analysis of the repair's input
+write_db $out/5_cts_tree.odb
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -365,8 +591,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # Hold repair with scan_en free, so that the shift paths are repaired too
+# The resizer stops at its buffer limit (RSZ-0060) on the top's shift paths, whose
+# registers sit up to 200 ps apart on the builder's tree. What it has inserted by then
+# stays, and the route stage repairs the rest.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set hold_result "hold repair complete"
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin} message]} {
+  set hold_result "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -374,6 +606,7 @@ estimate_parasitics -placement
 # Reports
 set report $reports/5_cts.rpt
 file delete $report
+append_line $report $hold_result
 report_corner_timing $report "after the tree, placement parasitics"
 report_clock_tree $report
 

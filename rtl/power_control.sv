@@ -4,7 +4,7 @@
 // drains before a chirp that the link has started. The root gate stays open
 // while the channel is enabled, while the partition is not idle, for a
 // settling time after the enable falls, and while the core reset is asserted.
-// Its enable flop sits beside the gate on the ungated root net.
+// Its enable flop sits beside the gate.
 module power_control (
   input  logic       clk,
   input  logic       core_reset_n,
