@@ -131,12 +131,13 @@ cts: place
 	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(CTS_SCRIPT) flow/useful_skew.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/place,$(BUILD)/5_cts.odb,\
 	  $(OPENROAD) $(CTS_SCRIPT))
 
-# The top repairs hold at global route without margin: the clock tree stage leaves its
-# shift paths partly repaired (flow/cts_top.tcl).
+# The top repairs slew and setup at global route but not hold: a hold margin of -1000 ps
+# leaves the resizer nothing to do. Its hold repair there added about 25 buffers a
+# legalization round for 1,780 endpoints and was stopped after 15 minutes.
 ROUTE_SETTINGS :=
 ifeq ($(LEVEL),hank_pdc)
 export GRT_REPAIR := 1
-export HOLD_MARGIN := 0
+export HOLD_MARGIN := -1000
 ROUTE_SETTINGS := GRT_REPAIR=$(GRT_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)
 endif
 route: cts
@@ -145,9 +146,16 @@ route: cts
 
 # Timing ECO on the routed database: swaps between threshold-voltage flavours, which keep
 # every wire, in sessions of one corner each as sign-off times them (flow/eco.tcl)
+# At the top the hold misses are tens of ps on over a thousand endpoints, beyond what a
+# swap gives, so its ECO swaps for setup alone
+ECO_SETTINGS :=
+ifeq ($(LEVEL),hank_pdc)
+export ECO_HOLD_MARGIN := -1000
+ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+endif
 eco: route
 	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
-	  bash flow/eco.sh)
+	  bash flow/eco.sh,$(ECO_SETTINGS))
 
 final: eco
 	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/eco,$(BUILD)/final.gds,\

@@ -17,12 +17,12 @@ sdc = ["constraints/hank_pdc_func.sdc", "constraints/hank_pdc.sdc"]
 name = "shift"
 sdc = ["constraints/hank_pdc_shift.sdc"]
 
-# Other ports in functional use: scan_in runs straight to the partitions, and scan_out
-# shows only the chain tails outside shift
+# Other ports in functional use: scan_in only feeds chain heads and scan_out shows only
+# chain tails outside shift, so both keep a nominal budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
