@@ -74,6 +74,8 @@ proc neighbour_master {master direction} {
 
 # Failing endpoints of one side with the cells of each one's worst path, from the endpoint
 # back, the launching register left out: {endpoint slack_ps {cell ...}}
+# The clock network is left alone: a path from a hardened block lists the block's clock
+# buffers among its cells, and a swap there moves the block's every register.
 proc failing_ends {side margin} {
   set ends [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max $margin]
@@ -81,7 +83,11 @@ proc failing_ends {side margin} {
   foreach end $ends {
     set cells {}
     foreach pin [lrange [[$end path] pins] 1 end-1] {
-      if {[get_property $pin direction] eq "output"} {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
         lappend cells [get_full_name [$pin instance]]
       }
     }

@@ -54,3 +54,42 @@ on T6.
 
 Stage times on eight threads, on a shared machine: cts 451 s, route 4,522 s, final
 70 s, views 143 s.
+
+Run T7: taps for the port registers, repair at global route
+----------------------------------------------------------
+
+T7 routes the top with the smaller top RTL of 28cccd8 (26,027 cells) on the partition
+of run R5, read through its routed views of each corner. It changes the tree and the
+routing stage, from what T6 showed.
+
+Port registers. The builder's tree spread the top's registers over about 200 ps, and
+240 of 352 port registers were further than 44 ps from the mean. ``cts_top.tcl`` now
+moves every ungated port register more than 15 ps off the mean to a tap of its own, a
+buffer over a group of up to 16 nearby registers fed from the nearest tree net early
+enough and delayed to the mean. It moved 271 registers to 21 taps on ``clk_core`` and
+3 to one tap on ``clk_cfg``, and left two gated ones on their gates.
+``reports/5_clock_balance.rpt``::
+
+    Port registers of clk_core at ss: 337, from -61.0 to 24.6 ps off the mean
+    Port registers of clk_core at ff: 337, from -40.1 to 16.4 ps off the mean
+    Port registers of clk_cfg at ss: 86, from -16.5 to 13.2 ps off the mean
+
+Root gates and reset. The synchronized core reset is ORed into each root gate's
+enable, and the root net clocks the gate about 420 ps ahead of the leaves where the
+synchronizer sat, so that path missed by 184 ps. The synchronizer now has a tap 130 ps
+ahead of the mean. A first try also put the gates' enable flops on the root net, as
+the plan has them. Their own inputs then come from leaf registers and missed by 218
+ps, and their scan hops into leaf registers needed 250 ps of hold, so they stay on
+the tree beside their gates.
+
+Hold. With scan_en free and the enable flops still on the root net, 2,422 endpoints
+missed hold at FF after the tree, by up to 254 ps. The hold repair of the tree stage
+stops at the resizer's buffer limit (RSZ-0060) and keeps what it inserted, and in T7
+it left -64.1 ps at FF. At global route, the hold repair added about 25 buffers a legalization
+round for 1,780 endpoints and was stopped after 15 minutes, so the top's routing now
+repairs slew and setup only. Slew and setup repair at global route took the worst
+setup from -232.7 to -56.6 ps at SS, while hold stays at -96.6 ps at FF on about
+1,800 endpoints. Its cause is the tree: the gated branches of the builder's tree
+arrive up to 120 ps apart (the worst setup path, into ``u_distribution`` of channel 3,
+has its capture register 120 ps ahead of its launch register), and the shift paths
+of the location-stitched chains cross those branches.

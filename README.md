@@ -4,7 +4,7 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R4 (114.9 x 170.6 um) with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T6 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R4 (114.9 x 170.6 um), whose wires run R5 kept unchanged, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T6 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Figures are from runs R4 (partition) and T6 (top) of `runs/README.rst`, from sig
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
 | Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: -4.2 ps setup at SS (2 input-port endpoints), -0.3 ps hold at FF (1 endpoint), by sign-off; top: -182.2 ps setup at SS, -46.3 ps hold at FF | R4, T6 | open |
-| Partition size, planned 24,000 cells (limit 48,000) | 27,503 cells after synthesis | R4 | 15% over plan, within limit |
-| Top's own size, planned 14,000 cells (ceiling 28,000) | 28,687 cells after synthesis | T6 | 2.5% over the ceiling, open |
+| Partition size, planned 24,000 cells (limit 48,000) | 27,503 cells after synthesis | R5 | 15% over plan, within limit |
+| Top's own size, planned 14,000 cells (ceiling 28,000) | 26,027 cells after synthesis | T7 | under the ceiling, 1.86 times the plan |
 | Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2), 53.5% at floorplan | R4 | met |
 | Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T6 | met |
 | Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R4, T6 | met |
@@ -29,25 +29,24 @@ Figures are from runs R4 (partition) and T6 (top) of `runs/README.rst`, from sig
 | One channel at most 40% of full load | 34.9% (21.1 mW) | as above | estimate |
 | Static IR drop at most 3% per rail at 1.25 times full load | not run by sign-off; the own script's maps give 10.4 mV (1.7%) at the top at full load | `scripts/power_ratios.py` | open |
 | DRC and LVS of the GDS | partition: the kit's deck finds nothing in the 44 of 216 windows that sign-off draws (13,235 markers in 13 rules that stock blocks break too are not judged), and every pin traces to its net; top not run | sign-off on R4 | met at the partition, open at the top |
-| Coverage, lines and branches at least 90% | top 99.3% and 97.3%, partition 98.7% and 95.7% | sign-off | met |
-| Mutants caught, 26 of 30 and 14 of 20 | top 24 of 30 and 19 of 20, partition 28 of 30 and 17 of 20 | sign-off | open at the top |
+| Coverage, lines and branches at least 90% | top 99.2% and 97.0%, partition 98.7% and 95.7% | sign-off | met |
+| Mutants caught, 26 of 30 and 14 of 20 | top 24 of 30 and 19 of 20, partition 29 of 30 and 17 of 20 | sign-off | open at the top |
 
 ## State
 
-RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
+RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. One has been made since, at 28cccd8, for the size report of the top (28,687 cells against the ceiling of 28,000): the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement so that the inverting flop needs no inverter. It changes nothing seen at the ports. The bench passes, top coverage is 99.2% of lines and 97.0% of branches, and the mutant figures are unchanged. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
 Done: the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Partition timing: sign-off passes 26 checks of R4 and leaves only slack open, -4.2 ps of setup on two input-port paths (`in_data[48]` into its pin register) and -0.3 ps of hold at FF on `scan_in[2]` into its first flop. Useful skew in the clock-tree stage took the phase copy's paths from -13.8 ps (R3) to positive. The ECO stage that would mend the port paths (`flow/eco.tcl`) stops in detailed routing on a pin without access point (DRT-1231) on every attempt, so the final database is the routed one (`runs/channel_route.rst`).
+- Partition: signed off. Run R5 (R4's routed database after the ECO stage's ten Vt swaps) passes every check of `signoff run signoff/hank_channel.toml`, with +2.5 ps of setup at SS and +1.2 ps of hold at FF (`runs/channel_route.rst`). The hold margin is thin, and flat timing at the top, where hold inside a block can read a few ps worse, has yet to confirm it.
 - Top timing (run T6, `runs/top_route.rst`): -182.2 ps setup at SS, -46.3 ps hold at FF, 432 pins over the slew limit and port registers up to 74 ps from the mean clock arrival. The top's repair at global route is off and it has no ECO; its clock tree is balanced by delaying its own registers to a mean of 563 ps, because the root gates stayed above their partitions. The top was routed on R2's partition and not yet on R4's.
 - The top's sign-off beyond the layout and timing checks (gate simulation, equivalence, power, IR drop, DRC, LVS, crossings) has not been run on T6, and `make signoff` has not been run from a clean checkout.
-- Mutants at the top: 24 of 30 caught (26 needed); the six survivors change nothing seen at the ports (`tb/README.rst`).
-- The top's own size is 2.05 times its plan and 2.5% over its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
+- Mutants at the top: 24 of 30 caught (26 needed); the six survivors change nothing seen at the ports (`tb/README.rst`). A check of the root gate's settle time (two of them) needs the bench to look inside the design, which sign-off's design check refuses.
+- The top's own size is 1.86 times its plan, under its ceiling since 28cccd8; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - Power figures are estimates until the top is routed with the final partition; the own IR maps feed the top from a bump grid, not from sign-off's source points.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
-- Stage stamps do not hash the top's `GRT_REPAIR` setting, which the Makefile sets.
 
 ## Tools
 
