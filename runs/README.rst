@@ -25,6 +25,7 @@ R3     c93d32b    hank_channel  routed, GDS     -13.8      -109          +4.8   
 R4     0b1e110    hank_channel  routed, GDS     -4.2       -4.6          -0.3    0         0      27,503, 53.5%    ``channel_route.rst``
 T6     9dd82d1    hank_pdc      routed, GDS     -182.2     -7,401        -46.3   0         0      28,687, 71.5%    ``top_route.rst``
 R5     (tree)     hank_channel  ECO, GDS        +2.5       0             +1.2    0         0      27,503, 53.5%    ``channel_route.rst``
+T7     (tree)     hank_pdc      ECO, GDS        -54.2      -415          -98.1   0         0      26,027, 72.5%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -34,10 +35,12 @@ partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
 ``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R4
-and T6, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+and T7, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
 its final database is the routed one. R4 ran on the tree of 0b1e110, with useful skew
 in the clock-tree stage. R5 is R4's routed database after the Vt-swap ECO stage, run on
-the working tree that became the commit recording it.
+the working tree that became the commit recording it. T7 ran on the tree of 17588c1 with
+the ECO fix of the commit after it, on R5's views, and its hold is the worst over the
+corners by sign-off.

@@ -93,3 +93,48 @@ setup from -232.7 to -56.6 ps at SS, while hold stays at -96.6 ps at FF on about
 arrive up to 120 ps apart (the worst setup path, into ``u_distribution`` of channel 3,
 has its capture register 120 ps ahead of its launch register), and the shift paths
 of the location-stitched chains cross those branches.
+
+Detailed routing ended with no violation after 53 minutes, with no overflow at global
+route and no antenna violation. The ECO stage then made 37 setup swaps (-61.2 to
+-54.2 ps). Its first try also swapped two clock buffers on the path from partition 0,
+which would have moved the partition's whole clock, so the stage now skips every cell
+that drives a clock net.
+
+==============================  ============  ============  ==========================
+state, T7                       SS setup      FF hold       note
+==============================  ============  ============  ==========================
+after the tree                  -206.5 ps     -64.1 ps      hold repair stopped (RSZ-0060)
+global route, after repair      -56.6 ps      -96.6 ps      slew and setup only
+detailed route, extracted       -61.2 ps      -98.1 ps      0 DRC markers
+after the ECO, sign-off         -54.2 ps      -98.1 ps      15 and 1,088 endpoints
+flat, both levels               -61.0 ps      -98.1 ps      ``scripts/flat_timing.py``
+==============================  ============  ============  ==========================
+
+Sign-off on T7 (``signoff run signoff/hank_pdc.toml --record``) passed 22 checks,
+among them equivalence, RTL match, crossings, power (29.6 mW), IR drop, DRC on 265 of
+the die's 1,323 windows, LVS, constraints and coverage. It left slack, clocks (port
+registers up to 63.6 ps from the mean at SS), electrical (130 pins over the data slew
+limit, worst 818.5 ps on channel 3's distribution registers) and mutants (24 of 30)
+open, and failed three checks:
+
+* structure, on 17 AXI4-Lite inputs that the interface ignores (address bits [1:0],
+  the protection bits, write data above bit 24). They are now listed under
+  ``[[allow]]`` with that reason, and the check passes alone.
+* levels, because the partition's final stage had been run again for the ECO change
+  above, which rewrote its GDS after its own sign-off run. Its sign-off was run again.
+* gatesim. At the top the partition is simulated as its RTL, and the phase-copy
+  assertion of its sequencer fires at time 0 from the random start, before reset has
+  acted. The assertions need a reset-seen condition, a change of the partition's RTL
+  that waits for its next build.
+
+The worst hold path runs from the core reset synchronizer into the divider. The
+synchronizer's tap leads the mean by 130 ps at SS and by 216 ps at FF, and the reset
+net's hold buffers were left short when the tree stage's repair stopped. The port taps
+also left 9 leaf clock buffers of the builder's tree without loads. They have no
+parasitics, so the own clock-slew, flat-timing and power scripts fail on 26 drivers
+without parasitics (these 9 and the 17 unread inputs), against an allowance of 20.
+Their figures are still reported: idle power 10.9% and one channel 39.4% of the 66.6
+mW full load, and the scripts' flat slacks in the table above.
+
+Stage times on eight threads: cts 768 s, route 3,953 s (detailed routing 53
+minutes), eco 135 s, final 61 s, views 108 s.

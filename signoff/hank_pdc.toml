@@ -36,6 +36,15 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The interface ignores these AXI4-Lite inputs: registers are word addressed, the protection
+# bits have no meaning here, and no writable field reaches above bit 24 (NOISE_WINDOW's last bin)
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+    "s_axil_arprot", "s_axil_awprot", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+    "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "word-addressed registers, no protection levels, and no writable bit above 24 (interface, AXI4-Lite)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]

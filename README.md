@@ -4,31 +4,31 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R4 (114.9 x 170.6 um), whose wires run R5 kept unchanged, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T6 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R4 (114.9 x 170.6 um), whose wires run R5 kept unchanged, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T7 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
-Figures are from runs R4 (partition) and T6 (top) of `runs/README.rst`, from sign-off's run on R4 (`runs/signoff.csv`) and from the testbench and scripts at commit 0b1e110. T6 placed the partition of run R2, which has the same ports and outline as R4. Neither level is signed off: the partition's sign-off is OPEN on slack alone.
+Figures are from runs R5 (partition) and T7 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, at commit d9fd464 and its successors up to the commit that records T7 (the flow of T7 is that commit's). The partition is signed off (SIGNOFF PASS). The top is not: its sign-off leaves slack, clock skew at the port registers, data slew, mutants and gate simulation open.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: -4.2 ps setup at SS (2 input-port endpoints), -0.3 ps hold at FF (1 endpoint), by sign-off; top: -182.2 ps setup at SS, -46.3 ps hold at FF | R4, T6 | open |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +2.5 ps setup at SS, +1.2 ps hold at FF, by sign-off; top: -54.2 ps setup at SS (15 endpoints), -98.1 ps hold at FF (1,088 endpoints), by sign-off; flat: -61.0 ps and -98.1 ps | R5, T7 | met at the partition, open at the top |
 | Partition size, planned 24,000 cells (limit 48,000) | 27,503 cells after synthesis | R5 | 15% over plan, within limit |
 | Top's own size, planned 14,000 cells (ceiling 28,000) | 26,027 cells after synthesis | T7 | under the ceiling, 1.86 times the plan |
 | Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2), 53.5% at floorplan | R4 | met |
-| Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T6 | met |
-| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R4, T6 | met |
-| SLVT at most 32% of cells | partition 6.7% (R2, final) | `scripts/cell_shares.py` | met |
-| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py`, placed top with R2 | met at placement |
-| Scan chains of at most 1,200 flops | longest 1,075 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` (R3 final, placed top with R2) | met |
-| Clock-path slew at most 85 ps | partition 69.9 ps at SS (R2); top 91.1 ps at SS by the flow (T6) | `scripts/clock_slew.tcl`, T6 route report | open at the top |
-| No control output unknown after reset | none, RTL and the gate-level top with R2 partitions | `scripts/reset_xcheck.py` | met |
+| Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T7 | met |
+| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R5, T7 | met |
+| SLVT at most 32% of cells | 4.4% over the flattened block, top 2.5% | `scripts/cell_shares.py` on T7 with R5 | met |
+| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T7 with R5 | met |
+| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T7 and R5 | met |
+| Clock-path slew at most 85 ps | partition 64.4 ps (R5); top 90.4 ps at SS by the flow's report, no result from the script (26 drivers without parasitics) | `scripts/clock_slew.tcl`, T7 route report | met at the partition, open at the top |
+| No control output unknown after reset | none, RTL and the final netlists of T7 with R5 | `scripts/reset_xcheck.py` | met |
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in gate simulation |
-| Idle standard-cell power at most 15% of full load | 4.1% (60.5 mW full load, 2.5 mW idle) | `scripts/power_ratios.py` on the R2 partition and the placed top | estimate: the top's wires are estimated |
-| One channel at most 40% of full load | 34.9% (21.1 mW) | as above | estimate |
-| Static IR drop at most 3% per rail at 1.25 times full load | not run by sign-off; the own script's maps give 10.4 mV (1.7%) at the top at full load | `scripts/power_ratios.py` | open |
-| DRC and LVS of the GDS | partition: the kit's deck finds nothing in the 44 of 216 windows that sign-off draws (13,235 markers in 13 rules that stock blocks break too are not judged), and every pin traces to its net; top not run | sign-off on R4 | met at the partition, open at the top |
+| Idle standard-cell power at most 15% of full load | 10.9% (66.6 mW full load, 7.2 mW idle) | `scripts/power_ratios.py` on the final netlists of T7 and R5 with their SPEF | figures met; the script fails on 26 drivers without parasitics |
+| One channel at most 40% of full load | 39.4% (26.3 mW) | as above | as above, with 0.6 points to spare |
+| Static IR drop at most 3% per rail at 1.25 times full load | sign-off's ir passes at both levels (limits 1.8% at the top and 0.6% in the partition) | sign-off on R5 and T7 | met |
+| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, 127,871 markers in 19 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R5 and T7 | met as sign-off draws it |
 | Coverage, lines and branches at least 90% | top 99.2% and 97.0%, partition 98.7% and 95.7% | sign-off | met |
 | Mutants caught, 26 of 30 and 14 of 20 | top 24 of 30 and 19 of 20, partition 29 of 30 and 17 of 20 | sign-off | open at the top |
 
@@ -40,12 +40,12 @@ Done: the specification, interface and design review table (`doc/`), the bit-exa
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Partition: signed off. Run R5 (R4's routed database after the ECO stage's ten Vt swaps) passes every check of `signoff run signoff/hank_channel.toml`, with +2.5 ps of setup at SS and +1.2 ps of hold at FF (`runs/channel_route.rst`). The hold margin is thin, and flat timing at the top, where hold inside a block can read a few ps worse, has yet to confirm it.
-- Top timing (run T6, `runs/top_route.rst`): -182.2 ps setup at SS, -46.3 ps hold at FF, 432 pins over the slew limit and port registers up to 74 ps from the mean clock arrival. The top's repair at global route is off and it has no ECO; its clock tree is balanced by delaying its own registers to a mean of 563 ps, because the root gates stayed above their partitions. The top was routed on R2's partition and not yet on R4's.
-- The top's sign-off beyond the layout and timing checks (gate simulation, equivalence, power, IR drop, DRC, LVS, crossings) has not been run on T6, and `make signoff` has not been run from a clean checkout.
+- Partition: signed off. Run R5 (R4's routed database after the ECO stage's ten Vt swaps) passes every check of `signoff run signoff/hank_channel.toml`, with +2.5 ps of setup at SS and +1.2 ps of hold at FF (`runs/channel_route.rst`). The hold margin is thin. Flat timing across the hierarchy (T7) lists only top paths among its worst, and its reports were not searched for the partitions' own hold.
+- Top timing (run T7, `runs/top_route.rst`): -54.2 ps setup at SS on 15 endpoints and -98.1 ps hold at FF on 1,088, 130 pins over the data slew limit (channel 3's distribution registers, at the far end of a 250 um wire from the statistics), and port registers up to 63.6 ps from the mean clock arrival. The builder's tree spreads the top's gated branches over about 200 ps, the tree stage's hold repair stops at the resizer's buffer limit and the one at global route was too slow, so hold is not repaired after the tree. The worst hold path runs from the core reset synchronizer, whose tap is 130 ps ahead of the mean at SS but 216 ps at FF, into the divider. The port taps left 9 leaf clock buffers without loads, which makes the own clock-slew, flat-timing and power scripts fail on drivers without parasitics. The next run needs the gated branches balanced, those buffers removed, and hold repair that converges.
+- Top gate simulation fails: at the top the partition runs as its RTL, and its phase-copy assertion fires from the random start before reset has acted. The assertions need a reset-seen condition, which changes the partition's RTL and waits for its next build.
+- `make signoff` has not been run from a clean checkout: its steps were run one by one on the builds of R5 and T7.
 - Mutants at the top: 24 of 30 caught (26 needed); the six survivors change nothing seen at the ports (`tb/README.rst`). A check of the root gate's settle time (two of them) needs the bench to look inside the design, which sign-off's design check refuses.
 - The top's own size is 1.86 times its plan, under its ceiling since 28cccd8; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
-- Power figures are estimates until the top is routed with the final partition; the own IR maps feed the top from a bump grid, not from sign-off's source points.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
 
 ## Tools
