@@ -219,7 +219,9 @@ clean-level:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v
 
 # Sign-off from a clean checkout: both levels to GDS and views, signoff on each, then the
-# project's own checks on the final results. Every step runs even after one has failed,
+# project's own checks on the final results. The top's build must not inherit the
+# partition's floorplan settings, which this make exports: they enter the top's stage
+# stamps and rebuild it from synthesis. Every step runs even after one has failed,
 # and the target fails at the end if any did.
 SIGNOFF_LOGS := build/signoff/scripts
 # The views stage extracts the final database. Until it has run, the last routing extraction stands in.
@@ -236,7 +238,7 @@ signoff: export SCRIPTS_SCRATCH := $(SIGNOFF_LOGS)/work
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,channel_build,$(MAKE) final views LEVEL=hank_channel)
-	$(call signoff_step,top_build,$(MAKE) final views LEVEL=hank_pdc)
+	$(call signoff_step,top_build,env -u CORE_UTILIZATION -u ASPECT_RATIO $(MAKE) final views LEVEL=hank_pdc)
 	$(call signoff_step,channel_signoff,signoff run signoff/hank_channel.toml --out build/signoff/hank_channel)
 	$(call signoff_step,top_signoff,signoff run signoff/hank_pdc.toml --out build/signoff/hank_pdc)
 	$(call signoff_step,flat_timing,python3 scripts/flat_timing.py --work $(SIGNOFF_LOGS)/flat_timing)

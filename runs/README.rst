@@ -44,3 +44,10 @@ in the clock-tree stage. R5 is R4's routed database after the Vt-swap ECO stage,
 the working tree that became the commit recording it. T7 ran on the tree of 17588c1 with
 the ECO fix of the commit after it, on R5's views, and its hold is the worst over the
 corners by sign-off.
+
+``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
+drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T7 and R5
+with their SPEF, drawn by ``scripts/ir_picture.py``. The worst drop is 9.43 mV (1.3%
+of 0.7 V) at the top, fed from the bumps, and 2.99 mV (0.4%) in the partition.
+The partitions are blank in the top's map, since each has its own.
+

@@ -121,7 +121,8 @@ open, and failed three checks:
   the protection bits, write data above bit 24). They are now listed under
   ``[[allow]]`` with that reason, and the check passes alone.
 * levels, because the partition's final stage had been run again for the ECO change
-  above, which rewrote its GDS after its own sign-off run. Its sign-off was run again.
+  above, which rewrote its GDS after its own sign-off run. Its sign-off was run again
+  (PASS), and levels then passed.
 * gatesim. At the top the partition is simulated as its RTL, and the phase-copy
   assertion of its sequencer fires at time 0 from the random start, before reset has
   acted. The assertions need a reset-seen condition, a change of the partition's RTL
@@ -138,3 +139,12 @@ mW full load, and the scripts' flat slacks in the table above.
 
 Stage times on eight threads: cts 768 s, route 3,953 s (detailed routing 53
 minutes), eco 135 s, final 61 s, views 108 s.
+
+With levels passing, sign-off counts each partition at the power of its own run
+(42.85 mW) and the block at 201 mW, against 29.6 mW for the top's cells alone before.
+The top's static drop is then 3.28% on VDD and 3.15% on VSS, worst inside partitions
+0 and 1, against the top's share of 1.8%. The drop sits inside the partitions, which the top
+feeds from its M7 straps onto their M6 supply pins, and that feed has not been analysed
+further. The last whole run (``signoff run signoff/hank_pdc.toml --record``) gives
+the verdict and figures in ``runs/signoff.csv``.
+

@@ -8,7 +8,7 @@ The picture shows the routed partition of run R4 (114.9 x 170.6 um), whose wires
 
 ## Targets and results
 
-Figures are from runs R5 (partition) and T7 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, at commit d9fd464 and its successors up to the commit that records T7 (the flow of T7 is that commit's). The partition is signed off (SIGNOFF PASS). The top is not: its sign-off leaves slack, clock skew at the port registers, data slew, mutants and gate simulation open.
+Figures are from runs R5 (partition) and T7 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, at commit d9fd464 and its successors up to the commit that records T7 (the flow of T7 is that commit's). The partition is signed off (SIGNOFF PASS). The top is not: its sign-off leaves slack, clock skew at the port registers, data slew, IR drop, mutants and gate simulation open.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Figures are from runs R5 (partition) and T7 (top) of `runs/README.rst`, from sig
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in gate simulation |
 | Idle standard-cell power at most 15% of full load | 10.9% (66.6 mW full load, 7.2 mW idle) | `scripts/power_ratios.py` on the final netlists of T7 and R5 with their SPEF | figures met; the script fails on 26 drivers without parasitics |
 | One channel at most 40% of full load | 39.4% (26.3 mW) | as above | as above, with 0.6 points to spare |
-| Static IR drop at most 3% per rail at 1.25 times full load | sign-off's ir passes at both levels (limits 1.8% at the top and 0.6% in the partition) | sign-off on R5 and T7 | met |
+| Static IR drop at most 3% per rail at 1.25 times full load | partition passes (0.6% allowed); top 3.28% on VDD and 3.15% on VSS against its 1.8%, with each partition at its own 42.85 mW | sign-off on R5 and T7 | met at the partition, open at the top |
 | DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, 127,871 markers in 19 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R5 and T7 | met as sign-off draws it |
 | Coverage, lines and branches at least 90% | top 99.2% and 97.0%, partition 98.7% and 95.7% | sign-off | met |
 | Mutants caught, 26 of 30 and 14 of 20 | top 24 of 30 and 19 of 20, partition 29 of 30 and 17 of 20 | sign-off | open at the top |
@@ -42,8 +42,9 @@ Open, each listed in `signoff/pending` where sign-off judges it:
 
 - Partition: signed off. Run R5 (R4's routed database after the ECO stage's ten Vt swaps) passes every check of `signoff run signoff/hank_channel.toml`, with +2.5 ps of setup at SS and +1.2 ps of hold at FF (`runs/channel_route.rst`). The hold margin is thin. Flat timing across the hierarchy (T7) lists only top paths among its worst, and its reports were not searched for the partitions' own hold.
 - Top timing (run T7, `runs/top_route.rst`): -54.2 ps setup at SS on 15 endpoints and -98.1 ps hold at FF on 1,088, 130 pins over the data slew limit (channel 3's distribution registers, at the far end of a 250 um wire from the statistics), and port registers up to 63.6 ps from the mean clock arrival. The builder's tree spreads the top's gated branches over about 200 ps, the tree stage's hold repair stops at the resizer's buffer limit and the one at global route was too slow, so hold is not repaired after the tree. The worst hold path runs from the core reset synchronizer, whose tap is 130 ps ahead of the mean at SS but 216 ps at FF, into the divider. The port taps left 9 leaf clock buffers without loads, which makes the own clock-slew, flat-timing and power scripts fail on drivers without parasitics. The next run needs the gated branches balanced, those buffers removed, and hold repair that converges.
+- Top IR drop: with each partition counted at the power of its own sign-off run (42.85 mW, 201 mW for the whole block), the top's grid drops 3.28% on VDD and 3.15% on VSS, worst inside the partitions, against the 1.8% share of the top. The feed from the top's M7 straps onto the partitions' M6 pins has not been analysed yet.
 - Top gate simulation fails: at the top the partition runs as its RTL, and its phase-copy assertion fires from the random start before reset has acted. The assertions need a reset-seen condition, which changes the partition's RTL and waits for its next build.
-- `make signoff` has not been run from a clean checkout: its steps were run one by one on the builds of R5 and T7.
+- `make signoff` has not been run from a clean checkout. Its steps were run one by one on the builds of R5 and T7. A first run of the target on those builds began to rebuild the top from synthesis, because the top's build inherited the partition's floorplan settings that the target's make exports, and it was stopped; the target now clears them for the top.
 - Mutants at the top: 24 of 30 caught (26 needed); the six survivors change nothing seen at the ports (`tb/README.rst`). A check of the root gate's settle time (two of them) needs the bench to look inside the design, which sign-off's design check refuses.
 - The top's own size is 1.86 times its plan, under its ceiling since 28cccd8; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
