@@ -21,7 +21,7 @@ hank_pdc,exceptions,8
 hank_pdc,hold_slack_ns,-0.098136
 hank_pdc,max_delays_ns,3.88889
 hank_pdc,period_ns,0.88889
-hank_pdc,power_mw,29.6417
+hank_pdc,power_mw,201.025
 hank_pdc,setup_slack_ns,-0.05416
 hank_pdc,synth_cells,26021
 hank_pdc,timed_endpoints,33326

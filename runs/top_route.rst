@@ -145,6 +145,8 @@ With levels passing, sign-off counts each partition at the power of its own run
 The top's static drop is then 3.28% on VDD and 3.15% on VSS, worst inside partitions
 0 and 1, against the top's share of 1.8%. The drop sits inside the partitions, which the top
 feeds from its M7 straps onto their M6 supply pins, and that feed has not been analysed
-further. The last whole run (``signoff run signoff/hank_pdc.toml --record``) gives
-the verdict and figures in ``runs/signoff.csv``.
+further. The last whole run (``signoff run signoff/hank_pdc.toml --record``, figures in
+``runs/signoff.csv``) ends::
+
+    SIGNOFF OPEN hank_pdc (not signed off): 23 passed; open: mutants, gatesim, ir, slack, clocks, electrical
 
