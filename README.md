@@ -8,7 +8,7 @@ The picture shows the routed partition of run R4 (114.9 x 170.6 um), whose wires
 
 ## Targets and results
 
-Figures are from runs R5 (partition) and T7 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, at commit d9fd464 and its successors up to the commit that records T7 (the flow of T7 is that commit's). The partition is signed off (SIGNOFF PASS). The top is not: its sign-off is OPEN, with 23 checks passed and slack, clock skew at the port registers, data slew, IR drop, mutants and gate simulation open.
+Figures are from runs R5 (partition) and T7 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, with the flow and RTL of commit ff920e0 (T7 ran on 17588c1 with that commit's ECO fix) and the records of e634aae. The partition is signed off (SIGNOFF PASS). The top is not: its sign-off is OPEN, with 23 checks passed and slack, clock skew at the port registers, data slew, IR drop, mutants and gate simulation open.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
