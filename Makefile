@@ -42,11 +42,13 @@ PARTITION_VIEWS :=
 PARTITION_VIEW_LIBS :=
 PARTITION_GDS :=
 CTS_SCRIPT := flow/cts.tcl
+PDN_SCRIPT := flow/pdn.tcl
 ifeq ($(LEVEL),hank_pdc)
 PARTITION_VIEWS := $(PARTITION_ABSTRACT)
 PARTITION_VIEW_LIBS := $(wildcard $(foreach corner,slow typical fast ss tt ff,$(PARTITION_VIEWS)/hank_channel_$(corner).lib))
 PARTITION_GDS := $(PARTITION_BUILD)/final.gds
 CTS_SCRIPT := flow/cts_top.tcl
+PDN_SCRIPT := flow/pdn_top.tcl
 endif
 
 # Results repeat exactly only at one thread count, so it is fixed here
@@ -111,8 +113,8 @@ floorplan: synth
 	  $(OPENROAD_PYTHON) flow/floorplan.py)
 
 pdn: floorplan
-	$(call run_stage,pdn,flow/common.tcl flow/pdn.tcl,$(STAMPS)/floorplan,$(BUILD)/3_pdn.odb,\
-	  $(OPENROAD) flow/pdn.tcl)
+	$(call run_stage,pdn,flow/common.tcl $(PDN_SCRIPT),$(STAMPS)/floorplan,$(BUILD)/3_pdn.odb,\
+	  $(OPENROAD) $(PDN_SCRIPT))
 
 global_place: pdn
 	$(call run_stage,global_place,$(SDC_FILE) flow/common.tcl flow/global_place.tcl flow/scan.py $(EXTRA_LIBS),$(STAMPS)/pdn,$(BUILD)/4_1_global_place.odb,\
@@ -131,31 +133,30 @@ cts: place
 	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(CTS_SCRIPT) flow/useful_skew.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/place,$(BUILD)/5_cts.odb,\
 	  $(OPENROAD) $(CTS_SCRIPT))
 
-# The top repairs slew and setup at global route but not hold: a hold margin of -1000 ps
-# leaves the resizer nothing to do. Its hold repair there added about 25 buffers a
-# legalization round for 1,780 endpoints and was stopped after 15 minutes.
-ROUTE_SETTINGS :=
+# The top repairs hold after its tree with a margin of 15 ps, and at global route only
+# what is left below ROUTE_HOLD_MARGIN. The settings go to the route command alone, so
+# that they do not reach the tree stage. (When the tree stage left 1,780 hold misses,
+# the repair at global route added about 25 buffers a legalization round and was
+# stopped after 15 minutes.)
+# The partition keeps 20 ps of hold at global route: sign-off, one corner a session, read
+# its input-port hold paths at FF about 7 ps below the flow's two-corner figure, and run R6
+# missed by 10.9 ps with the route stage's default of 10.
+ROUTE_HOLD_MARGIN ?= 0
 ifeq ($(LEVEL),hank_pdc)
-export GRT_REPAIR := 1
-export HOLD_MARGIN := -1000
-ROUTE_SETTINGS := GRT_REPAIR=$(GRT_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)
+ROUTE_SETTINGS := GRT_REPAIR=1 HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
+else
+ROUTE_SETTINGS := HOLD_MARGIN=20
 endif
+ROUTE_ENV := env $(ROUTE_SETTINGS)
 route: cts
 	$(call run_stage,route,flow/common.tcl flow/corners.tcl flow/route.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/cts,$(BUILD)/6_route.odb,\
-	  $(OPENROAD) flow/route.tcl,$(ROUTE_SETTINGS))
+	  $(ROUTE_ENV) $(OPENROAD) flow/route.tcl,$(ROUTE_SETTINGS))
 
 # Timing ECO on the routed database: swaps between threshold-voltage flavours, which keep
 # every wire, in sessions of one corner each as sign-off times them (flow/eco.tcl)
-# At the top the hold misses are tens of ps on over a thousand endpoints, beyond what a
-# swap gives, so its ECO swaps for setup alone
-ECO_SETTINGS :=
-ifeq ($(LEVEL),hank_pdc)
-export ECO_HOLD_MARGIN := -1000
-ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-endif
 eco: route
 	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
-	  bash flow/eco.sh,$(ECO_SETTINGS))
+	  bash flow/eco.sh)
 
 final: eco
 	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/eco,$(BUILD)/final.gds,\

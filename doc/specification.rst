@@ -760,22 +760,24 @@ clock running. The longest path that the core reset travels is:
 Step                                                            ``clk_core`` edge
 ==============================================================  ==================
 ``reset_sync`` output asserts (asynchronous clear)              0
-root gate opens (the reset is ORed into its enable, and the     1, or 2 if the
-ICG latch takes it while the clock is low)                      assertion meets
+root gate's enable flop takes the reset (it is ORed into the    1, or 2 if the
+flop's input)                                                   assertion meets
                                                                 the rising edge
+root gate opens (the ICG latch takes the enable while the       next edge
+clock is low)
 partition pin register takes the reset                          same edge
 every partition register takes the reset                        next edge
 ==============================================================  ==================
 
-Every register in the block has thus taken the core reset within 3 edges of
+Every register in the block has thus taken the core reset within 4 edges of
 its assertion, and the top's own registers within 1. The ``clk_cfg``
 registers take the configuration reset at the first ``clk_cfg`` edge, and the
 command copies in ``clk_core`` see it one ``clk_core`` edge later. Release
 takes two edges of the synchronizer and then the same path, so each register
-sees at least 13 edges of asserted reset where one is enough, because all
+sees at least 12 edges of asserted reset where one is enough, because all
 registers clear on a single edge. Pipelines, skid buffers and handshakes
 therefore need no more than the path itself. The minimum of 16 cycles is a
-margin of more than five over the path and leaves room for reset fan-out
+margin of four times the path and leaves room for reset fan-out
 registers that the flow may add.
 
 When an ``OFF`` channel's root gate closes after the reset, the partition's
@@ -918,8 +920,8 @@ them on the top's register tree. On the root net the flops would take their
 own inputs from registers on the leaves, about 420 ps later, and those paths
 failed by 218 ps. From the tree, the flop loses that insertion delay only on
 the short hop to its gate, which leaves about 280 ps at SS. The core reset
-synchronizer is clocked 150 ps ahead of the top's mean, because its output is
-ORed into the root gates' enables. SRAM clock pins are
+reaches the gates only through those flops, so that the reset synchronizer
+sits on the register tree like any other register. SRAM clock pins are
 tapped about 50 ps early, which gives their inputs the 50 ps hold time
 without hold buffers.
 
@@ -946,8 +948,10 @@ Power grid and IR drop
 
 The partition has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch,
 with M5 crossing the SRAMs' M4 pins and the M6 straps as its supply pins.
-The top continues that grid and adds M7 straps at 10.8 um over the partitions
-down to their M6, and M8 and M9 at 25 um for power only. VDD and VSS each
+The top continues that grid and adds M7 straps at 5.4 um over the partitions
+down to their M6, and M8 and M9 straps 2 um wide at 8.333 um for power only.
+(With M7 at 10.8 um and M8 and M9 1.6 um wide at 25 um, the top's drop was
+3.28%, run T7.) VDD and VSS each
 have bumps on a 50 um grid, VSS offset from VDD by 25 um in both axes, and
 each bump feeds the M9 straps under its 16 um pad.
 

@@ -81,6 +81,10 @@ for cell in output.each_cell():
         print(f"[ERROR] orphan cell {cell.name}")
         errors += 1
 
-output.write(gds)  # noqa: F821
+# Without timestamps, a rebuild from the same database writes the same bytes, so that the
+# stages that read the GDS see no change
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(gds, options)  # noqa: F821
 print(f"[INFO] wrote {gds} with {sum(1 for _ in output.each_cell())} cells")  # noqa: F821
 sys.exit(1 if errors else 0)

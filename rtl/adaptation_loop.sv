@@ -143,11 +143,21 @@ module adaptation_loop (
     end
   end
 
+  // The check begins after the first reset, since before it the registers hold
+  // whatever the simulation started from
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (phase2 && stage_pass1[0]) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && phase2 && stage_pass1[0]) begin
       assert (prepare_smooth === set_smooth_shift[set_a]);
     end
-    if (phase0 && stage_pass1[1]) begin
+    if (reset_seen && !reset && phase0 && stage_pass1[1]) begin
       assert (prepare_smooth === set_smooth_shift[set_b]);
     end
   end

@@ -165,8 +165,20 @@ module channel_sequencer (
     end
   end
 
+  // The copy equals the phase. The check begins after the first reset, since
+  // before it the registers hold whatever the simulation started from.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (loop_phase === phase);
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      assert (loop_phase === phase);
+    end
   end
 
   // Channel state

@@ -4,6 +4,7 @@
 // the slot, so reads and writes never meet on one bank.
 module coefficient_store (
   input  logic         clk,
+  input  logic        reset,
   input  logic         scan_en,
   input  logic         power_on,
   input  logic         init_write,
@@ -41,6 +42,7 @@ module coefficient_store (
 
   sram_256x128 u_coef_bank0 (
     .clk        (clk),
+    .reset      (reset),
     .scan_en    (scan_en),
     .power_on   (power_on),
     .access     (bank_access[0]),
@@ -52,6 +54,7 @@ module coefficient_store (
 
   sram_256x128 u_coef_bank1 (
     .clk        (clk),
+    .reset      (reset),
     .scan_en    (scan_en),
     .power_on   (power_on),
     .access     (bank_access[1]),
@@ -69,11 +72,22 @@ module coefficient_store (
 
   assign read_data = bank_read_data[read_bank_delay2];
 
-  // No bank may see a read and a write in one cycle. Case equality keeps the
-  // unknown requests before reset from firing it in four-state simulation.
+  // No bank may see a read and a write in one cycle. The check begins after the
+  // first reset, since before it the registers hold whatever the simulation
+  // started from; case equality keeps unknown requests from firing it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(bank_read[0] === 1'b1 && bank_write[0] === 1'b1));
-    assert (!(bank_read[1] === 1'b1 && bank_write[1] === 1'b1));
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      assert (!(bank_read[0] === 1'b1 && bank_write[0] === 1'b1));
+      assert (!(bank_read[1] === 1'b1 && bank_write[1] === 1'b1));
+    end
   end
 
 endmodule

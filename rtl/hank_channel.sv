@@ -219,6 +219,7 @@ module hank_channel #(
 
   coefficient_store u_coefficient_store (
     .clk           (clk_core),
+    .reset         (reset),
     .scan_en       (scan_en),
     .power_on      (power_on),
     .init_write    (init_write),
@@ -233,6 +234,7 @@ module hank_channel #(
 
   spectra_store u_spectra_store (
     .clk           (clk_core),
+    .reset         (reset),
     .scan_en       (scan_en),
     .power_on      (power_on),
     .write_request ((phase == 2'd0) && stage_pass1[0]),

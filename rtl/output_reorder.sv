@@ -213,6 +213,7 @@ module output_reorder (
   // SRAMs
   sram_256x256 u_reorder_ram0 (
     .clk        (clk),
+    .reset      (~reset_n),
     .scan_en    (scan_en),
     .power_on   (1'b1),
     .access     ((read_issue & ~read_ram) | (write_go & ~write_half)),
@@ -224,6 +225,7 @@ module output_reorder (
 
   sram_256x256 u_reorder_ram1 (
     .clk        (clk),
+    .reset      (~reset_n),
     .scan_en    (scan_en),
     .power_on   (1'b1),
     .access     ((read_issue & read_ram) | (write_go & write_half)),

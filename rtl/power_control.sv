@@ -3,8 +3,11 @@
 // chirp is still on its way to the partition, so that the partition never
 // drains before a chirp that the link has started. The root gate stays open
 // while the channel is enabled, while the partition is not idle, for a
-// settling time after the enable falls, and while the core reset is asserted.
-// Its enable flop sits beside the gate.
+// settling time after the enable falls, and while the core reset is asserted,
+// from the first edge after the reset asserts. Its enable flop sits beside the
+// gate and alone drives the gate's enable, so that no path from the core reset
+// synchronizer ends at the gate, which the root net clocks ahead of the
+// register tree.
 module power_control (
   input  logic       clk,
   input  logic       core_reset_n,
@@ -87,7 +90,7 @@ module power_control (
 
     clock_gate u_root_gate (
       .clk         (clk),
-      .enable      (gate_enable_q | ~core_reset_n),
+      .enable      (gate_enable_q),
       .test_enable (scan_en),
       .gated_clk   (channel_clk[c])
     );

@@ -3,6 +3,7 @@
 // pass 2 reads the buffered chirp from the other.
 module spectra_store (
   input  logic        clk,
+  input  logic       reset,
   input  logic        scan_en,
   input  logic        power_on,
   input  logic        write_request,
@@ -33,6 +34,7 @@ module spectra_store (
 
   sram_256x64 u_spectra_a0 (
     .clk        (clk),
+    .reset      (reset),
     .scan_en    (scan_en),
     .power_on   (power_on),
     .access     (memory_read[0] | memory_write[0]),
@@ -44,6 +46,7 @@ module spectra_store (
 
   sram_256x64 u_spectra_a1 (
     .clk        (clk),
+    .reset      (reset),
     .scan_en    (scan_en),
     .power_on   (power_on),
     .access     (memory_read[1] | memory_write[1]),
@@ -55,6 +58,7 @@ module spectra_store (
 
   sram_256x64 u_spectra_b0 (
     .clk        (clk),
+    .reset      (reset),
     .scan_en    (scan_en),
     .power_on   (power_on),
     .access     (memory_read[2] | memory_write[2]),
@@ -66,6 +70,7 @@ module spectra_store (
 
   sram_256x64 u_spectra_b1 (
     .clk        (clk),
+    .reset      (reset),
     .scan_en    (scan_en),
     .power_on   (power_on),
     .access     (memory_read[3] | memory_write[3]),

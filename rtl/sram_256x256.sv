@@ -1,6 +1,7 @@
 // 256x256 single-port SRAM with registered inputs beside the macro
 module sram_256x256 (
   input  logic           clk,
+  input  logic           reset,
   input  logic           scan_en,
   input  logic           power_on,
   input  logic           access,
@@ -35,9 +36,19 @@ module sram_256x256 (
     end
   end
 
-  // No access while the channel is powered down
+  // No access while the channel is powered down. The check begins after the
+  // first reset, since before it the registers hold whatever the simulation
+  // started from.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!power_on) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && !power_on) begin
       assert (!access);
     end
   end
