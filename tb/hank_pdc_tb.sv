@@ -1448,6 +1448,100 @@ module hank_pdc_tb;
     close_run(case_mask);
   endtask
 
+  // Stopped sink across a disable. Each channel leaves one spectrum in the reorder, turns OFF and is enabled
+  // again. Its next spectrum must go to its other half with no hold before bin 496, so the link takes chirp 0
+  // and most of chirp 1 while the sink stays stopped. Slots restart at the end of INIT, which follows the core
+  // reset release before the disable and a CONTROL write after it. A half label that only agrees with the old
+  // slot grid shows when the grid moves by an odd number of cycles, so the release is placed on each of the two
+  // clk_core edges of a clk_cfg cycle in turn.
+  localparam int STOPPED_SINK_BEATS = BINS + 480;
+
+  task automatic release_core_reset(input bit on_cfg_edge);
+    rst_core_n = 1'b0;
+    repeat (20) @(posedge clk_core);
+    do begin
+      @(posedge clk_core);
+      #(0.05);
+    end while (clk_cfg !== on_cfg_edge);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic stopped_sink_round(input bit on_cfg_edge);
+    int last_total;
+    int total;
+    longint quiet_since;
+    longint start;
+    string release_edge;
+    release_edge = on_cfg_edge ? "on a clk_cfg edge" : "between clk_cfg edges";
+
+    // one spectrum a channel, left in the reorder
+    stall_percent = 100;
+    write_register(REG_CONTROL, {28'd0, case_mask});
+    control_shadow = case_mask;
+    release_core_reset(on_cfg_edge);
+    clear_checker();
+    for (int c = 0; c < CHANNELS; c++) begin
+      rate_check[c] = 1'b0;
+      source_copy(c, 0, 0, 1);
+      clear_link_counts(c);
+      source_start(c, 0, BINS);
+      expect_spectrum(c, 0, 0);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_chirps_ended(c, 1, 4000);
+    end
+    write_register(REG_COMMAND, {28'd0, case_mask});
+    write_register(REG_CONTROL, 32'd0);
+    control_shadow = 4'd0;
+    wait_all_off(4000);
+    if (spectra_done[0] + spectra_done[1] + spectra_done[2] + spectra_done[3] != 0) begin
+      fail("output taken by a stopped sink");
+    end
+
+    // enabled again, chirps 0 and 1 until the links stop
+    for (int c = 0; c < CHANNELS; c++) begin
+      source_copy(c, 0, 0, 2);
+      clear_link_counts(c);
+      source_start(c, 0, 2 * BINS);
+      expect_spectrum(c, 0, BINS);
+      expect_spectrum(c, 1, 0);
+    end
+    enable_channels(case_mask);
+    control_shadow = case_mask;
+    start = cycle;
+    last_total = -1;
+    quiet_since = cycle;
+    while (cycle - quiet_since < 600 && cycle - start < 8000) begin
+      @(posedge clk_core);
+      total = accepted_beats[0] + accepted_beats[1] + accepted_beats[2] + accepted_beats[3];
+      if (total != last_total) begin
+        last_total = total;
+        quiet_since = cycle;
+      end
+    end
+    $display("stopped sink, release %s: links took %0d, %0d, %0d and %0d beats", release_edge,
+             accepted_beats[0], accepted_beats[1], accepted_beats[2], accepted_beats[3]);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (accepted_beats[c] < STOPPED_SINK_BEATS) begin
+        fail($sformatf("stopped sink: link %0d took %0d beats after the enable, at least %0d expected", c,
+                       accepted_beats[c], STOPPED_SINK_BEATS));
+      end
+    end
+
+    // sink running again
+    stall_percent = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_chirps_ended(c, 2, 8000);
+    end
+    write_register(REG_COMMAND, {28'd0, case_mask});
+    close_run(case_mask);
+  endtask
+
+  task automatic test_stopped_sink();
+    stopped_sink_round(1'b1);
+    stopped_sink_round(1'b0);
+  endtask
+
   // Registers that change with the report of a chirp end (CH_RADIUS, CH_RHO_RE, CH_RHO_IM, CH_CHIRPS)
   localparam int CHIRP_END_WORDS [4] = '{0, 4, 5, 6};
 
@@ -2398,6 +2492,7 @@ module hank_pdc_tb;
       "stalls": begin
         test_stalls();
         test_slow_sink();
+        test_stopped_sink();
       end
       "resets": test_resets();
       "commands": test_commands();
