@@ -458,7 +458,8 @@ module chirp_statistics (
   logic [15:0] dropped_chirps_q;
   logic        verdict_valid;
   logic        verdict_drop;
-  logic [15:0] chirp_count;
+  logic [15:0] valid_count;
+  logic [15:0] dropped_count;
 
   assign verdict_valid = stat_valid & ~stat_drop;
   assign verdict_drop  = stat_valid & stat_drop;
@@ -470,14 +471,16 @@ module chirp_statistics (
     end
   end
 
-  // one incrementer for both counts
-  assign chirp_count = (stat_drop ? dropped_chirps_q : valid_chirps_q) + 16'd1;
+  // An incrementer for each count, so that the partition's late drop flag only
+  // selects which register loads
+  assign valid_count   = valid_chirps_q + 16'd1;
+  assign dropped_count = dropped_chirps_q + 16'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_chirps_q <= 16'd0;
     end else if (verdict_valid) begin
-      valid_chirps_q <= chirp_count;
+      valid_chirps_q <= valid_count;
     end
   end
 
@@ -485,7 +488,7 @@ module chirp_statistics (
     if (!reset_n) begin
       dropped_chirps_q <= 16'd0;
     end else if (verdict_drop) begin
-      dropped_chirps_q <= chirp_count;
+      dropped_chirps_q <= dropped_count;
     end
   end
 
