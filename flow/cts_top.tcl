@@ -13,6 +13,7 @@ set sram_early [expr {[info exists ::env(SRAM_CLOCK_EARLY)] ? $::env(SRAM_CLOCK_
 set balance_tolerance [expr {[info exists ::env(CLOCK_BALANCE_TOLERANCE)] ? $::env(CLOCK_BALANCE_TOLERANCE) : 8}]
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
+set data_max_wire [expr {[info exists ::env(DATA_MAX_WIRE)] ? $::env(DATA_MAX_WIRE) : 200}]
 
 read_db $out/4_place.odb
 read_corner_libraries
@@ -65,6 +66,7 @@ set partition_insertion [expr {$partition_latest - ($latest - $mean)}]
 # the builder's macro tree.
 set root_pins {}
 set root_gates [dict create]
+set root_gates_by_name [dict create]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -75,6 +77,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
     if {$kind eq "u_root_gate.u_icg"} {
       dict set root_gates $channel $inst
+      dict set root_gates_by_name $name 1
     }
   } elseif {[$master isBlock] && [string match fakeram* [$master getName]]} {
     set iterm [$inst findITerm clk]
@@ -195,7 +198,7 @@ proc latest_partition {corner} {
 
 # Delay ahead of a buffer: one stage first to learn its delay, then the rest of the lead
 # at once, until the lead that the script measures is under half a stage
-proc delay_before {inst name lead_script} {
+proc delay_before {inst name lead_script {pin A}} {
   set block [ord::get_db_block]
   set stages 0
   set stage_delay 0
@@ -208,7 +211,7 @@ proc delay_before {inst name lead_script} {
     set count [expr {$stage_delay > 0 ? max(1, int($lead / $stage_delay)) : 1}]
     lassign [$inst getLocation] x y
     for {set stage 0} {$stage < $count} {incr stage} {
-      set input [$inst findITerm A]
+      set input [$inst findITerm $pin]
       set net [$input getNet]
       set buffer [odb::dbInst_create $block $::delay_master ${name}_$stages]
       set next [odb::dbNet_create $block ${name}_${stages}_y]
@@ -227,6 +230,319 @@ proc delay_before {inst name lead_script} {
     }
   }
 }
+
+# Buffers that feed taps off the tree
+set tap_master [[ord::get_db] findMaster [expr {[info exists ::env(SRAM_CLOCK_BUFFER)] ? $::env(SRAM_CLOCK_BUFFER) : "BUFx12f_ASAP7_75t_L"}]]
+
+# Nets of the ungated tree below a root net
+proc ungated_tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      lappend nets $next
+      lappend queue $next
+    }
+  }
+  return $nets
+}
+
+# Empty for a register of another clock
+proc register_arrival {inst corner clock} {
+  set pin [get_pins [[$inst findITerm CLK] getName]]
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# Registers that a port reaches through at most three gates. A register that takes its
+# port through a gate, such as the valid register with its synchronous reset, counts
+# as a port register at sign-off too, and T7's worst port skew at FF was one.
+proc port_registers {ports} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach port [get_ports $ports] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set queue [list [list [$bterm getNet] 0]]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen [dict create]
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] net depth
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input != [$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        if {$depth >= 3} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
+            lappend queue [list [$other getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Gated branches
+# The builder balances each clock gate's own branch to within a few ps, but places the
+# gates themselves coarsely: on T7's tree the branches' mean arrivals at SS lay from 85 ps
+# before the top's mean to 166 ps after it, with one gate hung on a leaf and a tree of
+# its own below it. Scan chains and port paths between branches then saw that spread as
+# hold and port skew. A gate whose registers arrive early gets delay stages ahead of its
+# clock pin; one whose registers arrive late moves up its tree. The mean moves with the
+# branches, so this runs in up to four rounds. Branches may lie 20 ps early and 40 ps late,
+# and those with port registers 12 ps either way. A delay stage (about 35 ps at SS) is
+# added only where it halves the error.
+set gate_tolerance [expr {[info exists ::env(GATE_BALANCE_TOLERANCE)] ? $::env(GATE_BALANCE_TOLERANCE) : 20}]
+set late_gate_tolerance [expr {[info exists ::env(LATE_GATE_TOLERANCE)] ? $::env(LATE_GATE_TOLERANCE) : 40}]
+set port_gate_tolerance [expr {[info exists ::env(PORT_GATE_TOLERANCE)] ? $::env(PORT_GATE_TOLERANCE) : 12}]
+set climb_buffer_delay 40
+set stage_estimate [expr {[info exists ::env(DELAY_STAGE_PS)] ? $::env(DELAY_STAGE_PS) : 33}]
+
+# Registers below a clock gate, through buffers and inverters but not through another gate
+proc gate_registers {gate} {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Mean arrival of a gate's registers less the mean of all registers of its clock, in ps.
+# means holds each clock's mean at the corner, taken once for all gates.
+proc gate_offset {gate corner means} {
+  set name [$gate getName]
+  set clock [dict get $::gate_clocks $name]
+  set members [dict get $::gate_members $name]
+  set total 0.0
+  foreach inst $members {
+    set total [expr {$total + [register_arrival $inst $corner $clock]}]
+  }
+  return [expr {$total / [llength $members] - [dict get $means $clock]}]
+}
+
+proc clock_means {corner} {
+  set means [dict create]
+  foreach clock {clk_core clk_cfg} {
+    dict set means $clock [mean_clock_arrival $clock $corner]
+  }
+  return $means
+}
+
+estimate_parasitics -placement
+set gate_members [dict create]
+set gate_clocks [dict create]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $root_gates_by_name [$inst getName]]} {
+    continue
+  }
+  set members [gate_registers $inst]
+  if {[llength $members] == 0} {
+    continue
+  }
+  set clock ""
+  foreach candidate {clk_core clk_cfg} {
+    if {[register_arrival [lindex $members 0] ss $candidate] ne ""} {
+      set clock $candidate
+      break
+    }
+  }
+  if {$clock eq ""} {
+    continue
+  }
+  dict set gate_members [$inst getName] $members
+  dict set gate_clocks [$inst getName] $clock
+  lappend gates $inst
+}
+
+# Nets of each clock's ungated tree, which a late gate may climb
+set tree_net_names [dict create]
+foreach root [list $trunk $cfg_trunk] {
+  foreach net [ungated_tree_nets $root] {
+    dict set tree_net_names [$net getName] 1
+  }
+}
+
+# Gates with port registers are held closer to the mean, for the port skew limit
+set port_gates [dict create]
+foreach inst [port_registers {s_axis_in* m_axis_out* scan_out* s_axil_*}] {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict set port_gates [[$driver getInst] getName] 1
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
+
+set gate_report {}
+set gate_stages 0
+set gate_moves 0
+set delayed {}
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  # Delay of one stage, as the gates delayed in the last round saw it
+  if {[llength $delayed]} {
+    set total 0.0
+    set stages 0
+    foreach {gate before count} $delayed {
+      set now [arrival_ps [get_pins [[$gate findITerm CLK] getName]] ss [dict get $gate_clocks [$gate getName]]]
+      set total [expr {$total + $now - $before}]
+      incr stages $count
+    }
+    set stage_estimate [expr {max(10.0, $total / $stages)}]
+  }
+  set early {}
+  set late {}
+  set worst 0.0
+  set means [clock_means ss]
+  foreach gate $gates {
+    set offset [gate_offset $gate ss $means]
+    set worst [expr {max($worst, abs($offset))}]
+    if {[dict exists $port_gates [$gate getName]]} {
+      lassign [list $port_gate_tolerance $port_gate_tolerance] early_limit late_limit
+    } else {
+      lassign [list $gate_tolerance $late_gate_tolerance] early_limit late_limit
+    }
+    if {$offset < -$early_limit && -$offset > $stage_estimate / 2} {
+      lappend early [list $gate $offset]
+    } elseif {$offset > $late_limit} {
+      lappend late [list $gate $offset]
+    }
+  }
+  lappend gate_report [format "round %d: %d gates to delay, %d to move up, worst %.1f ps off the mean, stage %.1f ps" \
+    $round [llength $early] [llength $late] $worst $stage_estimate]
+  puts [lindex $gate_report end]
+  if {[llength $early] + [llength $late] == 0 || $round == 5} {
+    break
+  }
+  # Stages ahead of the early gates' clock pins
+  set delayed {}
+  foreach entry $early {
+    lassign $entry gate offset
+    set count [expr {max(1, int(round(-$offset / $stage_estimate)))}]
+    set input [$gate findITerm CLK]
+    lappend delayed $gate [arrival_ps [get_pins [$input getName]] ss [dict get $gate_clocks [$gate getName]]] $count
+    lassign [$gate getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set net [$input getNet]
+      set name gate_delay_${gate_stages}
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set next [odb::dbNet_create $block ${name}_y]
+      $next setSigType CLOCK
+      $input disconnect
+      $input connect $next
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr gate_stages
+    }
+  }
+  # Each late gate climbs its tree to the first net above whose driver arrives early
+  # enough, and a buffer beside that driver takes the wire to the gate, so that the
+  # net above gains one short load. The next round delays the gate if it lands early.
+  # (Taps from the nearest early net, and gates hung straight onto the net above, were
+  # tried first: their long wires made other branches late.)
+  foreach entry $late {
+    lassign $entry gate offset
+    set clock [dict get $gate_clocks [$gate getName]]
+    set input [$gate findITerm CLK]
+    set target [expr {[arrival_ps [get_pins [$input getName]] ss $clock] - $offset - $climb_buffer_delay}]
+    set net [$input getNet]
+    set chosen ""
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      if {$above eq "NULL" || ![dict exists $tree_net_names [$above getName]]} {
+        break
+      }
+      set net $above
+      if {[arrival_ps [get_pins [[$net getFirstOutput] getName]] ss $clock] <= $target} {
+        set chosen $net
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    lassign [[$chosen getFirstOutput] getAvgXY] found x y
+    set name gate_climb_${gate_moves}
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    set branch [odb::dbNet_create $block ${name}_y]
+    $branch setSigType CLOCK
+    $input disconnect
+    $input connect $branch
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set tree_net_names ${name}_y 1
+    incr gate_moves
+  }
+  detailed_placement
+}
+repair_clock_nets -max_wire_length $clock_max_wire
+estimate_parasitics -placement
 
 # Balance
 # The partitions' registers must see the top's mean arrival, so their pins lead it by the
@@ -255,27 +571,6 @@ estimate_parasitics -placement
 # tree that arrives sram_early ps ahead of the mean register arrival at SS less about 30 ps
 # for the buffer and its wire, at 0.3 ps/um for the distance. One more pass corrects each
 # choice by the arrival that the SRAM then sees.
-proc ungated_tree_nets {root} {
-  set nets {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set next [[$inst findITerm Y] getNet]
-      lappend nets $next
-      lappend queue $next
-    }
-  }
-  return $nets
-}
 
 proc nearest_tap {candidates pin_x pin_y target} {
   set best ""
@@ -295,7 +590,6 @@ proc sram_early_ps {iterm corner} {
   return [expr {[mean_clock_arrival clk_core $corner] - [arrival_ps $pin $corner]}]
 }
 
-set tap_master [[ord::get_db] findMaster [expr {[info exists ::env(SRAM_CLOCK_BUFFER)] ? $::env(SRAM_CLOCK_BUFFER) : "BUFx12f_ASAP7_75t_L"}]]
 set target [expr {[mean_clock_arrival clk_core ss] - $sram_early - 30}]
 set candidates {}
 foreach net [ungated_tree_nets $trunk] {
@@ -344,50 +638,7 @@ set port_tolerance [expr {[info exists ::env(PORT_CLOCK_TOLERANCE)] ? $::env(POR
 set port_group_size 16
 set port_group_reach [expr {25 * $dbu}]
 
-# Registers that a port reaches through buffers and inverters alone
-proc port_registers {ports} {
-  set block [ord::get_db_block]
-  set found [dict create]
-  foreach port [get_ports $ports] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set queue [list [$bterm getNet]]
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {$input != [$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
-          dict set found [$inst getName] $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-          lappend queue [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
 
-# Empty for a register of another clock
-proc register_arrival {inst corner clock} {
-  set pin [get_pins [[$inst findITerm CLK] getName]]
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times $clock $corner]} {
-    return ""
-  }
-  return [expr {[dict get $times $clock $corner] * 1e12}]
-}
 
 proc group_lead {clock {early 0}} {
   set total 0.0
@@ -502,36 +753,9 @@ foreach {clock trunk_net ports} [list clk_core $trunk {s_axis_in* m_axis_out* sc
   lappend port_report [format "%s: %d port registers moved to %d taps, %d gated ones beyond %d ps left on their gates" \
     $clock [llength $movable] $index $gated $port_tolerance]
 }
+
 detailed_placement
 repair_clock_nets -max_wire_length $clock_max_wire
-estimate_parasitics -placement
-
-# Core reset synchronizer tap
-# The synchronized core reset is ORed into the root gates' enables, which the root net
-# clocks early, and it fans out to every register of the top. Clocked reset_early ps
-# ahead of the mean, the synchronizer leaves the enables that much more of the period,
-# and the fan-out tree still reaches the registers after their hold window.
-set reset_early [expr {[info exists ::env(RESET_SYNC_EARLY)] ? $::env(RESET_SYNC_EARLY) : 150}]
-set reset_flops {}
-foreach inst [$block getInsts] {
-  if {[string match {u_core_reset_sync.stage*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    lappend reset_flops $inst
-  }
-}
-if {[llength $reset_flops] != 2} {
-  error "expected two core reset synchronizer flops, found [llength $reset_flops]"
-}
-lassign [[[lindex $reset_flops 0] findITerm CLK] getAvgXY] found reset_x reset_y
-set reset_candidates {}
-foreach net [ungated_tree_nets $trunk] {
-  set driver [$net getFirstOutput]
-  lassign [$driver getAvgXY] found x y
-  lappend reset_candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss]]
-}
-if {![tap_group reset_sync_clock clk_core $reset_flops $reset_candidates $reset_x $reset_y $reset_early]} {
-  error "no tree net early enough for the reset synchronizer"
-}
-detailed_placement
 estimate_parasitics -placement
 
 # Balance report
@@ -544,12 +768,23 @@ foreach corner {ss ff} {
   puts $balance_report [format "Mean register arrival %s: clk_core %.1f ps, clk_cfg %.1f ps" $corner \
     [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_cfg $corner]]
 }
+puts $balance_report [format "Gated branches: %d gates, %d delay stages, %d moves of a late gate up its tree" \
+  [llength $gates] $gate_stages $gate_moves]
+foreach line $gate_report {
+  puts $balance_report "  $line"
+}
+foreach corner {ss ff} {
+  set offsets {}
+  set means [clock_means $corner]
+  foreach gate $gates {
+    lappend offsets [gate_offset $gate $corner $means]
+  }
+  puts $balance_report [format "Gated branches at %s after all taps: from %.1f to %.1f ps off the mean" $corner \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
 foreach line $port_report {
   puts $balance_report $line
 }
-puts $balance_report [format "Core reset synchronizer at SS: %.1f ps, %.1f ps ahead of the mean" \
-  [register_arrival [lindex $reset_flops 1] ss clk_core] \
-  [expr {[mean_clock_arrival clk_core ss] - [register_arrival [lindex $reset_flops 1] ss clk_core]}]]
 foreach {clock ports} {clk_core {s_axis_in* m_axis_out* scan_out*} clk_cfg s_axil_*} {
   foreach corner {ss ff} {
     set mean [mean_clock_arrival $clock $corner]
@@ -584,19 +819,26 @@ write_db $out/5_cts_tree.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# Setup repair in func, where scan_en is 0
+# Electrical repair, with long wires buffered: a 330 um wire from one buffer to the
+# channel 3 distribution registers left 818 ps of slew at sign-off in T7
 read_sdc $func_sdc
+repair_design -max_wire_length $data_max_wire
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair in func, where scan_en is 0
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 
-# Hold repair with scan_en free, so that the shift paths are repaired too
-# The resizer stops at its buffer limit (RSZ-0060) on the top's shift paths, whose
-# registers sit up to 200 ps apart on the builder's tree. What it has inserted by then
-# stays, and the route stage repairs the rest.
+# Hold repair with scan_en free, so that the shift paths are repaired too. With both
+# corners loaded the port budgets' reference register is about 35 ps early at FF, so
+# input paths get more buffers than sign-off needs, and the default limit of 20% of
+# the instances stopped the repair (RSZ-0060). Should it stop, what it has inserted
+# stays.
 unset_case_analysis [get_ports scan_en]
 set hold_result "hold repair complete"
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40} message]} {
   set hold_result "hold repair stopped: $message"
 }
 detailed_placement
@@ -609,6 +851,41 @@ file delete $report
 append_line $report $hold_result
 report_corner_timing $report "after the tree, placement parasitics"
 report_clock_tree $report
+
+# Tree buffers whose loads have all moved to port taps are removed, with the buffers
+# that fed only them. This comes last, because the parasitics estimate fails on a
+# removed net (EST-0104).
+set removed_buffers 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getBTerms] ne ""} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      incr removed_buffers
+    }
+  }
+}
+set handle [open $reports/5_clock_balance.rpt a]
+puts $handle "Clock buffers without loads removed: $removed_buffers"
+close $handle
 
 global_connect
 write_db $out/5_cts.odb
