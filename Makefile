@@ -133,17 +133,17 @@ cts: place
 	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(CTS_SCRIPT) flow/useful_skew.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/place,$(BUILD)/5_cts.odb,\
 	  $(OPENROAD) $(CTS_SCRIPT))
 
-# The top repairs hold after its tree, and not at global route: there, with both
-# corners loaded, its input paths read about 35 ps worse at FF than at sign-off, and the
-# repair added about 25 buffers a legalization round and was stopped after 15 minutes.
-# The ECO mends what is left, one corner a session. The settings go to the route
-# command alone, so that they do not reach the tree stage.
+# The top repairs setup and hold after its tree, and only slew at global route. Its hold
+# repair there, with both corners loaded, read the input paths about 35 ps worse at FF
+# than sign-off and added about 25 buffers a legalization round until it was stopped
+# after 15 minutes (T7), and its setup repair there crashed (signal 11, T10). The
+# settings go to the route command alone, so that they do not reach the tree stage.
 # The partition keeps 20 ps of hold at global route: sign-off, one corner a session, read
 # its input-port hold paths at FF about 7 ps below the flow's two-corner figure, and run R6
 # missed by 10.9 ps with the route stage's default of 10.
 ROUTE_HOLD_MARGIN ?= -1000
 ifeq ($(LEVEL),hank_pdc)
-ROUTE_SETTINGS := GRT_REPAIR=1 HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
+ROUTE_SETTINGS := GRT_REPAIR=slew HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
 else
 ROUTE_SETTINGS := HOLD_MARGIN=20
 endif

@@ -30,13 +30,16 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/6_conges
 estimate_parasitics -global_routing
 report_corner_timing $report "global route"
 
-# Repair with global-route parasitics, setup in func and hold with scan_en free
-if {$repair} {
+# Repair with global-route parasitics, setup in func and hold with scan_en free.
+# GRT_REPAIR = slew repairs slew and capacitance alone.
+if {$repair ne "0"} {
   repair_design
-  read_sdc $::env(FUNC_SDC_FILE)
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  if {$repair ne "slew"} {
+    read_sdc $::env(FUNC_SDC_FILE)
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt

@@ -173,3 +173,55 @@ ps at TT and +1.19 ps at FF. Sign-off on R5 (``signoff run signoff/hank_channel.
 +2.5 ps, hold +1.2 ps and 42.8 mW. The hold margin at FF is thin. It is met as sign-off
 measures it on this layout, and flat timing at the top, where hold inside a block can
 read a few ps worse, has not yet been run on this partition.
+
+Runs R6 to R8: assertions that wait for reset
+---------------------------------------------
+
+Gate simulation at the top runs the partition as its RTL, and its phase-copy assertion
+fired from the random start before reset. The assertions of the sequencer, the
+adaptation loop, the coefficient store and the SRAM wrappers now begin after the first
+reset, and the stores and wrappers take the reset for it. The change is invisible to
+logic, but it changed the order in which Yosys builds the netlist, and ABC then mapped
+the partition differently (27,510 cells against 27,503), so the partition was built
+again from synthesis. Even hiding the change from synthesis behind a define gave a
+different netlist.
+
+=====  ===============================  ==============  ==============  ===============
+run    change                           SS setup (ps)   FF hold (ps)    port skew (ps)
+=====  ===============================  ==============  ==============  ===============
+R6     new netlist, as R5               +9.9            -10.9           --
+R7     hold margin 20 ps at global      +8.4            -15.5           52.0 at SS
+       route
+R8     leaf nets of port registers      +2.6            -16.0           --
+       balanced after the tree
+=====  ===============================  ==============  ==============  ===============
+
+Setup and hold are the ECO stage's one-corner figures, and R6's hold and R7's port skew
+are sign-off's. On every run the misses are the same input-pin registers
+(``out_hold_pin``, ``abort_pin``, ``enable_pin``, ``flush_pin``, a few scan inputs),
+whose leaf of the clock tree arrives 35 to 52 ps after the mean, so their input paths
+with a zero minimum budget miss hold at FF. The route stage's hold repair, with SS and
+FF loaded, counts from another reference register and reads these paths 7 to 15 ps
+better than sign-off; raising its margin from 10 to 20 ps (R7) did not reach them.
+R8 moved each leaf net of port registers more than 20 ps from the mean at SS (two
+leaves, to within 5 ps), but ``out_hold_pin``'s leaf was within 20 ps at the placement
+estimate and came 33 ps late after routing, so R8 missed by the same amount, and it
+was set aside (its change is not in the flow).
+
+An ECO that moved the late port registers to a clock net nearer the mean and put hold
+buffers before the rest was written and tried on R7. Its incremental detailed route
+stopped after 14 minutes on a pin of an untouched net,
+
+    [ERROR DRT-1231] Pin u_multiplier_bank.error_b\[3\]$_DFF_P_/D does not have access point
+
+also when the router took the access points that the route stage had saved
+(``detailed_route -no_pin_access``), after which it started from 441 violations. The
+ECO stage therefore still swaps Vt only. R7 is the partition of record: its sign-off
+fails slack (hold) and clocks (port skew of ``out_hold_pin``), and the top's runs T9 to
+T11 use its views. The next partition run needs the pin registers' leaf held to the
+mean at the tree stage with a tighter tolerance, or a hold margin that the route stage
+measures one corner at a time.
+
+R7's route stage ran on the route stage script before its top-only ``GRT_REPAIR =
+slew`` mode was added. The partition's branch is unchanged, but its stamp now reads out
+of date.

@@ -150,3 +150,50 @@ further. The last whole run (``signoff run signoff/hank_pdc.toml --record``, fig
 
     SIGNOFF OPEN hank_pdc (not signed off): 23 passed; open: mutants, gatesim, ir, slack, clocks, electrical
 
+
+Runs T8 to T10: balanced gated branches, denser top grid
+-------------------------------------------------------
+
+These runs use the RTL after three changes from T7's reports: the partition's
+assertions wait for the first reset (top gate simulation then passes), the root gates
+take their enable from their enable flops alone, so that the reset synchronizer sits on
+the register tree, and each chirp count has its own incrementer, so that the
+partition's late drop flag (490 ps after its clock pin at SS) no longer feeds a carry
+chain (-61.2 ps at SS after T9's tree). The top has 25,951 cells. The top's grid has
+M7 at 5.4 um and M8 and M9 2 um wide at 8.333 um (``flow/pdn_top.tcl``): in a trial with
+the partitions and SRAMs alone, at sign-off's layer resistances and bumps, the worst
+static drop went from 3.26% with T7's grid to 1.16%.
+
+The tree. The builder had spread the gated branches' mean arrivals from 85 ps before
+the mean to 166 ps after it. ``cts_top.tcl`` now balances them in rounds: early branches
+get ``BUFx4`` stages ahead of their gate, late ones climb their tree with a buffer beside
+the driver above, and from T10 the ungated leaf buffers are treated the same way. A first
+version fed late gates from the nearest early tree net, and its long wires made 114
+other branches late (T8, stopped at the tree). With the balancing, hold repair at a
+5 ps margin and the port taps, T10's tree stage gave these figures, and removed 72 tree
+buffers that the port taps had left without loads:
+
+=====================================  ==================  ==================
+after the tree (placement parasitics)  T7                  T10
+=====================================  ==================  ==================
+gated branch means at SS               -85 to +166 ps      -25 to +120 ps
+port registers at SS, clk_core         -61.0 to +24.6 ps   -15.2 to +26.2 ps
+port registers at FF, clk_core         -40.1 to +16.4 ps   -17.3 to +20.4 ps
+setup at SS                            -206.5 ps           +4.0 ps
+hold at FF (both corners loaded)       -64.1 ps            -18.0 ps
+hold buffers                           limit reached       6,659 (3,114 endpoints)
+=====================================  ==================  ==================
+
+Four branches stay late (+66 to +120 ps): two gates of the reorder (8 and 259
+registers) and two of link 3's input skid gates. Their climb buffers sit by a driver far from the gate, and the clock
+net repair after the rounds buffers that wire again, which puts back the delay.
+
+Routing. The route stage's setup repair at global route crashed twice on T10's tree
+(signal 11 in an OpenMP thread, right after its first legalization), so the top's route
+stage now repairs slew alone (``GRT_REPAIR = slew``). T9 (no leaf balancing) had
+repaired at global route from -234.5 to -113.9 ps and was stopped in detailed routing
+for T10. At T10's global route, setup read -310.1 ps at SS before and -226.4 ps after
+the slew repair, on the same path as T7's worst: a late leaf (+86 ps) launches the
+select of channel 3's distribution mux, and its 64 data bits cross three partitions on
+M7 to ``sent_data_q``, with about 450 ps in the wire and its repeaters. M7 carries
+twice the supply straps it had in T7, which leaves less room for that crossing.
