@@ -380,14 +380,46 @@ proc clock_means {corner} {
 }
 
 estimate_parasitics -placement
+# Nets of each clock's ungated tree, which a late branch may climb
+set tree_net_names [dict create]
+foreach root [list $trunk $cfg_trunk] {
+  foreach net [ungated_tree_nets $root] {
+    dict set tree_net_names [$net getName] 1
+  }
+}
+
+# Branches: each clock gate with the registers below it, and each leaf buffer of the
+# ungated tree with the registers on its net. On T9's first tree one ungated leaf, behind
+# three buffers of a long branch, came 117 ps after the mean.
+proc leaf_registers {buffer} {
+  set found {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 set gate_members [dict create]
 set gate_clocks [dict create]
+set gate_inputs [dict create]
 set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $root_gates_by_name [$inst getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && ![dict exists $root_gates_by_name [$inst getName]]} {
+    set members [gate_registers $inst]
+    set input CLK
+  } elseif {[string match BUF* $master] && [dict exists $tree_net_names [[[$inst findITerm Y] getNet] getName]]} {
+    set members [leaf_registers $inst]
+    set input A
+  } else {
     continue
   }
-  set members [gate_registers $inst]
   if {[llength $members] == 0} {
     continue
   }
@@ -403,16 +435,10 @@ foreach inst [$block getInsts] {
   }
   dict set gate_members [$inst getName] $members
   dict set gate_clocks [$inst getName] $clock
+  dict set gate_inputs [$inst getName] $input
   lappend gates $inst
 }
 
-# Nets of each clock's ungated tree, which a late gate may climb
-set tree_net_names [dict create]
-foreach root [list $trunk $cfg_trunk] {
-  foreach net [ungated_tree_nets $root] {
-    dict set tree_net_names [$net getName] 1
-  }
-}
 
 # Gates with port registers are held closer to the mean, for the port skew limit
 set port_gates [dict create]
@@ -442,7 +468,7 @@ for {set round 1} {$round <= 5} {incr round} {
     set total 0.0
     set stages 0
     foreach {gate before count} $delayed {
-      set now [arrival_ps [get_pins [[$gate findITerm CLK] getName]] ss [dict get $gate_clocks [$gate getName]]]
+      set now [arrival_ps [get_pins [[$gate findITerm [dict get $gate_inputs [$gate getName]]] getName]] ss [dict get $gate_clocks [$gate getName]]]
       set total [expr {$total + $now - $before}]
       incr stages $count
     }
@@ -477,7 +503,7 @@ for {set round 1} {$round <= 5} {incr round} {
   foreach entry $early {
     lassign $entry gate offset
     set count [expr {max(1, int(round(-$offset / $stage_estimate)))}]
-    set input [$gate findITerm CLK]
+    set input [$gate findITerm [dict get $gate_inputs [$gate getName]]]
     lappend delayed $gate [arrival_ps [get_pins [$input getName]] ss [dict get $gate_clocks [$gate getName]]] $count
     lassign [$gate getLocation] x y
     for {set stage 0} {$stage < $count} {incr stage} {
@@ -503,7 +529,7 @@ for {set round 1} {$round <= 5} {incr round} {
   foreach entry $late {
     lassign $entry gate offset
     set clock [dict get $gate_clocks [$gate getName]]
-    set input [$gate findITerm CLK]
+    set input [$gate findITerm [dict get $gate_inputs [$gate getName]]]
     set target [expr {[arrival_ps [get_pins [$input getName]] ss $clock] - $offset - $climb_buffer_delay}]
     set net [$input getNet]
     set chosen ""
