@@ -154,9 +154,15 @@ route: cts
 
 # Timing ECO on the routed database: swaps between threshold-voltage flavours, which keep
 # every wire, in sessions of one corner each as sign-off times them (flow/eco.tcl)
+# At the top, hold misses of 30 ps on several hundred endpoints are beyond what a swap
+# gives, so its ECO swaps for setup alone
+ECO_SETTINGS :=
+ifeq ($(LEVEL),hank_pdc)
+ECO_SETTINGS := ECO_HOLD_MARGIN=-1000
+endif
 eco: route
 	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
-	  bash flow/eco.sh)
+	  env $(ECO_SETTINGS) bash flow/eco.sh,$(ECO_SETTINGS))
 
 final: eco
 	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/eco,$(BUILD)/final.gds,\

@@ -81,6 +81,10 @@ proc failing_ends {side margin} {
     -slack_max $margin]
   set found {}
   foreach end $ends {
+    # A port has no cell of its own to swap before it, and get_pins does not find it
+    if {[[[$end vertex] pin] is_top_level_port]} {
+      continue
+    }
     set cells {}
     foreach pin [lrange [[$end path] pins] 1 end-1] {
       if {[get_property $pin direction] ne "output"} {
