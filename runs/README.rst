@@ -26,6 +26,12 @@ R4     0b1e110    hank_channel  routed, GDS     -4.2       -4.6          -0.3   
 T6     9dd82d1    hank_pdc      routed, GDS     -182.2     -7,401        -46.3   0         0      28,687, 71.5%    ``top_route.rst``
 R5     (tree)     hank_channel  ECO, GDS        +2.5       0             +1.2    0         0      27,503, 53.5%    ``channel_route.rst``
 T7     (tree)     hank_pdc      ECO, GDS        -54.2      -415          -98.1   0         0      26,027, 72.5%    ``top_route.rst``
+R6     (tree)     hank_channel  ECO, GDS        +9.9       0             -10.9   0         0      27,510           ``channel_route.rst``
+R7     (tree)     hank_channel  ECO, GDS        +8.4       0             -15.5   0         0      27,555, 54.8%    ``channel_route.rst``
+R8     (tree)     hank_channel  ECO             +2.6       0             -16.0   0         0      27,555           ``channel_route.rst``
+T8     (tree)     hank_pdc      clock tree      --         --            --      --        --     25,951           ``top_route.rst``
+T9     f34c002    hank_pdc      global route    -113.9     -1,651        --      0         --     25,951           ``top_route.rst``
+T10    abb9d43    hank_pdc      ECO, GDS        -131.3     -806          -34.1   0         0      25,951, 71.7%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -45,9 +51,17 @@ the working tree that became the commit recording it. T7 ran on the tree of 1758
 the ECO fix of the commit after it, on R5's views, and its hold is the worst over the
 corners by sign-off.
 
-``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
-drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T7 and R5
-with their SPEF, drawn by ``scripts/ir_picture.py``. The worst drop is 9.43 mV (1.3%
-of 0.7 V) at the top, fed from the bumps, and 2.99 mV (0.4%) in the partition.
-The partitions are blank in the top's map, since each has its own.
+R6 to R8 are partitions built from the RTL whose assertions wait for the first reset,
+on the working trees before 5421188 (R6), 9d9df3a (R7, with the route stage's 20 ps hold
+margin) and after it (R8, with leaf balancing that was then set aside). R6's hold is
+sign-off's, R7's figures are sign-off's, and R8's the ECO stage's. R7 is the partition of
+record. T8 stopped after the tree (an experiment on R5's views), T9 was stopped in
+detailed routing for T10, and T9 and T10 ran on R7's views. T10's slack is sign-off's.
+``hank_pdc_routed.png`` now shows T10.
 
+``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
+drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T10 and R7
+with their SPEF, drawn by ``scripts/ir_picture.py``. The worst drop is 3.86 mV (0.55%
+of 0.7 V) at the top, fed from the bumps, and 2.94 mV (0.42%) in the partition.
+The partitions are blank in the top's map, since each has its own. T7's grid gave
+9.43 mV at the top in the same script.

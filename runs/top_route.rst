@@ -194,6 +194,42 @@ stage now repairs slew alone (``GRT_REPAIR = slew``). T9 (no leaf balancing) had
 repaired at global route from -234.5 to -113.9 ps and was stopped in detailed routing
 for T10. At T10's global route, setup read -310.1 ps at SS before and -226.4 ps after
 the slew repair, on the same path as T7's worst: a late leaf (+86 ps) launches the
-select of channel 3's distribution mux, and its 64 data bits cross three partitions on
-M7 to ``sent_data_q``, with about 450 ps in the wire and its repeaters. M7 carries
-twice the supply straps it had in T7, which leaves less room for that crossing.
+select of channel 3's distribution mux, and its 64 data bits run about 330 um along the
+north strip to ``sent_data_q`` beside channel 3, with about 450 ps in the wires and their
+repeaters. The global router keeps them on M2 to M6 (M7 carries 1% of its capacity), so
+the next run needs those nets on the upper layers, or a register stage half way.
+
+Detailed routing ended with no violation, with no overflow at global route (12.5% of
+the resources used, M7 1.0%). The ECO stage made 634 setup swaps, from -224.5 to -131.3
+ps at SS, and swapped nothing for hold, since 893 endpoints were under 1 ps at FF:
+
+==============================  ============  ============  ============================
+state, T10                      SS setup      FF hold       note
+==============================  ============  ============  ============================
+after the tree                  +4.0 ps       -18.0 ps      both corners loaded
+global route, slew repair       -226.4 ps     -42.2 ps      both corners loaded
+detailed route, extracted       -224.5 ps     -50.2 ps      0 DRC markers
+after the ECO, one corner       -131.3 ps     -34.1 ps      634 setup swaps
+==============================  ============  ============  ============================
+
+Stage times on eight threads, on a machine shared with other runs: cts 835 s, route
+4,146 s, eco 156 s, final 61 s, views 119 s. T10's tree and routing used R7's views from
+a copy of its build (``PARTITION_BUILD``), and its final stage merged R7's GDS from the
+partition build itself, which holds the same files.
+
+Sign-off on T10 (``signoff run signoff/hank_pdc.toml --record``) passed 25 checks, among
+them clocks (every port register within the limit at every corner, which T7 missed),
+IR drop (1.38% on VDD and 1.13% on VSS against the top's 1.8%, with the bump sources of
+``flow/bumps.py`` for the new grid), gate simulation (24 items), power, DRC on 265 of the
+1,323 windows, LVS, equivalence and coverage. It ends::
+
+    SIGNOFF OPEN hank_pdc (not signed off): 25 passed; open: mutants, slack, electrical, levels
+
+Slack fails by 131.3 ps of setup at SS on 45 endpoints (channel 3's distribution) and by
+34.1 ps of hold at FF on 807 endpoints (input pin registers and their scan neighbours),
+and 124 pins are over the data slew limit (worst 401.4 ps, down from 818.5 ps in T7).
+Levels is open because the partition's own run (R7) is open. The first whole run on T10
+failed clocks and IR only because their pending rows still stood, and was stopped for
+this one. The own scripts on T10 with R7 pass scan shift, reset X-check, cell shares,
+the top's clock slew (81.0 ps) and the power ratios (idle 11.6%, one channel 39.97% of
+68.8 mW); flat timing reads -131.3 ps setup and -50.0 ps hold.

@@ -4,49 +4,48 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R4 (114.9 x 170.6 um), whose wires run R5 kept unchanged, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T7 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R4 (114.9 x 170.6 um), with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The partition of record is now R7 (same outline, a netlist built again for an RTL change), and the routed top of run T10 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
-Figures are from runs R5 (partition) and T7 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, with the flow and RTL of commit ff920e0 (T7 ran on 17588c1 with that commit's ECO fix) and the records of e634aae. The partition is signed off (SIGNOFF PASS). The top is not: its sign-off is OPEN, with 23 checks passed and slack, clock skew at the port registers, data slew, IR drop, mutants and gate simulation open.
+Figures are from runs R7 (partition) and T10 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, with the flow and RTL of commit a19d007 (T10's tree came from abb9d43) and the records of the commit that adds this text. Neither level is signed off. The partition's sign-off is OPEN with 25 checks passed and hold and port skew open; it had passed at R5, before an RTL change for the top's gate simulation made its netlist anew. The top's sign-off is OPEN with 25 checks passed and slack, data slew, mutants and levels (the partition's OPEN run) open.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +2.5 ps setup at SS, +1.2 ps hold at FF, by sign-off; top: -54.2 ps setup at SS (15 endpoints), -98.1 ps hold at FF (1,088 endpoints), by sign-off; flat: -61.0 ps and -98.1 ps | R5, T7 | met at the partition, open at the top |
-| Partition size, planned 24,000 cells (limit 48,000) | 27,503 cells after synthesis | R5 | 15% over plan, within limit |
-| Top's own size, planned 14,000 cells (ceiling 28,000) | 26,027 cells after synthesis | T7 | under the ceiling, 1.86 times the plan |
-| Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2), 53.5% at floorplan | R4 | met |
-| Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T7 | met |
-| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R5, T7 | met |
-| SLVT at most 32% of cells | 4.4% over the flattened block, top 2.5% | `scripts/cell_shares.py` on T7 with R5 | met |
-| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T7 with R5 | met |
-| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T7 and R5 | met |
-| Clock-path slew at most 85 ps | partition 64.4 ps (R5); top 90.4 ps at SS by the flow's report, no result from the script (26 drivers without parasitics) | `scripts/clock_slew.tcl`, T7 route report | met at the partition, open at the top |
-| No control output unknown after reset | none, RTL and the final netlists of T7 with R5 | `scripts/reset_xcheck.py` | met |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +8.4 ps setup at SS, -15.5 ps hold at FF (10 input-pin endpoints), by sign-off; top: -131.3 ps setup at SS (45 endpoints), -34.1 ps hold at FF (807 endpoints), by sign-off; flat: -131.3 ps and -50.0 ps | R7, T10 | open at both levels |
+| Partition size, planned 24,000 cells (limit 48,000) | 27,555 cells after synthesis | R7 | 15% over plan, within limit |
+| Top's own size, planned 14,000 cells (ceiling 28,000) | 25,951 cells after synthesis | T10 | under the ceiling, 1.85 times the plan |
+| Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2) | R7 | met |
+| Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T10 | met |
+| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R7, T10 | met |
+| Port registers within 5% of the period of the mean clock arrival | partition: `out_hold_pin` at 52.0 ps (44.4 allowed); top: passes at every corner | sign-off on R7 and T10 | met at the top, open at the partition |
+| SLVT at most 32% of cells | 5.1% over the flattened block, top 2.5% | `scripts/cell_shares.py` on T10 with R7 | met |
+| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T10 with R7 | met |
+| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T10 and R7 | met |
+| Clock-path slew at most 85 ps | top 81.0 ps at SS; partition 88.8 ps at SS at one gated branch | `scripts/clock_slew.tcl` on T10 and R7 | met at the top, open at the partition |
+| No control output unknown after reset | none, RTL and the final netlists of T10 with R7 | `scripts/reset_xcheck.py` | met |
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in gate simulation |
-| Idle standard-cell power at most 15% of full load | 10.9% (66.6 mW full load, 7.2 mW idle) | `scripts/power_ratios.py` on the final netlists of T7 and R5 with their SPEF | figures met; the script fails on 26 drivers without parasitics |
-| One channel at most 40% of full load | 39.4% (26.3 mW) | as above | as above, with 0.6 points to spare |
-| Static IR drop at most 3% per rail at 1.25 times full load | partition passes (0.6% allowed); top 3.28% on VDD and 3.15% on VSS against its 1.8%, with each partition at its own 42.85 mW | sign-off on R5 and T7 | met at the partition, open at the top |
-| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, 127,871 markers in 19 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R5 and T7 | met as sign-off draws it |
-| Coverage, lines and branches at least 90% | top 99.2% and 97.0%, partition 98.7% and 95.7% | sign-off | met |
-| Mutants caught, 26 of 30 and 14 of 20 | top 24 of 30 and 19 of 20, partition 29 of 30 and 17 of 20 | sign-off | open at the top |
+| Idle standard-cell power at most 15% of full load | 11.6% (68.8 mW full load, 8.0 mW idle) | `scripts/power_ratios.py` on the final netlists of T10 and R7 with their SPEF | met |
+| One channel at most 40% of full load | 39.97% (27.5 mW) | as above | met, with no margin |
+| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R7 and T10 | met |
+| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 317,735 markers in 18 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R7 and T10 | met as sign-off draws it |
+| Coverage, lines and branches at least 90% | top 99.2% and 97.1%, partition 98.8% and 95.9% | sign-off | met |
+| Mutants caught, 26 of 30 and 14 of 20 | top 25 of 30 and 19 of 20, partition 29 of 30 and 17 of 20 | sign-off | open at the top |
 
 ## State
 
-RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. One has been made since, at 28cccd8, for the size report of the top (28,687 cells against the ceiling of 28,000): the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement so that the inverting flop needs no inverter. It changes nothing seen at the ports. The bench passes, top coverage is 99.2% of lines and 97.0% of branches, and the mutant figures are unchanged. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
+RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None changes what is seen at the ports, and the bench, coverage and gate simulation pass at both levels. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
 Done: the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Partition: signed off. Run R5 (R4's routed database after the ECO stage's ten Vt swaps) passes every check of `signoff run signoff/hank_channel.toml`, with +2.5 ps of setup at SS and +1.2 ps of hold at FF (`runs/channel_route.rst`). The hold margin is thin. Flat timing across the hierarchy (T7) lists only top paths among its worst, and its reports were not searched for the partitions' own hold.
-- Top timing (run T7, `runs/top_route.rst`): -54.2 ps setup at SS on 15 endpoints and -98.1 ps hold at FF on 1,088, 130 pins over the data slew limit (channel 3's distribution registers, at the far end of a 250 um wire from the statistics), and port registers up to 63.6 ps from the mean clock arrival. The builder's tree spreads the top's gated branches over about 200 ps, the tree stage's hold repair stops at the resizer's buffer limit and the one at global route was too slow, so hold is not repaired after the tree. The worst hold path runs from the core reset synchronizer, whose tap is 130 ps ahead of the mean at SS but 216 ps at FF, into the divider. The port taps left 9 leaf clock buffers without loads, which makes the own clock-slew, flat-timing and power scripts fail on drivers without parasitics. The next run needs the gated branches balanced, those buffers removed, and hold repair that converges.
-- Top IR drop: with each partition counted at the power of its own sign-off run (42.85 mW, 201 mW for the whole block), the top's grid drops 3.28% on VDD and 3.15% on VSS, worst inside the partitions, against the 1.8% share of the top. The feed from the top's M7 straps onto the partitions' M6 pins has not been analysed yet.
-- Top gate simulation fails: at the top the partition runs as its RTL, and its phase-copy assertion fires from the random start before reset has acted. The assertions need a reset-seen condition, which changes the partition's RTL and waits for its next build.
-- `make signoff` has not been run from a clean checkout. Its steps were run one by one on the builds of R5 and T7. A first run of the target on those builds began to rebuild the top from synthesis, because the top's build inherited the partition's floorplan settings that the target's make exports, and it was stopped; the target now clears them for the top.
-- Mutants at the top: 24 of 30 caught (26 needed); the six survivors change nothing seen at the ports (`tb/README.rst`). A check of the root gate's settle time (two of them) needs the bench to look inside the design, which sign-off's design check refuses.
-- The top's own size is 1.86 times its plan, under its ceiling since 28cccd8; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
+- Partition (R7, `runs/channel_route.rst`): hold misses by 15.5 ps at FF on 10 input-pin registers, and `out_hold_pin` is 52.0 ps from the mean clock arrival at SS. Their leaf of the clock tree arrives 35 to 52 ps after the mean. The route stage's hold repair, with both corners loaded, reads these paths 7 to 15 ps better than sign-off. An ECO with hold buffers and clock-net moves stopped in detailed routing (DRT-1231) and is not in the flow, and a leaf balancing at the tree stage (R8) missed this leaf at its 20 ps tolerance. The partition's clock-path slew is 88.8 ps at SS at one gated branch (own script). R7's route stage ran on the route script before its top-only slew mode was added, so its stamp reads out of date.
+- Top timing (T10, `runs/top_route.rst`): -131.3 ps setup at SS on channel 3's distribution, whose 64 data bits run 330 um along the north strip on M2 to M6 from a mux whose select leaves a leaf 86 ps late; the route stage's setup repair crashed (signal 11) twice on T10's tree and now repairs slew alone. Hold misses by 34.1 ps at FF on 807 endpoints, mostly input pin registers: the tree stage repairs hold with both corners loaded, which counts the input budgets from another register, and the route stage's hold repair did not converge (T7). Four gated branches stay 66 to 120 ps late. 124 pins exceed the data slew limit, worst 401 ps. T10's tree and routing used R7's views from a copy of the partition build.
+- `make signoff` has not been run from a clean checkout; its steps were run one by one on the builds of R7 and T10.
+- Mutants at the top: 25 of 30 caught (26 needed); the five survivors give port traces identical cycle for cycle to the design over all twelve runs (`tb/README.rst`).
+- The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
 
 ## Tools
