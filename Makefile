@@ -133,17 +133,19 @@ cts: place
 	$(call run_stage,cts,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(CTS_SCRIPT) flow/useful_skew.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/place,$(BUILD)/5_cts.odb,\
 	  $(OPENROAD) $(CTS_SCRIPT))
 
-# The top repairs setup and hold after its tree, and only slew at global route. Its hold
-# repair there, with both corners loaded, read the input paths about 35 ps worse at FF
-# than sign-off and added about 25 buffers a legalization round until it was stopped
-# after 15 minutes (T7), and its setup repair there crashed (signal 11, T10). The
-# settings go to the route command alone, so that they do not reach the tree stage.
+# The top repairs hold after its tree and in the ECO, and slew and setup at global route.
+# Its hold repair there, with both corners loaded, read the input paths about 35 ps worse
+# at FF than sign-off and added about 25 buffers a legalization round until it was stopped
+# after 15 minutes (T7). Its setup repair there crashed twice (signal 11, T10) in the
+# router's pin access update, in an OpenMP thread: with that pin access left to detailed
+# routing and the repair on one thread, it ran through on T10's tree. The settings go to
+# the route command alone, so that they do not reach the tree stage.
 # The partition keeps 20 ps of hold at global route: sign-off, one corner a session, read
 # its input-port hold paths at FF about 7 ps below the flow's two-corner figure, and run R6
 # missed by 10.9 ps with the route stage's default of 10.
 ROUTE_HOLD_MARGIN ?= -1000
 ifeq ($(LEVEL),hank_pdc)
-ROUTE_SETTINGS := GRT_REPAIR=slew HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
+ROUTE_SETTINGS := PIN_ACCESS=0 REPAIR_THREADS=1 HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
 else
 ROUTE_SETTINGS := HOLD_MARGIN=20
 endif
@@ -152,17 +154,12 @@ route: cts
 	$(call run_stage,route,flow/common.tcl flow/corners.tcl flow/route.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/cts,$(BUILD)/6_route.odb,\
 	  $(ROUTE_ENV) $(OPENROAD) flow/route.tcl,$(ROUTE_SETTINGS))
 
-# Timing ECO on the routed database: swaps between threshold-voltage flavours, which keep
-# every wire, in sessions of one corner each as sign-off times them (flow/eco.tcl)
-# At the top, hold misses of 30 ps on several hundred endpoints are beyond what a swap
-# gives, so its ECO swaps for setup alone
-ECO_SETTINGS :=
-ifeq ($(LEVEL),hank_pdc)
-ECO_SETTINGS := ECO_HOLD_MARGIN=-1000
-endif
+# Timing ECO on the routed database, in sessions of one corner each as sign-off times them
+# (flow/eco.tcl): clock nets split and port registers moved to other clock nets, swaps
+# between threshold-voltage flavours, and hold buffers, with an incremental route
 eco: route
 	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
-	  env $(ECO_SETTINGS) bash flow/eco.sh,$(ECO_SETTINGS))
+	  bash flow/eco.sh)
 
 final: eco
 	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/eco,$(BUILD)/final.gds,\

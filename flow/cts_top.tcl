@@ -322,14 +322,16 @@ proc port_registers {ports} {
 # before the top's mean to 166 ps after it, with one gate hung on a leaf and a tree of
 # its own below it. Scan chains and port paths between branches then saw that spread as
 # hold and port skew. A gate whose registers arrive early gets delay stages ahead of its
-# clock pin; one whose registers arrive late moves up its tree. The mean moves with the
-# branches, so this runs in up to four rounds. Branches may lie 20 ps early and 40 ps late,
+# clock pin; one whose registers arrive late is fed from an earlier net. The mean moves with the
+# branches, so this runs in up to eight rounds. Branches may lie 20 ps early and 40 ps late,
 # and those with port registers 12 ps either way. A delay stage (about 35 ps at SS) is
 # added only where it halves the error.
 set gate_tolerance [expr {[info exists ::env(GATE_BALANCE_TOLERANCE)] ? $::env(GATE_BALANCE_TOLERANCE) : 20}]
 set late_gate_tolerance [expr {[info exists ::env(LATE_GATE_TOLERANCE)] ? $::env(LATE_GATE_TOLERANCE) : 40}]
 set port_gate_tolerance [expr {[info exists ::env(PORT_GATE_TOLERANCE)] ? $::env(PORT_GATE_TOLERANCE) : 12}]
-set climb_buffer_delay 40
+set feed_buffer_delay 40
+# Repeated clock wire at SS, ps per um (about 90 ps over 150 um on T10's tree)
+set feed_wire_delay 0.6
 set stage_estimate [expr {[info exists ::env(DELAY_STAGE_PS)] ? $::env(DELAY_STAGE_PS) : 33}]
 
 # Registers below a clock gate, through buffers and inverters but not through another gate
@@ -380,7 +382,7 @@ proc clock_means {corner} {
 }
 
 estimate_parasitics -placement
-# Nets of each clock's ungated tree, which a late branch may climb
+# Nets of each clock's ungated tree
 set tree_net_names [dict create]
 foreach root [list $trunk $cfg_trunk] {
   foreach net [ungated_tree_nets $root] {
@@ -461,7 +463,8 @@ set gate_report {}
 set gate_stages 0
 set gate_moves 0
 set delayed {}
-for {set round 1} {$round <= 5} {incr round} {
+set rounds 8
+for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
   # Delay of one stage, as the gates delayed in the last round saw it
   if {[llength $delayed]} {
@@ -492,10 +495,10 @@ for {set round 1} {$round <= 5} {incr round} {
       lappend late [list $gate $offset]
     }
   }
-  lappend gate_report [format "round %d: %d gates to delay, %d to move up, worst %.1f ps off the mean, stage %.1f ps" \
+  lappend gate_report [format "round %d: %d gates to delay, %d to feed earlier, worst %.1f ps off the mean, stage %.1f ps" \
     $round [llength $early] [llength $late] $worst $stage_estimate]
   puts [lindex $gate_report end]
-  if {[llength $early] + [llength $late] == 0 || $round == 5} {
+  if {[llength $early] + [llength $late] == 0 || $round == $rounds} {
     break
   }
   # Stages ahead of the early gates' clock pins
@@ -521,38 +524,54 @@ for {set round 1} {$round <= 5} {incr round} {
       incr gate_stages
     }
   }
-  # Each late gate climbs its tree to the first net above whose driver arrives early
-  # enough, and a buffer beside that driver takes the wire to the gate, so that the
-  # net above gains one short load. The next round delays the gate if it lands early.
-  # (Taps from the nearest early net, and gates hung straight onto the net above, were
-  # tried first: their long wires made other branches late.)
+  # Each late gate is fed from the nearest net of its register tree whose driver arrives
+  # early enough, counting the wire to the gate, and a buffer beside that driver takes the
+  # wire, so that the net gains one short load. The next round delays the gate if it lands
+  # early. (On T10 a late gate climbed its own tree only, and a gate far from every net
+  # above it stayed 66 to 120 ps late behind the long wire.)
+  set candidates {}
+  foreach {clock root} [list clk_core $tree_root clk_cfg $cfg_root] {
+    set root_net [[$root findITerm Y] getNet]
+    foreach net [concat [list $root_net] [ungated_tree_nets $root_net]] {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+        lappend candidates [list $net $clock $driver $x $y]
+      }
+    }
+  }
+  # The last two rounds only delay early gates, whose stages land within a few ps
+  if {$round >= $rounds - 1} {
+    set late {}
+  }
   foreach entry $late {
     lassign $entry gate offset
     set clock [dict get $gate_clocks [$gate getName]]
     set input [$gate findITerm [dict get $gate_inputs [$gate getName]]]
-    set target [expr {[arrival_ps [get_pins [$input getName]] ss $clock] - $offset - $climb_buffer_delay}]
-    set net [$input getNet]
+    set wanted [expr {[arrival_ps [get_pins [$input getName]] ss $clock] - $offset - $feed_buffer_delay}]
+    lassign [$input getAvgXY] found gate_x gate_y
     set chosen ""
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
+    set nearest 0.0
+    foreach candidate $candidates {
+      lassign $candidate net net_clock driver x y
+      if {$net_clock ne $clock || $net eq [$input getNet]} {
+        continue
       }
-      set above [[[$driver getInst] findITerm A] getNet]
-      if {$above eq "NULL" || ![dict exists $tree_net_names [$above getName]]} {
-        break
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$chosen ne "" && $distance >= $nearest} {
+        continue
       }
-      set net $above
-      if {[arrival_ps [get_pins [[$net getFirstOutput] getName]] ss $clock] <= $target} {
-        set chosen $net
-        break
+      if {[arrival_ps [get_pins [$driver getName]] ss $clock] + $feed_wire_delay * $distance > $wanted} {
+        continue
       }
+      set chosen $net
+      set nearest $distance
     }
     if {$chosen eq ""} {
       continue
     }
     lassign [[$chosen getFirstOutput] getAvgXY] found x y
-    set name gate_climb_${gate_moves}
+    set name gate_feed_${gate_moves}
     set buffer [odb::dbInst_create $block $tap_master $name]
     set branch [odb::dbNet_create $block ${name}_y]
     $branch setSigType CLOCK
@@ -562,12 +581,15 @@ for {set round 1} {$round <= 5} {incr round} {
     [$buffer findITerm Y] connect $branch
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    dict set tree_net_names ${name}_y 1
     incr gate_moves
   }
+
+  # A feed buffer's wire to its gate gets repeaters here, which T10 saw as 66 to 120 ps
+  # of delay after the last round. Each round therefore measures the tree with them.
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $clock_max_wire
   detailed_placement
 }
-repair_clock_nets -max_wire_length $clock_max_wire
 estimate_parasitics -placement
 
 # Balance
@@ -794,7 +816,7 @@ foreach corner {ss ff} {
   puts $balance_report [format "Mean register arrival %s: clk_core %.1f ps, clk_cfg %.1f ps" $corner \
     [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_cfg $corner]]
 }
-puts $balance_report [format "Gated branches: %d gates, %d delay stages, %d moves of a late gate up its tree" \
+puts $balance_report [format "Gated branches: %d gates, %d delay stages, %d late gates fed from an earlier net" \
   [llength $gates] $gate_stages $gate_moves]
 foreach line $gate_report {
   puts $balance_report "  $line"

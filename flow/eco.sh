@@ -1,13 +1,43 @@
 #!/bin/bash
 # Timing ECO of a routed level: the sessions of flow/eco.tcl in order, one corner each.
-# Rounds of FF hold listing and SS repair go on until no hold endpoint fails (at most
-# three), then slack is reported at SS, TT and FF.
+# Clock nets over the slew limit are split and port registers far from the mean clock
+# arrival move first. Rounds of FF hold listing
+# and SS repair go on until no hold endpoint fails (at most three), hold buffers go in
+# where swaps did not reach, then slack is reported at SS, TT and FF.
 set -euo pipefail
 openroad_cmd=(openroad -no_init -no_splash -threads "${THREADS:-8}" -exit)
 report="$OUT_DIR/reports/6_eco.rpt"
 mkdir -p "$OUT_DIR/reports"
-rm -f "$report" "$OUT_DIR/6_eco_holds.txt"
+rm -f "$report" "$OUT_DIR/6_eco_holds.txt" "$OUT_DIR/6_eco.spef" "$OUT_DIR/6_eco_reroute.txt" \
+  "$OUT_DIR/6_eco_unrouted"
 cp "$OUT_DIR/6_route.odb" "$OUT_DIR/6_eco.odb"
+
+# Detailed route after an edit. A try that stops on pins without access points lists
+# their nets and exits with 3; the next try removes their wires too.
+route_changes() {
+  local attempt status
+  for attempt in 1 2 3 4 5; do
+    status=0
+    ECO_STEP=route "${openroad_cmd[@]}" flow/eco.tcl || status=$?
+    if [ "$status" -eq 0 ]; then
+      return 0
+    fi
+    if [ "$status" -ne 3 ]; then
+      return "$status"
+    fi
+  done
+  echo "route: every wire removed after $attempt tries" >> "$report"
+  ECO_STEP=route ECO_ROUTE_ALL=1 "${openroad_cmd[@]}" flow/eco.tcl
+}
+
+echo "== clock nets and port registers" >> "$report"
+if [ "${ECO_CLOCK:-1}" != 0 ]; then
+  ECO_STEP=clock "${openroad_cmd[@]}" flow/eco.tcl
+  if [ -e "$OUT_DIR/6_eco_unrouted" ]; then
+    route_changes
+  fi
+fi
+
 for round in 1 2 3; do
   echo "== round $round" >> "$report"
   ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
@@ -16,6 +46,17 @@ for round in 1 2 3; do
   fi
   ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
 done
+
+# Hold buffers where the swaps did not reach
+echo "== hold buffers" >> "$report"
+ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
+if [ "${ECO_INSERT:-1}" != 0 ] && [ -s "$OUT_DIR/6_eco_holds.txt" ]; then
+  ECO_STEP=insert "${openroad_cmd[@]}" flow/eco.tcl
+  if [ -e "$OUT_DIR/6_eco_unrouted" ]; then
+    route_changes
+  fi
+fi
+
 echo "== after the ECO" >> "$report"
 for corner in ss tt ff; do
   ECO_STEP=report ECO_CORNER=$corner "${openroad_cmd[@]}" flow/eco.tcl

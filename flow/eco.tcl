@@ -1,24 +1,33 @@
-# Timing ECO on the routed database by threshold-voltage swaps, one corner a session
+# Timing ECO on the routed database, one corner a session
 #
 # Sign-off times each corner in a session of its own, and at_mean_arrival picks the port
 # budgets' reference register for the corners that are loaded. With SS and FF in one
 # session the flow's reference register differs from sign-off's, which moved port slacks
 # by several ps (hold at FF read -7.3 ps in such a session where sign-off read -0.3).
-# Each step here therefore loads one corner, reads the routing's extracted parasitics and
-# the level's constraints, as sign-off does.
-#
-# A swap between the R, L and SL flavours of a cell keeps its footprint, pins and wires,
-# so the routing and its parasitics stay valid and no net is rerouted. (Buffer insertion
-# needs an incremental detailed route, which on the routed partition stopped with
-# DRT-1231 on untouched pins; see the partition's routing record.)
+# Each timing step here therefore loads one corner, reads the last extracted parasitics
+# and the level's constraints, as sign-off does.
 #
 # ECO_STEP:
+#   clock   SS and FF: clock nets over the slew limit get a second driver, and port
+#           registers far from the mean clock arrival move to a clock net of their own
+#           branch nearer the mean
 #   holds   FF: the failing hold endpoints with the cells of each one's worst path, and
 #           the hold slack at every cell's output
 #   repair  SS: faster flavours on failing setup paths where hold allows, then slower
 #           flavours on the hold list's paths where setup allows
+#   insert  SS: buffers before the endpoints that are still on the hold list, cut back
+#           where setup would fail
+#   route   detailed route of the nets that clock or insert left without wires, then
+#           a new extraction
 #   report  ECO_CORNER: slack and the worst paths, for the stage report
 # flow/eco.sh runs the steps in order.
+#
+# A swap between the R, L and SL flavours of a cell keeps its footprint, pins and wires,
+# so no net is rerouted for it. A moved clock pin or a new buffer needs an incremental
+# route, and the detailed router then can stop on a pin of an untouched net that it finds
+# no access point for (DRT-1231). The route step lists such nets, eco.sh runs it again
+# with their wires removed too, and as a last resort every wire is removed and the whole
+# level is detailed-routed again on the global router's guides.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -34,6 +43,18 @@ set hold_slacks $out/6_eco_hold_slacks.txt
 # A cell made faster for setup keeps this much hold slack at FF
 set hold_swap_margin [expr {[info exists ::env(ECO_SETUP_SWAP_HOLD_MARGIN)] ? $::env(ECO_SETUP_SWAP_HOLD_MARGIN) : 10.0}]
 set report $reports/6_eco.rpt
+# Hold buffers: BUFx2 in RVT, about 10 ps each at FF, in chains long enough
+# for the margin and a little more
+set insert_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
+set insert_stage_ff 10.0
+set insert_margin 3.0
+set insert_setup_margin [expr {[info exists ::env(ECO_INSERT_SETUP_MARGIN)] ? $::env(ECO_INSERT_SETUP_MARGIN) : 10.0}]
+# Clock nets with a sink slew over this at SS get a second driver. The tree is built to
+# 85 ps at SS.
+set split_slew [expr {[info exists ::env(ECO_SPLIT_SLEW)] ? $::env(ECO_SPLIT_SLEW) : 82.0}]
+# Port registers further than this from the mean clock arrival move to another clock net.
+# Sign-off allows 5% of the period (44.4 ps at clk_core).
+set retap_limit [expr {[info exists ::env(ECO_RETAP_LIMIT)] ? $::env(ECO_RETAP_LIMIT) : 30.0}]
 
 proc load_corner {corner} {
   read_db $::database
@@ -42,7 +63,7 @@ proc load_corner {corner} {
   # Extracted parasitics only: a swap changes no wire. (Estimates taken first make every
   # swap call the global router's callback, which crashed on this database.)
   source $::platform/setRC.tcl
-  read_spef -corner $corner $::out/6_route.spef
+  read_spef -corner $corner [expr {[file exists $::out/6_eco.spef] ? "$::out/6_eco.spef" : "$::out/6_route.spef"}]
   read_sdc $::env(SDC_FILE)
 }
 
@@ -100,6 +121,12 @@ proc failing_ends {side margin} {
   return $found
 }
 
+# Setup slack at a pin in ps, and a large number where no path is timed
+proc setup_slack_at {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
 proc output_slack {inst side} {
   set worst 1e30
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -111,7 +138,300 @@ proc output_slack {inst side} {
   return $worst
 }
 
+# Registers that a data port reaches through buffers, inverters and at most one other
+# gate (the valid registers take their port through their synchronous reset's gate).
+# Clock, scan enable and test mode ports are left out.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk_|scan_en|test_mode)} [$bterm getName]]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [list [$bterm getNet] 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] net gates
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input != [$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        set next_gates [expr {$gates + ![regexp {^(BUF|INV|HB)} [$master getName]]}]
+        if {$next_gates > 1} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
+            lappend queue [list [$other getNet] $next_gates]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Clock arrival of a register's clock pin at each corner: {clock {corner ps ...}}, or empty
+proc register_arrivals {inst} {
+  set pin [get_pins -quiet [[$inst findITerm CLK] getName]]
+  if {$pin eq ""} {
+    return {}
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict size $times]} {
+    return {}
+  }
+  set clock [lindex [dict keys $times] 0]
+  set arrivals [dict create]
+  dict for {corner seconds} [dict get $times $clock] {
+    dict set arrivals $corner [expr {$seconds * 1e12}]
+  }
+  return [list $clock $arrivals]
+}
+
+# The clock gate above a clock net, or the root, so that a register changes nets only
+# within its own gate's branch
+proc clock_domain {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return root
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return root
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return root
+    }
+  }
+}
+
+# Wires of the nets whose pins changed are removed, and the global router gives them
+# guides. The route step detailed-routes them in a session of its own.
+proc prepare_route {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  write_db $::database
+  file delete $::out/6_eco_reroute.txt
+  close [open $::out/6_eco_unrouted w]
+}
+
+proc start_incremental_route {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+}
+
 switch $step {
+  clock {
+    read_db $database
+    read_corner_libraries {ss ff}
+    set ::clock_tree_built 1
+    source $platform/setRC.tcl
+    foreach corner {ss ff} {
+      read_spef -corner $corner [expr {[file exists $out/6_eco.spef] ? "$out/6_eco.spef" : "$out/6_route.spef"}]
+    }
+    read_sdc $::env(SDC_FILE)
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    start_incremental_route
+    set touched [dict create]
+
+    # Clock nets with a sink over the slew limit at SS get a second driver beside the
+    # first, which takes the half of the sinks on the far side along the net's longer axis
+    set existing [$block getInsts]
+    set splits 0
+    foreach net [clock_network_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set sinks {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+      if {$worst <= $split_slew || [llength $sinks] < 2} {
+        continue
+      }
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+      set sinks [lsort -integer -index $axis $sinks]
+      set inst [$driver getInst]
+      lassign [$inst getLocation] x y
+      set input [[$inst findITerm A] getNet]
+      set name clock_split_$splits
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      [$clone findITerm A] connect $input
+      [$clone findITerm Y] connect $branch
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      set half [expr {[llength $sinks] / 2}]
+      set coordinates [expr {$axis == 1 ? $xs : $ys}]
+      set position [expr {$axis == 1 ? $x : $y}]
+      if {$position - [tcl::mathfunc::min {*}$coordinates] < [tcl::mathfunc::max {*}$coordinates] - $position} {
+        set moved [lrange $sinks $half end]
+      } else {
+        set moved [lrange $sinks 0 [expr {$half - 1}]]
+      }
+      foreach sink $moved {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      foreach changed [list $input $net $branch] {
+        dict set touched [$changed getName] $changed
+      }
+      incr splits
+      append_line $report [format "split %s: %.1f ps at SS, %d of %d sinks to %s" \
+        [$net getName] $worst [llength $moved] [llength $sinks] $name]
+    }
+    append_line $report "SS: $splits clock nets split"
+    if {$splits} {
+      set locked {}
+      foreach inst $existing {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+    }
+
+    # Port registers more than retap_limit ps from their clock's mean arrival at SS or FF
+    # move to the clock net of their own gate's branch, within 40 um, whose registers
+    # arrive nearest the mean at both corners. Mean arrival of the registers on each clock
+    # net, at each corner:
+    set net_sums [dict create]
+    foreach inst [$block getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set found [register_arrivals $inst]
+      if {![llength $found]} {
+        continue
+      }
+      lassign $found clock arrivals
+      set name [[$clock_pin getNet] getName]
+      foreach corner {ss ff} {
+        dict set net_sums $name $corner [expr {[dict get $arrivals $corner] + ([dict exists $net_sums $name $corner] ? [dict get $net_sums $name $corner] : 0.0)}]
+      }
+      dict set net_sums $name count [expr {1 + ([dict exists $net_sums $name count] ? [dict get $net_sums $name count] : 0)}]
+      dict set net_sums $name clock $clock
+    }
+    set candidates {}
+    dict for {name sums} $net_sums {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set count [dict get $sums count]
+      lappend candidates [list $net [dict get $sums clock] [clock_domain $net] $x $y \
+        [expr {[dict get $sums ss] / $count}] [expr {[dict get $sums ff] / $count}]]
+    }
+    set means [dict create]
+    foreach clock [lsort -unique [lmap candidate $candidates {lindex $candidate 1}]] {
+      foreach corner {ss ff} {
+        dict set means $clock $corner [mean_clock_arrival $clock $corner]
+      }
+    }
+
+    set moves 0
+    foreach inst [port_registers] {
+      set found [register_arrivals $inst]
+      if {![llength $found]} {
+        continue
+      }
+      lassign $found clock arrivals
+      set offset_ss [expr {[dict get $arrivals ss] - [dict get $means $clock ss]}]
+      set offset_ff [expr {[dict get $arrivals ff] - [dict get $means $clock ff]}]
+      set offset [expr {max(abs($offset_ss), abs($offset_ff))}]
+      if {$offset <= $retap_limit} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set old_net [$clock_pin getNet]
+      set domain [clock_domain $old_net]
+      lassign [$clock_pin getAvgXY] found pin_x pin_y
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net net_clock net_domain x y net_ss net_ff
+        if {$net_clock ne $clock || $net_domain ne $domain || $net eq $old_net} {
+          continue
+        }
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > 40} {
+          continue
+        }
+        set error [expr {max(abs($net_ss - [dict get $means $clock ss]), abs($net_ff - [dict get $means $clock ff]))}]
+        set cost [expr {$error + 0.2 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $net $error]
+        }
+      }
+      if {$best eq "" || [lindex $best 2] > $offset - 5} {
+        append_line $report [format "retap %s: %.1f ps at SS, %.1f ps at FF off the mean, no better net" \
+          [$inst getName] $offset_ss $offset_ff]
+        continue
+      }
+      set new_net [lindex $best 1]
+      $clock_pin disconnect
+      $clock_pin connect $new_net
+      dict set touched [$old_net getName] $old_net
+      dict set touched [$new_net getName] $new_net
+      incr moves
+      append_line $report [format "retap %s: %.1f ps at SS, %.1f ps at FF off the mean, to %s (its registers %.1f ps off)" \
+        [$inst getName] $offset_ss $offset_ff [$new_net getName] [lindex $best 2]]
+    }
+    append_line $report "SS and FF: $moves port registers moved to other clock nets"
+    if {[dict size $touched]} {
+      prepare_route [dict values $touched]
+    }
+  }
   holds {
     # Hold with scan_en free covers the functional and the shift mode's checks
     load_corner ff
@@ -220,6 +540,153 @@ switch $step {
     }
     write_db $database
   }
+  insert {
+    # Hold buffers for the endpoints that swaps left failing, in the SS session. The FF
+    # slack of the hold list sets a chain's length, and a buffer that leaves the endpoint
+    # less than insert_setup_margin of setup slack at SS is taken out again.
+    load_corner ss
+    set handle [open $hold_list]
+    set ends [split [string trim [read $handle]] "\n"]
+    close $handle
+    set block [ord::get_db_block]
+    set existing [$block getInsts]
+    set inserted {}
+    set count 0
+    start_incremental_route
+    foreach end $ends {
+      if {$end eq ""} {
+        continue
+      }
+      lassign $end endpoint slack
+      set pin [get_pins $endpoint]
+      set needed [expr {max(1, int(ceil(($hold_margin + $insert_margin - $slack) / $insert_stage_ff)))}]
+      set setup_before [setup_slack_at $pin]
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [$db_pin getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set chain {}
+      for {set stage 0} {$stage < $needed} {incr stage} {
+        insert_buffer -load_pins $pin -buffer_cell $insert_cell -location $location \
+          -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+        # The new buffer drives the endpoint
+        set buffer [[[$db_pin getNet] getFirstOutput] getInst]
+        incr count
+        if {[setup_slack_at $pin] < $insert_setup_margin} {
+          # remove_buffers strips every buffer when it is given none
+          set cells [get_cells -quiet [$buffer getName]]
+          if {[llength $cells] != 1} {
+            error "hold buffer [$buffer getName] not found for removal"
+          }
+          remove_buffers $cells
+          break
+        }
+        lappend chain [$buffer getName]
+      }
+      append_line $report [format "insert %s (FF hold %.2f ps): %d of %d buffers, SS setup slack %.1f -> %.1f ps" \
+        $endpoint $slack [llength $chain] $needed $setup_before [setup_slack_at $pin]]
+      lappend inserted {*}$chain
+    }
+    append_line $report "SS: [llength $inserted] hold buffers inserted"
+
+    if {[llength $inserted]} {
+      # Only the new cells move in legalization
+      set moved {}
+      foreach inst $existing {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend moved $inst
+        }
+      }
+      detailed_placement
+      foreach inst $moved {
+        $inst setPlacementStatus PLACED
+      }
+
+      # Wires of the nets whose pins changed are rerouted
+      set touched {}
+      foreach name $inserted {
+        foreach iterm [[$block findInst $name] getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched $net
+          }
+        }
+      }
+      prepare_route $touched
+    }
+  }
+  route {
+    # Nets that an earlier try stopped on, or every net as a last resort
+    read_db $database
+    set block [ord::get_db_block]
+    set destroyed 0
+    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+    } elseif {[file exists $out/6_eco_reroute.txt]} {
+      set handle [open $out/6_eco_reroute.txt]
+      foreach name [split [string trim [read $handle]] "\n"] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      close $handle
+    }
+    append_line $report "route: wires of $destroyed more nets removed"
+
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+      set nets {}
+      foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        }
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+      if {![llength $nets]} {
+        error "detailed route stopped: $message"
+      }
+      set handle [open $out/6_eco_reroute.txt a]
+      foreach name [lsort -unique $nets] {
+        puts $handle $name
+      }
+      close $handle
+      append_line $report "route: stopped on [llength [lsort -unique $nets]] pins without access points ([join [lsort -unique $nets] {, }])"
+      exit 3
+    }
+    check_antennas -report_file $reports/6_eco_antennas.rpt
+    set markers 0
+    if {[file exists $reports/6_eco_drc.rpt]} {
+      set handle [open $reports/6_eco_drc.rpt]
+      set markers [regexp -all -line {^\s*violation type} [read $handle]]
+      close $handle
+    }
+    append_line $report "route: router DRC markers $markers"
+    write_db $database
+    file delete $out/6_eco_reroute.txt $out/6_eco_unrouted
+
+    read_corner_libraries {ss}
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/6_eco.spef
+  }
   report {
     set corner $::env(ECO_CORNER)
     load_corner $corner
@@ -236,6 +703,6 @@ switch $step {
     }
   }
   default {
-    error "ECO_STEP must be holds, repair or report"
+    error "ECO_STEP must be clock, holds, repair, insert, route or report"
   }
 }

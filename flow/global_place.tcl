@@ -7,7 +7,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Ingress flops in the west band beside the link pins. The links leave 309 ps for
 # tready, and without the region the placer drew the far links' flops towards the
-# partitions.
+# partitions. The send registers of channels 2 and 3 join them: their mid-row stage
+# gives the row a cycle of its own, but without the region the placer drew the send
+# registers to the stage, and the skid buffers' read mux then drove them across about
+# 390 um (T10, setup -131 ps at SS).
 if {$::env(LEVEL) eq "hank_pdc"} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -16,11 +19,13 @@ if {$::env(LEVEL) eq "hank_pdc"} {
   odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + $band}] [$core yMax]
   set group [odb::dbGroup_create $region ingress]
   foreach inst [$block getInsts] {
-    if {[string match {g_link*u_ingress*} [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match {g_link*u_ingress*} $name] ||
+        [regexp {^u_distribution\.g_channel\\?\[[23]\\?\]\.sent_(data|last)_q} $name]} {
       $group addInst $inst
     }
   }
-  puts "ingress region: [llength [$group getInsts]] flops"
+  puts "ingress region: [llength [$group getInsts]] cells"
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1

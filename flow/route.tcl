@@ -11,6 +11,13 @@ set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN)
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set clock_layers [expr {[info exists ::env(MIN_CLOCK_ROUTING_LAYER)] ? $::env(MIN_CLOCK_ROUTING_LAYER) : "M4"}]-$::env(MAX_ROUTING_LAYER)
+# A level's own additions: GRT_ARGS go to the global router, and REPAIR_THREADS sets the
+# thread count of the repair at global route alone. PIN_ACCESS = 0 leaves the router's pin access to detailed
+# routing: the top's repair at global route crashed twice (signal 11) in the pin access
+# update after a legalization, in an OpenMP thread.
+set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set repair_threads [expr {[info exists ::env(REPAIR_THREADS)] ? $::env(REPAIR_THREADS) : $threads}]
 
 read_db $out/5_cts.odb
 read_corner_libraries
@@ -25,14 +32,17 @@ file delete $report
 # Clock nets stay on M4 and above, where the tree was built for M5's resistance
 set_routing_layers -signal $layers -clock $clock_layers
 set_global_routing_layer_adjustment $layers $adjustment
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/6_congestion.rpt -verbose
+if {![info exists ::env(PIN_ACCESS)] || $::env(PIN_ACCESS)} {
+  pin_access
+}
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_congestion.rpt -verbose {*}$grt_args
 estimate_parasitics -global_routing
 report_corner_timing $report "global route"
 
 # Repair with global-route parasitics, setup in func and hold with scan_en free.
 # GRT_REPAIR = slew repairs slew and capacitance alone.
 if {$repair ne "0"} {
+  set_thread_count $repair_threads
   repair_design
   if {$repair ne "slew"} {
     read_sdc $::env(FUNC_SDC_FILE)
@@ -43,6 +53,7 @@ if {$repair ne "0"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+  set_thread_count $threads
   check_placement -verbose
   estimate_parasitics -global_routing
   report_corner_timing $report "global route, after repair"

@@ -32,6 +32,7 @@ R8     (tree)     hank_channel  ECO             +2.6       0             -16.0  
 T8     (tree)     hank_pdc      clock tree      --         --            --      --        --     25,951           ``top_route.rst``
 T9     f34c002    hank_pdc      global route    -113.9     -1,651        --      0         --     25,951           ``top_route.rst``
 T10    abb9d43    hank_pdc      ECO, GDS        -131.3     -806          -34.1   0         0      25,951, 71.7%    ``top_route.rst``
+R9     (this)     hank_channel  ECO, GDS        +3.7       0             +0.8    0         0      27,555, 54.8%    ``channel_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -55,8 +56,10 @@ R6 to R8 are partitions built from the RTL whose assertions wait for the first r
 on the working trees before 5421188 (R6), 9d9df3a (R7, with the route stage's 20 ps hold
 margin) and after it (R8, with leaf balancing that was then set aside). R6's hold is
 sign-off's, R7's figures are sign-off's, and R8's the ECO stage's. R7 is the partition of
-record. T8 stopped after the tree (an experiment on R5's views), T9 was stopped in
+record until R9. T8 stopped after the tree (an experiment on R5's views), T9 was stopped in
 detailed routing for T10, and T9 and T10 ran on R7's views. T10's slack is sign-off's.
+R9 ran on the flow of the commit that adds its row, and its figures are sign-off's
+(``SIGNOFF PASS``). It is the partition of record.
 ``hank_pdc_routed.png`` now shows T10.
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR

@@ -225,3 +225,57 @@ measures one corner at a time.
 R7's route stage ran on the route stage script before its top-only ``GRT_REPAIR =
 slew`` mode was added. The partition's branch is unchanged, but its stamp now reads out
 of date.
+
+Run R9: ECO with clock splits and hold buffers
+----------------------------------------------
+
+R9 is R7's partition built again through placement, the tree and routing, because the
+top's send-register region changed the global placement script that both levels share
+(the region itself is the top's). Its placement is R7's (the DEF is identical), and the
+routed result differs a little (setup -14.8 ps at SS before the ECO, against R7's
+-16.2 ps).
+
+The ECO stage now edits the routed database as well as swapping cells. Its first step
+gives each clock net whose sinks see more than 82 ps at SS a second driver beside the
+first, which takes the far half of the sinks, and moves port registers more than 30 ps
+from the mean clock arrival to a clock net of their own branch nearer the mean. Its last
+step puts ``BUFx2`` chains before the hold endpoints that swaps left, checking the
+endpoint's setup slack at SS after each buffer. The changed nets lose their wires and
+get guides from an incremental global route, and the detailed router then routes them
+in a session of its own. A try that stops on a pin without access points (DRT-1231)
+lists that pin's net, and the next try removes its wires too.
+
+On R9 the first step split two nets and moved no register, since R9's port registers
+lie within 30 ps of the mean::
+
+    split clknet_0__23105_: 88.1 ps at SS, 8 of 16 sinks to clock_split_0
+    split net5924: 87.0 ps at SS, 5 of 9 sinks to clock_split_1
+
+The swaps mended two setup paths and four hold paths, and ten hold buffers went in::
+
+    insert in_valid_pin$_DFF_P_/SI (FF hold -4.91 ps): 1 of 1 buffers, SS setup slack 44.7 -> 20.6 ps
+    insert weight_x_pin[9]$_DFF_P_/D (FF hold -0.10 ps): 1 of 1 buffers, SS setup slack 36.3 -> 14.8 ps
+
+The route step ran once after each edit, and neither try stopped on a pin without
+access points. (On R7's database, in a trial of the same stage, the first try stopped
+on ``u_multiplier_bank.error_b[3]``'s data pin, and the second, with that net's wires
+removed as well, went on.) Each incremental detailed route took about 15 minutes on
+eight threads and ended with no DRC marker. The stage report and sign-off agree:
+
+=================================  ============  ============  ================
+R9                                 SS setup      FF hold       port skew (SS)
+=================================  ============  ============  ================
+route stage, two corners loaded    -14.8 ps      -16.8 ps      --
+after the ECO, one corner          +3.66 ps      +0.84 ps      --
+sign-off                           +3.66 ps      +0.84 ps      35.3 ps
+=================================  ============  ============  ================
+
+Sign-off on R9 (``signoff run signoff/hank_channel.toml --record``) ends
+``SIGNOFF PASS hank_channel: 27 passed``, with 43.2 mW and 0.42% of static drop on
+each rail. The own clock-slew script reads 76.3 ps at SS (``clkbuf_4_5_0__08991_``),
+against 88.8 ps on R7 before the splits. Scan shift passes on every chain (931 flops
+at most), and the cell shares are 5.8% SLVT and 95.1% of the flops behind the
+partition's own gates. Hold at FF is met by under 1 ps, on input-pin registers whose
+setup at SS is also within 4 ps (``weight_x_pin[9]``: +3.66 ps setup, and the hold
+buffers there cannot grow), so flat timing at the top, where hold inside a block can
+read a few ps worse, may still miss there.

@@ -2082,6 +2082,73 @@ module hank_pdc_tb;
     end
   endtask
 
+  function automatic bit register_mapped(input logic [9:0] word);
+    return (word < 10'd8) || (word[9:5] == 5'b00010 && word[2:0] != 3'd7);
+  endfunction
+
+  // Every word address read and written once
+  task automatic test_address_map();
+    logic [31:0] block_values [8];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] response;
+    logic [1:0] wanted;
+    bit done;
+
+    // distinct values in every clk_cfg register, channels held in RUN
+    write_register(REG_ADAPT, 32'h0000_0A05);
+    write_register(REG_NOISE_WINDOW, 32'h0155_0123);
+    write_register(REG_FLUSH_TIMEOUT, 32'h00AB_CDEF);
+    enable_channels(4'hF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_state(c, STATE_RUN, 1000);
+    end
+    block_values = '{32'h4850_4443, 32'h0000_000F, 32'h0, 32'h0000_0492, 32'h0, 32'h0000_0A05, 32'h0155_0123,
+                     32'h00AB_CDEF};
+
+    // reads
+    for (int word = 0; word < 1024; word++) begin
+      if (word < 8) begin
+        expected = block_values[word];
+      end else if (register_mapped(10'(word)) && word % 8 == 3) begin
+        expected = 32'h4000_4000;
+      end else begin
+        expected = 32'h0;
+      end
+      wanted = register_mapped(10'(word)) ? RESP_OKAY : RESP_DECERR;
+      axil_read(12'(4 * word), data, response, done);
+      if (!done || response !== wanted || data !== expected) begin
+        fail($sformatf("read of %03h: %08h response %b, expected %08h response %b", 4 * word, data, response,
+                       expected, wanted));
+      end
+    end
+
+    // writes to read-only and unmapped addresses change nothing
+    write_register(REG_CONTROL, 32'h0);
+    wait_all_off(8000);
+    for (int word = 0; word < 1024; word++) begin
+      if (word == 1 || word == 2 || (word >= 4 && word < 8)) begin
+        continue;
+      end
+      wanted = register_mapped(10'(word)) ? RESP_OKAY : RESP_DECERR;
+      axil_write(12'(4 * word), 32'hFFFF_FFFF, 4'hF, response, done);
+      if (!done || response !== wanted) begin
+        fail($sformatf("write to %03h answered %b, expected %b", 4 * word, response, wanted));
+      end
+    end
+    block_values[1] = 32'h0;
+    block_values[3] = 32'h000F_0000;
+    for (int word = 0; word < 8; word++) begin
+      if (word != 2) begin
+        expect_register(12'(4 * word), 32'hFFFF_FFFF, block_values[word], "after writes elsewhere");
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_register(channel_register(c, REG_CH_WEIGHTS), 32'hFFFF_FFFF, 32'h4000_4000, "CH_WEIGHTS after writes");
+      expect_register(channel_register(c, REG_CH_CHIRPS), 32'hFFFF_FFFF, 32'h0, "CH_CHIRPS after writes");
+    end
+  endtask
+
   // One link idle, channels disabled and enabled again in mid-chirp
   task automatic test_channels();
     load_case("workload");
@@ -2497,6 +2564,7 @@ module hank_pdc_tb;
       "resets": test_resets();
       "commands": test_commands();
       "registers": test_registers();
+      "address_map": test_address_map();
       "channels": begin
         test_channels();
         test_reorder_load();

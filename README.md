@@ -4,32 +4,32 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R4 (114.9 x 170.6 um), with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The partition of record is now R7 (same outline, a netlist built again for an RTL change), and the routed top of run T10 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R4 (114.9 x 170.6 um), with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The partition of record is now R9 (same outline, a netlist built again for an RTL change, and an ECO stage that splits clock nets and inserts hold buffers), and the routed top of run T10 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
-Figures are from runs R7 (partition) and T10 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, with the flow and RTL of commit a19d007 (T10's tree came from abb9d43) and the records of the commit that adds this text. Neither level is signed off. The partition's sign-off is OPEN with 25 checks passed and hold and port skew open; it had passed at R5, before an RTL change for the top's gate simulation made its netlist anew. The top's sign-off is OPEN with 25 checks passed and slack, data slew, mutants and levels (the partition's OPEN run) open.
+Figures are from runs R9 (partition) and T10 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts. R9 ran with the flow and RTL of the commit that adds this text, T10 with those of a19d007 (its tree came from abb9d43) and R7's views. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R9. The top's last sign-off run, on T10, is OPEN with 25 checks passed and slack, data slew, mutants and levels (then the partition's OPEN run R7) open; run T12, with the top flow of this commit, was routing when this text was written.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +8.4 ps setup at SS, -15.5 ps hold at FF (10 input-pin endpoints), by sign-off; top: -131.3 ps setup at SS (45 endpoints), -34.1 ps hold at FF (807 endpoints), by sign-off; flat: -131.3 ps and -50.0 ps | R7, T10 | open at both levels |
-| Partition size, planned 24,000 cells (limit 48,000) | 27,555 cells after synthesis | R7 | 15% over plan, within limit |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.7 ps setup at SS, +0.8 ps hold at FF, by sign-off; top: -131.3 ps setup at SS (45 endpoints), -34.1 ps hold at FF (807 endpoints), by sign-off; flat: -131.3 ps and -50.0 ps (T10 on R7) | R9, T10 | met at the partition, open at the top |
+| Partition size, planned 24,000 cells (limit 48,000) | 27,555 cells after synthesis | R9 | 15% over plan, within limit |
 | Top's own size, planned 14,000 cells (ceiling 28,000) | 25,951 cells after synthesis | T10 | under the ceiling, 1.85 times the plan |
-| Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2) | R7 | met |
+| Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2) | R9 | met |
 | Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T10 | met |
-| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R7, T10 | met |
-| Port registers within 5% of the period of the mean clock arrival | partition: `out_hold_pin` at 52.0 ps (44.4 allowed); top: passes at every corner | sign-off on R7 and T10 | met at the top, open at the partition |
+| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R9, T10 | met |
+| Port registers within 5% of the period of the mean clock arrival | partition: 35.3 ps at worst (44.4 allowed); top: passes at every corner | sign-off on R9 and T10 | met |
 | SLVT at most 32% of cells | 5.1% over the flattened block, top 2.5% | `scripts/cell_shares.py` on T10 with R7 | met |
 | Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T10 with R7 | met |
-| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T10 and R7 | met |
-| Clock-path slew at most 85 ps | top 81.0 ps at SS; partition 88.8 ps at SS at one gated branch | `scripts/clock_slew.tcl` on T10 and R7 | met at the top, open at the partition |
+| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T10 and R9 | met |
+| Clock-path slew at most 85 ps | top 81.0 ps at SS; partition 76.3 ps at SS | `scripts/clock_slew.tcl` on T10 and R9 | met |
 | No control output unknown after reset | none, RTL and the final netlists of T10 with R7 | `scripts/reset_xcheck.py` | met |
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in gate simulation |
 | Idle standard-cell power at most 15% of full load | 11.6% (68.8 mW full load, 8.0 mW idle) | `scripts/power_ratios.py` on the final netlists of T10 and R7 with their SPEF | met |
 | One channel at most 40% of full load | 39.97% (27.5 mW) | as above | met, with no margin |
-| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R7 and T10 | met |
-| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 317,735 markers in 18 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R7 and T10 | met as sign-off draws it |
+| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R9 and T10 | met |
+| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 317,735 markers in 18 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R9 and T10 | met as sign-off draws it |
 | Coverage, lines and branches at least 90% | top 99.2% and 97.1%, partition 98.8% and 95.9% | sign-off | met |
 | Mutants caught, 26 of 30 and 14 of 20 | top 25 of 30 and 19 of 20, partition 29 of 30 and 17 of 20 | sign-off | open at the top |
 
@@ -37,14 +37,13 @@ Figures are from runs R7 (partition) and T10 (top) of `runs/README.rst`, from si
 
 RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None changes what is seen at the ports, and the bench, coverage and gate simulation pass at both levels. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
-Done: the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
+Done: the partition, signed off on run R9; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (13 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Partition (R7, `runs/channel_route.rst`): hold misses by 15.5 ps at FF on 10 input-pin registers, and `out_hold_pin` is 52.0 ps from the mean clock arrival at SS. Their leaf of the clock tree arrives 35 to 52 ps after the mean. The route stage's hold repair, with both corners loaded, reads these paths 7 to 15 ps better than sign-off. An ECO with hold buffers and clock-net moves stopped in detailed routing (DRT-1231) and is not in the flow, and a leaf balancing at the tree stage (R8) missed this leaf at its 20 ps tolerance. The partition's clock-path slew is 88.8 ps at SS at one gated branch (own script). R7's route stage ran on the route script before its top-only slew mode was added, so its stamp reads out of date.
-- Top timing (T10, `runs/top_route.rst`): -131.3 ps setup at SS on channel 3's distribution, whose 64 data bits run 330 um along the north strip on M2 to M6 from a mux whose select leaves a leaf 86 ps late; the route stage's setup repair crashed (signal 11) twice on T10's tree and now repairs slew alone. Hold misses by 34.1 ps at FF on 807 endpoints, mostly input pin registers: the tree stage repairs hold with both corners loaded, which counts the input budgets from another register, and the route stage's hold repair did not converge (T7). Four gated branches stay 66 to 120 ps late. 124 pins exceed the data slew limit, worst 401 ps. T10's tree and routing used R7's views from a copy of the partition build.
-- `make signoff` has not been run from a clean checkout; its steps were run one by one on the builds of R7 and T10.
-- Mutants at the top: 25 of 30 caught (26 needed); the five survivors give port traces identical cycle for cycle to the design over all twelve runs (`tb/README.rst`).
+- Top timing (T10, `runs/top_route.rst`): -131.3 ps setup at SS on channel 3's distribution, whose 64 data bits run 330 um along the north strip on M2 to M6 from a mux whose select leaves a leaf 86 ps late; the route stage's setup repair crashed (signal 11) twice on T10's tree and now repairs slew alone. Hold misses by 34.1 ps at FF on 807 endpoints, mostly input pin registers: the tree stage repairs hold with both corners loaded, which counts the input budgets from another register, and the route stage's hold repair did not converge (T7). Four gated branches stay 66 to 120 ps late. 124 pins exceed the data slew limit, worst 401 ps. T10's tree and routing used R7's views from a copy of the partition build. The flow of this commit addresses each cause: the send registers of channels 2 and 3 are placed beside the skid buffers, late gated branches are fed from a nearby early net of the register tree, the route stage repairs setup on one thread and leaves pin access to the detailed router, and the ECO stage inserts hold buffers. Run T12 with it was routing when this commit was made.
+- `make signoff` has not been run from a clean checkout; its steps were run one by one on the builds of R9, R7 and T10.
+- Mutants at the top: 25 of 30 caught (26 needed); the five survivors give port traces identical cycle for cycle to the design over all thirteen runs (`tb/README.rst`), and a reading of each against the specification finds no port behaviour that it changes.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
 
