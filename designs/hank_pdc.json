@@ -44,7 +44,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=one_channel", "+test=stalls +seed=1", "+test=resets +seed=2", "+test=commands +seed=3", "+test=registers", "+test=address_map", "+test=channels", "+test=flush_abort", "+test=length", "+test=params", "+test=angles"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=one_channel", "+test=stalls +seed=1", "+test=resets +seed=2", "+test=commands +seed=3", "+test=registers", "+test=channels", "+test=flush_abort", "+test=length", "+test=params", "+test=angles"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hank_model.py",

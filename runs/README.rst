@@ -32,7 +32,7 @@ R8     (tree)     hank_channel  ECO             +2.6       0             -16.0  
 T8     (tree)     hank_pdc      clock tree      --         --            --      --        --     25,951           ``top_route.rst``
 T9     f34c002    hank_pdc      global route    -113.9     -1,651        --      0         --     25,951           ``top_route.rst``
 T10    abb9d43    hank_pdc      ECO, GDS        -131.3     -806          -34.1   0         0      25,951, 71.7%    ``top_route.rst``
-R9     (this)     hank_channel  ECO, GDS        +3.7       0             +0.8    0         0      27,555, 54.8%    ``channel_route.rst``
+R9     061dbf4    hank_channel  ECO, GDS        +3.7       0             +0.8    0         0      27,555, 54.8%    ``channel_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).

@@ -2563,8 +2563,11 @@ module hank_pdc_tb;
       end
       "resets": test_resets();
       "commands": test_commands();
-      "registers": test_registers();
-      "address_map": test_address_map();
+      "registers": begin
+        test_address_map();
+        reset_both();
+        test_registers();
+      end
       "channels": begin
         test_channels();
         test_reorder_load();

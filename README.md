@@ -37,13 +37,13 @@ Figures are from runs R9 (partition) and T10 (top) of `runs/README.rst`, from si
 
 RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None changes what is seen at the ports, and the bench, coverage and gate simulation pass at both levels. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
-Done: the partition, signed off on run R9; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (13 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
+Done: the partition, signed off on run R9; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
 - Top timing (T10, `runs/top_route.rst`): -131.3 ps setup at SS on channel 3's distribution, whose 64 data bits run 330 um along the north strip on M2 to M6 from a mux whose select leaves a leaf 86 ps late; the route stage's setup repair crashed (signal 11) twice on T10's tree and now repairs slew alone. Hold misses by 34.1 ps at FF on 807 endpoints, mostly input pin registers: the tree stage repairs hold with both corners loaded, which counts the input budgets from another register, and the route stage's hold repair did not converge (T7). Four gated branches stay 66 to 120 ps late. 124 pins exceed the data slew limit, worst 401 ps. T10's tree and routing used R7's views from a copy of the partition build. The flow of this commit addresses each cause: the send registers of channels 2 and 3 are placed beside the skid buffers, late gated branches are fed from a nearby early net of the register tree, the route stage repairs setup on one thread and leaves pin access to the detailed router, and the ECO stage inserts hold buffers. Run T12 with it was routing when this commit was made.
 - `make signoff` has not been run from a clean checkout; its steps were run one by one on the builds of R9, R7 and T10.
-- Mutants at the top: 25 of 30 caught (26 needed); the five survivors give port traces identical cycle for cycle to the design over all thirteen runs (`tb/README.rst`), and a reading of each against the specification finds no port behaviour that it changes.
+- Mutants at the top: 25 of 30 caught (26 needed); the five survivors give port traces identical cycle for cycle to the design over all twelve runs (`tb/README.rst`), and a reading of each against the specification finds no port behaviour that it changes.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
 
