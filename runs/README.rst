@@ -33,6 +33,7 @@ T8     (tree)     hank_pdc      clock tree      --         --            --     
 T9     f34c002    hank_pdc      global route    -113.9     -1,651        --      0         --     25,951           ``top_route.rst``
 T10    abb9d43    hank_pdc      ECO, GDS        -131.3     -806          -34.1   0         0      25,951, 71.7%    ``top_route.rst``
 R9     061dbf4    hank_channel  ECO, GDS        +3.7       0             +0.8    0         0      27,555, 54.8%    ``channel_route.rst``
+T12    061dbf4    hank_pdc      ECO, GDS        -32.0      -32.0         -50.2   0         0      25,945, 72.3%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -41,8 +42,8 @@ the four partitions as macros. P1 and T3 ran on working trees between commits. E
 partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
-``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R4
-and T7, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R9
+and T12, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
@@ -59,12 +60,13 @@ sign-off's, R7's figures are sign-off's, and R8's the ECO stage's. R7 is the par
 record until R9. T8 stopped after the tree (an experiment on R5's views), T9 was stopped in
 detailed routing for T10, and T9 and T10 ran on R7's views. T10's slack is sign-off's.
 R9 ran on the flow of the commit that adds its row, and its figures are sign-off's
-(``SIGNOFF PASS``). It is the partition of record.
-``hank_pdc_routed.png`` now shows T10.
+(``SIGNOFF PASS``). It is the partition of record. T12 ran on the same flow, with the
+top's ECO limited to swaps by the commit that records it, and on R9's views. Its slack is
+sign-off's.
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
-drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T10 and R7
-with their SPEF, drawn by ``scripts/ir_picture.py``. The worst drop is 3.86 mV (0.55%
+drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9
+with their SPEF, drawn by ``scripts/ir_picture.py``. The worst drop is 3.50 mV (0.50%
 of 0.7 V) at the top, fed from the bumps, and 2.94 mV (0.42%) in the partition.
 The partitions are blank in the top's map, since each has its own. T7's grid gave
-9.43 mV at the top in the same script.
+9.43 mV at the top in the same script, and T10's 3.86 mV.

@@ -233,3 +233,112 @@ failed clocks and IR only because their pending rows still stood, and was stoppe
 this one. The own scripts on T10 with R7 pass scan shift, reset X-check, cell shares,
 the top's clock slew (81.0 ps) and the power ratios (idle 11.6%, one channel 39.97% of
 68.8 mW); flat timing reads -131.3 ps setup and -50.0 ps hold.
+
+
+Run T12: send registers beside the skid buffers, late branches fed nearby
+-------------------------------------------------------------------------
+
+T12 places, builds its tree and routes the top with the flow of 061dbf4, on the views of
+partition R9. It answers T10's three causes.
+
+Placement. The send registers of channels 2 and 3 join the skid buffers' region in the
+west band during global placement. They now sit at x = 16 to 28 um, beside the skid
+buffers' read mux, where T10 had channel 3's at x = 405 um. The row from there to the
+mid-row stage beside channel 3 is a register-to-register path of its own, so the 390 um
+no longer share a cycle with the read mux. The west band is busier, and link 3's
+``s_tready`` path to its pin now runs through an inverter that the placer put 100 um
+east, beside the logic that the register also feeds (-46.7 ps at placement).
+
+The tree. A late gated branch is now fed from the nearest net of its register tree
+whose driver arrives early enough, counting 0.6 ps a micron of wire to the gate, and the
+clock repeaters are added at the end of each round, so that the next round measures
+them. The last two of eight rounds only add delay stages. The gate of channel 3's send
+registers, which the builder had hung from a net 200 um east, was T12's worst late branch
+(188 ps after the mean in the trial with T10's method). ``reports/5_clock_balance.rpt``::
+
+    round 1: 83 gates to delay, 28 to feed earlier, worst 209.6 ps off the mean, stage 33.0 ps
+    round 7: 2 gates to delay, 3 to feed earlier, worst 31.2 ps off the mean, stage 34.4 ps
+    round 8: 0 gates to delay, 3 to feed earlier, worst 31.1 ps off the mean, stage 32.8 ps
+    Gated branches at ss after all taps: from -20.2 to 32.8 ps off the mean
+    Port registers of clk_core at ss: 336, from -14.6 to 34.8 ps off the mean
+
+=====================================  ==================  ==================
+after the tree (placement parasitics)  T10                 T12
+=====================================  ==================  ==================
+gated branch means at SS               -25 to +120 ps      -20.2 to +32.8 ps
+port registers at SS, clk_core         -15.2 to +26.2 ps   -14.6 to +34.8 ps
+setup at SS                            +4.0 ps             -64.0 ps (link 3 ``s_tready``)
+hold at FF (both corners loaded)       -18.0 ps            -12.1 ps
+=====================================  ==================  ==================
+
+Routing. The route stage's setup repair ran through with the router's pin access left
+to detailed routing and the repair on one thread (13 minutes). Setup at global route
+went from -130.7 ps to -38.4 ps at SS, the rest being link 3's ``s_tready`` (-38.4 ps)
+and one clock-gate enable (-4.0 ps). Hold at FF reads -62.1 ps there, on clk_cfg to
+clk_core transfers into ``u_config_transfer``: clk_cfg's registers meet clk_core's mean
+at SS (552 against 562 ps) but lead it by 37 ps at FF, because clk_cfg's ten ``BUFx4``
+delay stages in RVT scale less between corners than the LVT tree.
+
+Detailed routing ended with no DRC marker after about 55 minutes, with no overflow at
+global route and no antenna violation. With extracted parasitics the route stage read
+-31.0 ps of setup at SS (total -174.9 ps) and -53.2 ps of hold at FF (total -19.5 ns).
+
+The ECO. The ECO stage's first run on T12 split one clock net and moved 86 port
+registers of link 1 (about 30 ps late at SS) to nearer clock nets. Its incremental
+detailed route then took 35 minutes on eight threads and stopped on a pin of an
+untouched net (DRT-1231 at ``g_statistics[1].u_statistics.held_sum_y_n[5]``'s data
+pin). The second try, with that net's wires removed as well, was stopped so that the
+run could be signed off in this session. The top's ECO stage now swaps cells only
+(``ECO_CLOCK = 0``, ``ECO_INSERT = 0`` in the Makefile), and T12's result is that
+stage's.
+
+The swaps made 25 setup swaps and some hold swaps in three rounds, and left 1,217
+endpoints under 1 ps of hold at FF:
+
+==============================  ============  ============  ============================
+state, T12                      SS setup      FF hold       note
+==============================  ============  ============  ============================
+after the tree                  -64.0 ps      -12.1 ps      both corners loaded
+global route, after repair      -38.4 ps      -62.1 ps      setup repaired on one thread
+detailed route, extracted       -31.0 ps      -53.2 ps      0 DRC markers
+after the ECO, one corner       -32.0 ps      -50.2 ps      swaps only
+flat, both levels               -15.9 ps      -50.2 ps      ``scripts/flat_timing.py``
+==============================  ============  ============  ============================
+
+The setup miss is link 3's ``s_tready`` output alone, whose register in the west band
+drives its pin through an inverter that the placer put beside the register's other
+loads, 100 um east (the ECO stage does not swap on paths to a port). Every other
+endpoint meets setup at SS, among them channel 3's distribution, which failed by 131 ps
+on T10. The hold misses at FF are the clk_cfg to clk_core transfers into
+``u_config_transfer`` and ``u_register_readout`` and their scan neighbours. clk_cfg's
+ten ``BUFx4`` delay stages in RVT bring its mean to clk_core's at SS but leave it 37 ps
+early at FF, so the next tree needs those stages in the tree's own Vt, or hold buffers
+from an ECO whose incremental route finishes. At SS, 37 input pin registers of link 3
+miss hold by up to 21.4 ps; the ECO's first run had moved such registers nearer the mean.
+
+Stage times on eight threads: cts 826 s, route 3,984 s (the repair at global route on
+one thread about 13 minutes), eco (swaps only) about 6 minutes, final and views about 4.
+
+Sign-off on T12 (``signoff run signoff/hank_pdc.toml --record``) ends::
+
+    SIGNOFF FAIL hank_pdc (not signed off): 25 passed; failed: gatesim; open: mutants, slack, electrical
+
+Levels now passes, since the partition's run (R9) passes, and so do clocks (every port
+register within the limit at every corner), IR drop (1.38% on VDD and 1.13% on VSS),
+power, DRC on 265 of the 1,323 windows, LVS and equivalence. Slack and electrical are open
+with the figures above (95 pins over the data slew limit, worst 403.3 ps). Mutants are
+25 of 30 as before. Gate simulation failed in ``+test=registers``, on the address sweep
+that joined it in this session: it expected the chirp statistics of each channel, which
+have no reset, to read 0 before the first chirp, and gate simulation starts them at
+random values (``read of 100: 00002c75 response 00, expected 00000000``). The sweep now
+checks only the response of those registers, and a run of design, bench and gate
+simulation alone (``--only design,bench,gatesim``, no sign-off) passes, with 24 of 24
+gate simulation items.
+
+The own scripts on T12 with R9 pass scan shift (chains of at most 1,067 flops), the reset
+X-check, cell shares (4.9% SLVT over the flattened block, 94.6% of flops gated) and the
+power ratios (idle 11.0% and one channel 39.5% of 68.3 mW, 17 drivers without
+parasitics). The clock-slew script fails at 91.2 ps at SS on the reorder SRAM's clock
+tap buffer, fed from a clock gate's delay stage, which the ECO's clock split took
+in its first run. Flat timing reads -15.9 ps of setup at SS and -50.2 ps of hold at FF
+on 1,162 endpoints.

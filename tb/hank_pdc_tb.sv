@@ -2093,6 +2093,7 @@ module hank_pdc_tb;
     logic [31:0] expected;
     logic [1:0] response;
     logic [1:0] wanted;
+    bit unreset;
     bit done;
 
     // distinct values in every clk_cfg register, channels held in RUN
@@ -2116,8 +2117,10 @@ module hank_pdc_tb;
         expected = 32'h0;
       end
       wanted = register_mapped(10'(word)) ? RESP_OKAY : RESP_DECERR;
+      // The chirp statistics have no reset and hold any value until the first chirp ends
+      unreset = register_mapped(10'(word)) && word >= 8 && word % 8 != 3 && word % 8 != 6;
       axil_read(12'(4 * word), data, response, done);
-      if (!done || response !== wanted || data !== expected) begin
+      if (!done || response !== wanted || (!unreset && data !== expected)) begin
         fail($sformatf("read of %03h: %08h response %b, expected %08h response %b", 4 * word, data, response,
                        expected, wanted));
       end

@@ -4,32 +4,32 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R4 (114.9 x 170.6 um), with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The partition of record is now R9 (same outline, a netlist built again for an RTL change, and an ECO stage that splits clock nets and inserts hold buffers), and the routed top of run T10 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R9 (114.9 x 170.6 um), the partition of record, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. R9 has R7's netlist and placement, built again for an RTL change, and an ECO stage that splits clock nets and inserts hold buffers. The routed top of run T12 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
-Figures are from runs R9 (partition) and T10 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts. R9 ran with the flow and RTL of the commit that adds this text, T10 with those of a19d007 (its tree came from abb9d43) and R7's views. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R9. The top's last sign-off run, on T10, is OPEN with 25 checks passed and slack, data slew, mutants and levels (then the partition's OPEN run R7) open; run T12, with the top flow of this commit, was routing when this text was written.
+Figures are from runs R9 (partition) and T12 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, with the flow and RTL of commit 061dbf4 (the top's ECO limited to swaps as in the commit that adds this text) and the records of that commit. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R9. The top is not: its sign-off on T12 ends `SIGNOFF FAIL hank_pdc: 25 passed; failed: gatesim; open: mutants, slack, electrical`. Gate simulation failed on the bench's new address sweep, which expected the chirp statistics, which have no reset, to read 0; with that check limited to the response, design, bench and gate simulation pass (`signoff run --only design,bench,gatesim`, no sign-off).
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.7 ps setup at SS, +0.8 ps hold at FF, by sign-off; top: -131.3 ps setup at SS (45 endpoints), -34.1 ps hold at FF (807 endpoints), by sign-off; flat: -131.3 ps and -50.0 ps (T10 on R7) | R9, T10 | met at the partition, open at the top |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.7 ps setup at SS, +0.8 ps hold at FF, by sign-off; top: -32.0 ps setup at SS (one output, link 3's `s_tready`), -50.2 ps hold at FF (1,157 endpoints), by sign-off; flat: -15.9 ps and -50.2 ps | R9, T12 | met at the partition, open at the top |
 | Partition size, planned 24,000 cells (limit 48,000) | 27,555 cells after synthesis | R9 | 15% over plan, within limit |
-| Top's own size, planned 14,000 cells (ceiling 28,000) | 25,951 cells after synthesis | T10 | under the ceiling, 1.85 times the plan |
+| Top's own size, planned 14,000 cells (ceiling 28,000) | 25,945 cells after synthesis | T12 | under the ceiling, 1.85 times the plan |
 | Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2) | R9 | met |
-| Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T10 | met |
-| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R9, T10 | met |
-| Port registers within 5% of the period of the mean clock arrival | partition: 35.3 ps at worst (44.4 allowed); top: passes at every corner | sign-off on R9 and T10 | met |
-| SLVT at most 32% of cells | 5.1% over the flattened block, top 2.5% | `scripts/cell_shares.py` on T10 with R7 | met |
-| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T10 with R7 | met |
-| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T10 and R9 | met |
-| Clock-path slew at most 85 ps | top 81.0 ps at SS; partition 76.3 ps at SS | `scripts/clock_slew.tcl` on T10 and R9 | met |
-| No control output unknown after reset | none, RTL and the final netlists of T10 with R7 | `scripts/reset_xcheck.py` | met |
+| Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T12 | met |
+| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R9, T12 | met |
+| Port registers within 5% of the period of the mean clock arrival | partition: 35.3 ps at worst (44.4 allowed); top: passes at every corner | sign-off on R9 and T12 | met |
+| SLVT at most 32% of cells | 4.9% over the flattened block, top 1.7% | `scripts/cell_shares.py` on T12 with R9 | met |
+| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T12 with R9 | met |
+| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T12 and R9 | met |
+| Clock-path slew at most 85 ps | partition 76.3 ps at SS; top 91.2 ps at SS at the reorder SRAM's clock tap (T10 had 81.0 ps) | `scripts/clock_slew.tcl` on R9 and T12 | met at the partition, open at the top |
+| No control output unknown after reset | none, RTL and the final netlists of T12 with R9 | `scripts/reset_xcheck.py` | met |
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in gate simulation |
-| Idle standard-cell power at most 15% of full load | 11.6% (68.8 mW full load, 8.0 mW idle) | `scripts/power_ratios.py` on the final netlists of T10 and R7 with their SPEF | met |
-| One channel at most 40% of full load | 39.97% (27.5 mW) | as above | met, with no margin |
-| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R9 and T10 | met |
-| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 317,735 markers in 18 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R9 and T10 | met as sign-off draws it |
+| Idle standard-cell power at most 15% of full load | 11.0% (68.3 mW full load, 7.5 mW idle) | `scripts/power_ratios.py` on the final netlists of T12 and R9 with their SPEF | met |
+| One channel at most 40% of full load | 39.5% (27.0 mW) | as above | met, with little margin |
+| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R9 and T12 | met |
+| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 315,938 markers in 18 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R9 and T12 | met as sign-off draws it |
 | Coverage, lines and branches at least 90% | top 99.2% and 97.1%, partition 98.8% and 95.9% | sign-off | met |
 | Mutants caught, 26 of 30 and 14 of 20 | top 25 of 30 and 19 of 20, partition 29 of 30 and 17 of 20 | sign-off | open at the top |
 
@@ -41,8 +41,8 @@ Done: the partition, signed off on run R9; the specification, interface and desi
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top timing (T10, `runs/top_route.rst`): -131.3 ps setup at SS on channel 3's distribution, whose 64 data bits run 330 um along the north strip on M2 to M6 from a mux whose select leaves a leaf 86 ps late; the route stage's setup repair crashed (signal 11) twice on T10's tree and now repairs slew alone. Hold misses by 34.1 ps at FF on 807 endpoints, mostly input pin registers: the tree stage repairs hold with both corners loaded, which counts the input budgets from another register, and the route stage's hold repair did not converge (T7). Four gated branches stay 66 to 120 ps late. 124 pins exceed the data slew limit, worst 401 ps. T10's tree and routing used R7's views from a copy of the partition build. The flow of this commit addresses each cause: the send registers of channels 2 and 3 are placed beside the skid buffers, late gated branches are fed from a nearby early net of the register tree, the route stage repairs setup on one thread and leaves pin access to the detailed router, and the ECO stage inserts hold buffers. Run T12 with it was routing when this commit was made.
-- `make signoff` has not been run from a clean checkout; its steps were run one by one on the builds of R9, R7 and T10.
+- Top timing (T12, `runs/top_route.rst`): setup misses by 32.0 ps at SS on link 3's `s_tready` output alone, whose register drives its pin through an inverter that the placer put 100 um east. Channel 3's distribution (-131 ps on T10) now meets setup, with its send registers beside the skid buffers, and the late gated branches of T10 (up to 120 ps) are within 33 ps. Hold misses by 50.2 ps at FF on 1,157 endpoints, the clk_cfg to clk_core transfers and their scan neighbours: clk_cfg's RVT delay stages meet clk_core's mean at SS but lead it by 37 ps at FF. The ECO stage can insert hold buffers, but on the top each incremental detailed route took 35 minutes and the first stopped on DRT-1231, so the top's ECO swaps cells only. 95 pins exceed the data slew limit (worst 403 ps), and the top's clock slew is 91.2 ps at SS at the reorder SRAM's clock tap, which the ECO's clock split took in its first run.
+- `make signoff` has not been run from a clean checkout; its steps were run one by one on the builds of R9 and T12.
 - Mutants at the top: 25 of 30 caught (26 needed); the five survivors give port traces identical cycle for cycle to the design over all twelve runs (`tb/README.rst`), and a reading of each against the specification finds no port behaviour that it changes.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
