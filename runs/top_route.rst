@@ -247,14 +247,14 @@ buffers' read mux, where T10 had channel 3's at x = 405 um. The row from there t
 mid-row stage beside channel 3 is a register-to-register path of its own, so the 390 um
 no longer share a cycle with the read mux. The west band is busier, and link 3's
 ``s_tready`` path to its pin now runs through an inverter that the placer put 100 um
-east, beside the logic that the register also feeds (-46.7 ps at placement).
+east of the register (-46.7 ps at placement).
 
 The tree. A late gated branch is now fed from the nearest net of its register tree
 whose driver arrives early enough, counting 0.6 ps a micron of wire to the gate, and the
 clock repeaters are added at the end of each round, so that the next round measures
 them. The last two of eight rounds only add delay stages. The gate of channel 3's send
-registers, which the builder had hung from a net 200 um east, was T12's worst late branch
-(188 ps after the mean in the trial with T10's method). ``reports/5_clock_balance.rpt``::
+registers, which the builder had hung from a net 200 um east, was the worst late branch
+(188 ps after the mean) in a trial that let late gates climb only their own tree. ``reports/5_clock_balance.rpt``::
 
     round 1: 83 gates to delay, 28 to feed earlier, worst 209.6 ps off the mean, stage 33.0 ps
     round 7: 2 gates to delay, 3 to feed earlier, worst 31.2 ps off the mean, stage 34.4 ps
@@ -284,7 +284,8 @@ global route and no antenna violation. With extracted parasitics the route stage
 -31.0 ps of setup at SS (total -174.9 ps) and -53.2 ps of hold at FF (total -19.5 ns).
 
 The ECO. The ECO stage's first run on T12 split one clock net and moved 86 port
-registers of link 1 (about 30 ps late at SS) to nearer clock nets. Its incremental
+registers, most of them link 1's input registers (about 30 ps late at SS), to nearer
+clock nets. Its incremental
 detailed route then took 35 minutes on eight threads and stopped on a pin of an
 untouched net (DRT-1231 at ``g_statistics[1].u_statistics.held_sum_y_n[5]``'s data
 pin). The second try, with that net's wires removed as well, was stopped so that the
@@ -306,8 +307,8 @@ flat, both levels               -15.9 ps      -50.2 ps      ``scripts/flat_timin
 ==============================  ============  ============  ============================
 
 The setup miss is link 3's ``s_tready`` output alone, whose register in the west band
-drives its pin through an inverter that the placer put beside the register's other
-loads, 100 um east (the ECO stage does not swap on paths to a port). Every other
+drives its pin through an inverter that the placer put 100 um east (the ECO stage does
+not swap on paths to a port). Every other
 endpoint meets setup at SS, among them channel 3's distribution, which failed by 131 ps
 on T10. The hold misses at FF are the clk_cfg to clk_core transfers into
 ``u_config_transfer`` and ``u_register_readout`` and their scan neighbours. clk_cfg's
