@@ -157,15 +157,19 @@ route: cts
 # Timing ECO on the routed database, in sessions of one corner each as sign-off times them
 # (flow/eco.tcl): clock nets split and port registers moved to other clock nets, swaps
 # between threshold-voltage flavours, and hold buffers, with an incremental route.
-# At the top each incremental detailed route took about 35 minutes on eight threads, and
-# the first one stopped on DRT-1231 (T12), so the top's ECO swaps cells only.
+# At the top each incremental detailed route took about 35 minutes on eight threads (T12),
+# so the top runs flow/eco_top.sh: the swaps, then a slew repair on extracted parasitics
+# and hold buffers for the FF and SS hold lists, with one incremental route for both.
 ECO_SETTINGS :=
+ECO_SCRIPTS := flow/eco.tcl flow/eco.sh
+ECO_COMMAND := bash flow/eco.sh
 ifeq ($(LEVEL),hank_pdc)
-ECO_SETTINGS := ECO_CLOCK=0 ECO_INSERT=0
+ECO_SCRIPTS += flow/eco_top.tcl flow/eco_top.sh
+ECO_COMMAND := bash flow/eco_top.sh
 endif
 eco: route
-	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/eco.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
-	  env $(ECO_SETTINGS) bash flow/eco.sh,$(ECO_SETTINGS))
+	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
+	  env $(ECO_SETTINGS) $(ECO_COMMAND),$(ECO_SETTINGS))
 
 final: eco
 	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/eco,$(BUILD)/final.gds,\

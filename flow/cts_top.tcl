@@ -8,6 +8,11 @@ set func_sdc $::env(FUNC_SDC_FILE)
 set clock_buffers [expr {[info exists ::env(CTS_BUFFERS)] ? $::env(CTS_BUFFERS) : "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"}]
 set root_buffer [expr {[info exists ::env(CTS_ROOT_BUFFER)] ? $::env(CTS_ROOT_BUFFER) : "BUFx16f_ASAP7_75t_L"}]
 set delay_buffer [expr {[info exists ::env(CTS_DELAY_BUFFER)] ? $::env(CTS_DELAY_BUFFER) : "BUFx4_ASAP7_75t_R"}]
+# clk_cfg's delay stages are in the threshold voltage of the register tree. With RVT stages
+# (T12) clk_cfg met clk_core's mean at SS but led it by 37 ps at FF, since an RVT stage is
+# 2.3 times faster at FF than at SS and the LVT tree 1.65 times, and the clk_cfg to clk_core
+# transfers missed hold by up to 50 ps at FF.
+set cfg_delay_buffer [expr {[info exists ::env(CTS_CFG_DELAY_BUFFER)] ? $::env(CTS_CFG_DELAY_BUFFER) : "BUFx4_ASAP7_75t_L"}]
 set clock_max_wire [expr {[info exists ::env(CTS_MAX_WIRE)] ? $::env(CTS_MAX_WIRE) : 60}]
 set sram_early [expr {[info exists ::env(SRAM_CLOCK_EARLY)] ? $::env(SRAM_CLOCK_EARLY) : 50}]
 set balance_tolerance [expr {[info exists ::env(CLOCK_BALANCE_TOLERANCE)] ? $::env(CLOCK_BALANCE_TOLERANCE) : 8}]
@@ -27,6 +32,147 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Output chains
+# A port register reaches its output pin through buffers and inverters, and the placer can
+# put a cell of that chain beside another of its loads far away: in T12, link 3's s_tready
+# ran from its register 100 um east to an inverter and back past the register to the pin
+# (setup -32 ps at SS). Where a chain's length exceeds the distance from its last cell
+# near the register to the pin's output buffer by more than port_chain_detour um, one
+# cell of the chain's polarity beside that cell drives the output buffer instead, and the
+# chain's cells that are left without loads go.
+set port_chain_detour [expr {[info exists ::env(PORT_CHAIN_DETOUR)] ? $::env(PORT_CHAIN_DETOUR) : 40}]
+set port_chain_near 20
+
+proc location_um {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc distance_um {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Loads of a net other than its driver
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The cells from the register to the output buffer's input, or empty where the chain holds
+# another gate: {register {cell ...}}
+proc output_chain {out_buffer} {
+  set cells {}
+  set net [[$out_buffer findITerm A] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return [list $inst [lreverse $cells]]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return {}
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set chain_report {}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set out_buffer [$driver getInst]
+  set chain [output_chain $out_buffer]
+  if {![llength $chain] || ![llength [lindex $chain 1]]} {
+    continue
+  }
+  lassign $chain register cells
+  # The chain starts at the last cell that is still near the register
+  set start $register
+  set rest $cells
+  while {[llength $rest] && [distance_um [location_um [lindex $rest 0]] [location_um $register]] <= $port_chain_near} {
+    set start [lindex $rest 0]
+    set rest [lrange $rest 1 end]
+  }
+  if {![llength $rest]} {
+    continue
+  }
+  set points [list [location_um $start]]
+  set inverted 0
+  foreach inst $rest {
+    lappend points [location_um $inst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+  lappend points [location_um $out_buffer]
+  set length 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set length [expr {$length + [distance_um [lindex $points [expr {$index - 1}]] [lindex $points $index]]}]
+  }
+  set direct [distance_um [lindex $points 0] [lindex $points end]]
+  if {$length - $direct <= $port_chain_detour} {
+    continue
+  }
+  set source_net [[[lindex $rest 0] findITerm A] getNet]
+  set master_name [expr {$inverted ? "INVx4_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set name port_chain_[llength $chain_report]
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set twin_net [odb::dbNet_create $block ${name}_y]
+  set old_net [[$out_buffer findITerm A] getNet]
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $twin_net
+  [$twin findITerm A] connect $source_net
+  [$twin findITerm Y] connect $twin_net
+  lassign [$start getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  # Cells of the old chain that now drive nothing
+  set removed 0
+  set net $old_net
+  while {$net ne "NULL" && [net_loads $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {$inst ni $rest} {
+      break
+    }
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  lappend chain_report [format "%s: chain of %.0f um for %.0f um from %s, now %s from %s, %d cells removed" \
+    [$port getName] $length $direct [$start getName] $master_name [$source_net getName] $removed]
+}
+foreach line $chain_report {
+  puts $line
+}
+if {[llength $chain_report]} {
+  detailed_placement
+}
 
 # Partition insertion delay
 # The SS view gives the earliest and the latest register of the partition's tree
@@ -125,6 +271,10 @@ set trunk [buffer_clock_port clk_core]
 set cfg_trunk [buffer_clock_port clk_cfg]
 
 set delay_master [[ord::get_db] findMaster $delay_buffer]
+set cfg_delay_master [[ord::get_db] findMaster $cfg_delay_buffer]
+if {$delay_master eq "NULL" || $cfg_delay_master eq "NULL"} {
+  error "no master for the delay stages $delay_buffer and $cfg_delay_buffer"
+}
 set root_master [[ord::get_db] findMaster $root_buffer]
 
 proc add_stage {net master name x y {keep {}}} {
@@ -198,7 +348,10 @@ proc latest_partition {corner} {
 
 # Delay ahead of a buffer: one stage first to learn its delay, then the rest of the lead
 # at once, until the lead that the script measures is under half a stage
-proc delay_before {inst name lead_script {pin A}} {
+proc delay_before {inst name lead_script {pin A} {master ""}} {
+  if {$master eq ""} {
+    set master $::delay_master
+  }
   set block [ord::get_db_block]
   set stages 0
   set stage_delay 0
@@ -213,7 +366,7 @@ proc delay_before {inst name lead_script {pin A}} {
     for {set stage 0} {$stage < $count} {incr stage} {
       set input [$inst findITerm $pin]
       set net [$input getNet]
-      set buffer [odb::dbInst_create $block $::delay_master ${name}_$stages]
+      set buffer [odb::dbInst_create $block $master ${name}_$stages]
       set next [odb::dbNet_create $block ${name}_${stages}_y]
       $next setSigType CLOCK
       $input disconnect
@@ -610,7 +763,7 @@ foreach channel {0 1 2 3} {
     {expr {[mean_clock_arrival clk_core ss] - $partition_insertion - [partition_arrival $channel ss]}}]
 }
 set cfg_stages [delay_before $cfg_root cfg_delay \
-  {expr {[mean_clock_arrival clk_core ss] - [mean_clock_arrival clk_cfg ss]}}]
+  {expr {[mean_clock_arrival clk_core ss] - [mean_clock_arrival clk_cfg ss]}} A $cfg_delay_master]
 detailed_placement
 estimate_parasitics -placement
 
@@ -639,9 +792,14 @@ proc sram_early_ps {iterm corner} {
 }
 
 set target [expr {[mean_clock_arrival clk_core ss] - $sram_early - 30}]
+# A delay stage is a small buffer, and one that also drives an SRAM's tap buffer across the
+# block broke the 85 ps clock slew limit (91.2 ps at SS in T12), so its nets are not taps.
 set candidates {}
 foreach net [ungated_tree_nets $trunk] {
   set driver [$net getFirstOutput]
+  if {[[$driver getInst] getMaster] in [list $delay_master $cfg_delay_master]} {
+    continue
+  }
   lassign [$driver getAvgXY] found x y
   lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss]]
 }
@@ -810,8 +968,8 @@ estimate_parasitics -placement
 set balance_report [open $reports/5_clock_balance.rpt w]
 puts $balance_report [format "Partition view (SS): clock tree path %.1f to %.1f ps, insertion taken as %.1f ps" \
   $partition_earliest $partition_latest $partition_insertion]
-puts $balance_report [format "Delay stages (%s): register tree %d, root gate branch %d, clk_cfg %d" \
-  $delay_buffer $tree_stages $branch_stages $cfg_stages]
+puts $balance_report [format "Delay stages: register tree %d and root gate branch %d (%s), clk_cfg %d (%s)" \
+  $tree_stages $branch_stages $delay_buffer $cfg_stages $cfg_delay_buffer]
 foreach corner {ss ff} {
   puts $balance_report [format "Mean register arrival %s: clk_core %.1f ps, clk_cfg %.1f ps" $corner \
     [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_cfg $corner]]
@@ -832,6 +990,10 @@ foreach corner {ss ff} {
 }
 foreach line $port_report {
   puts $balance_report $line
+}
+puts $balance_report "Output chains rebuilt: [llength $chain_report]"
+foreach line $chain_report {
+  puts $balance_report "  $line"
 }
 foreach {clock ports} {clk_core {s_axis_in* m_axis_out* scan_out*} clk_cfg s_axil_*} {
   foreach corner {ss ff} {

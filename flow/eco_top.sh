@@ -1,0 +1,48 @@
+#!/bin/bash
+# Timing ECO of the top: flow/eco.sh's swaps, then the top's slew repair and hold buffers
+# for the FF and SS hold lists, with one incremental route for all of them.
+# flow/eco.sh runs with ECO_CLOCK=0 and ECO_INSERT=0 here, so that it edits no wire; an
+# incremental detailed route of the top takes about 35 minutes (T12), and one route
+# covers every change below.
+set -euo pipefail
+openroad_cmd=(openroad -no_init -no_splash -threads "${THREADS:-8}" -exit)
+report="$OUT_DIR/reports/6_eco.rpt"
+
+ECO_CLOCK=0 ECO_INSERT=0 bash flow/eco.sh
+
+echo "== top: slew repair" >> "$report"
+ECO_TOP_STEP=slew "${openroad_cmd[@]}" flow/eco_top.tcl
+
+echo "== top: hold buffers" >> "$report"
+ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
+ECO_TOP_STEP=holds_ss "${openroad_cmd[@]}" flow/eco_top.tcl
+if [ "${ECO_INSERT:-1}" != 0 ] && [ -s "$OUT_DIR/6_eco_holds.txt" ]; then
+  ECO_STEP=insert "${openroad_cmd[@]}" flow/eco.tcl
+fi
+
+# Detailed route of every net left without wires. A try that stops on pins without
+# access points (DRT-1231) lists their nets and exits with 3; the next try removes their
+# wires too, as in flow/eco.sh.
+if [ -e "$OUT_DIR/6_eco_unrouted" ]; then
+  routed=0
+  for attempt in 1 2 3 4 5; do
+    status=0
+    ECO_STEP=route "${openroad_cmd[@]}" flow/eco.tcl || status=$?
+    if [ "$status" -eq 0 ]; then
+      routed=1
+      break
+    fi
+    if [ "$status" -ne 3 ]; then
+      exit "$status"
+    fi
+  done
+  if [ "$routed" -eq 0 ]; then
+    echo "route: every wire removed after $attempt tries" >> "$report"
+    ECO_STEP=route ECO_ROUTE_ALL=1 "${openroad_cmd[@]}" flow/eco.tcl
+  fi
+fi
+
+echo "== top: after the ECO" >> "$report"
+for corner in ss tt ff; do
+  ECO_STEP=report ECO_CORNER=$corner "${openroad_cmd[@]}" flow/eco.tcl
+done
