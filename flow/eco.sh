@@ -54,6 +54,12 @@ if [ "${ECO_INSERT:-1}" != 0 ] && [ -s "$OUT_DIR/6_eco_holds.txt" ]; then
   ECO_STEP=insert "${openroad_cmd[@]}" flow/eco.tcl
   if [ -e "$OUT_DIR/6_eco_unrouted" ]; then
     route_changes
+
+    # The incremental route moves slack by a few ps (a rebuild of R9's partition read
+    # -1.3 ps of setup after it), and swaps need no wires
+    echo "== swaps after the route" >> "$report"
+    ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
+    ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
   fi
 fi
 

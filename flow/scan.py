@@ -162,7 +162,7 @@ def stitch(block, chains, max_length, report):
         lines.append(f"{index:>5}  {clock:<10}{len(chain):>7}  {chain[0].getName()} / {chain[-1].getName()}")
 
     # Tie cells left without a load go
-    for name in tie_nets:
+    for name in sorted(tie_nets):
         net = block.findNet(name)
         if net is None or net.getBTerms():
             continue
