@@ -1,14 +1,19 @@
 #!/bin/bash
-# Timing ECO of the top: flow/eco.sh's swaps, then the top's slew repair and hold buffers
-# for the FF and SS hold lists, with one incremental route for all of them.
-# flow/eco.sh runs with ECO_CLOCK=0 and ECO_INSERT=0 here, so that it edits no wire; an
-# incremental detailed route of the top takes about 35 minutes (T12), and one route
-# covers every change below.
+# Timing ECO of the top: flow/eco.sh's swaps, then clock nets and port registers, slew
+# repair and hold buffers for the FF and SS hold lists, with one incremental route for
+# all of them. flow/eco.sh runs with ECO_CLOCK=0 and ECO_INSERT=0 here, so that it edits
+# no wire; an incremental detailed route of the top takes 35 minutes or more (T12, T13),
+# and one route covers every change below.
 set -euo pipefail
 openroad_cmd=(openroad -no_init -no_splash -threads "${THREADS:-8}" -exit)
 report="$OUT_DIR/reports/6_eco.rpt"
 
 ECO_CLOCK=0 ECO_INSERT=0 bash flow/eco.sh
+
+# Routed, the leaves of the register tree ended up to 64 ps after the mean at FF (T13),
+# so the port registers move to nearer clock nets here, before the hold lists are made
+echo "== top: clock nets and port registers" >> "$report"
+ECO_STEP=clock "${openroad_cmd[@]}" flow/eco.tcl
 
 echo "== top: slew repair" >> "$report"
 ECO_TOP_STEP=slew "${openroad_cmd[@]}" flow/eco_top.tcl
@@ -40,6 +45,10 @@ if [ -e "$OUT_DIR/6_eco_unrouted" ]; then
     echo "route: every wire removed after $attempt tries" >> "$report"
     ECO_STEP=route ECO_ROUTE_ALL=1 "${openroad_cmd[@]}" flow/eco.tcl
   fi
+
+  echo "== top: swaps after the route" >> "$report"
+  ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
+  ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
 fi
 
 echo "== top: after the ECO" >> "$report"

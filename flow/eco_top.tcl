@@ -28,6 +28,10 @@ switch $top_step {
   slew {
     load_corner ss
     read_sdc $::env(FUNC_SDC_FILE)
+    # The ECO's sessions only swap flavours and leave the cell list open. Without it the
+    # repair strung HB1xp67 delay cells along channel 3's distribution wires (T13, 531 ps
+    # of slew and -493 ps of setup after the route).
+    set_dont_use $dont_use_cells
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
