@@ -10,8 +10,9 @@ report="$OUT_DIR/reports/6_eco.rpt"
 
 ECO_CLOCK=0 ECO_INSERT=0 bash flow/eco.sh
 
-# Routed, the leaves of the register tree ended up to 64 ps after the mean at FF (T13),
-# so the port registers move to nearer clock nets here, before the hold lists are made
+# Routed, some input pin registers were clocked 64 ps after the input budgets' reference
+# register at FF (T13), so port registers move to nearer clock nets here, before the hold
+# lists are made
 echo "== top: clock nets and port registers" >> "$report"
 ECO_STEP=clock "${openroad_cmd[@]}" flow/eco.tcl
 

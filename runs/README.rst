@@ -34,6 +34,7 @@ T9     f34c002    hank_pdc      global route    -113.9     -1,651        --     
 T10    abb9d43    hank_pdc      ECO, GDS        -131.3     -806          -34.1   0         0      25,951, 71.7%    ``top_route.rst``
 R9     061dbf4    hank_channel  ECO, GDS        +3.7       0             +0.8    0         0      27,555, 54.8%    ``channel_route.rst``
 T12    061dbf4    hank_pdc      ECO, GDS        -32.0      -32.0         -50.2   0         0      25,945, 72.3%    ``top_route.rst``
+T13    c6858e4    hank_pdc      ECO, GDS        -163.9     -812.5        -20.8   0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -62,7 +63,16 @@ detailed routing for T10, and T9 and T10 ran on R7's views. T10's slack is sign-
 R9 ran on the flow of the commit that adds its row, and its figures are sign-off's
 (``SIGNOFF PASS``). It is the partition of record. T12 ran on the same flow, with the
 top's ECO limited to swaps by the commit that records it, and on R9's views. Its slack is
-sign-off's.
+sign-off's. T12 is the top's last whole sign-off run. T13 ran on the flow of c6858e4 from
+T12's placement and on R9's views, with a round of swaps after its ECO's route that the
+running ECO read from the script file (``top_route.rst``). Its figures are from sign-off's
+slack, clocks and electrical checks alone (``--only``), not a sign-off.
+
+A rebuild of R9's partition from a clean checkout of the same flow gave other databases
+from global placement on, because the scan stitching removed the scan outputs' tie cells
+in the order of a Python set, which changes with each process. Its ECO ended at -1.27 ps
+of setup at SS, where R9's read +3.66 ps, and the rebuild was stopped in the top's tree.
+164697c removes them in name order, and two hash seeds then give the same database.
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
 drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9

@@ -343,3 +343,98 @@ parasitics). The clock-slew script fails at 91.2 ps at SS on the reorder SRAM's 
 tap buffer, fed from a clock gate's delay stage, which the ECO's clock split took
 in its first run. Flat timing reads -15.9 ps of setup at SS and -50.2 ps of hold at FF
 on 1,162 endpoints.
+
+
+Run T13: clk_cfg's delay stages in LVT, the top's own ECO
+---------------------------------------------------------
+
+T13 builds the top's tree, routes it and runs its ECO with the flow of c6858e4, from
+T12's placement and on the views of partition R9. It answers T12's hold, slew and
+``s_tready`` findings in the tree, and its ECO failed for a reason of its own.
+
+The tree. clk_cfg's delay stages are now ``BUFx4`` in LVT, like the register tree's
+buffers, and 13 of them bring clk_cfg's mean to clk_core's at SS. At FF clk_cfg now leads
+by 16.8 ps, where T12's ten RVT stages led by 37.4 ps. Link 3's ``s_tready`` chain ran
+341 um from the register's buffer to the pin's output buffer, 97 um apart, through an
+inverter beside another of its loads 100 um east. The tree stage now gives such a chain
+one inverter of its own beside the register's buffer, and this was the only chain that
+qualified. The reorder SRAMs' clock taps no longer hang on a delay stage's net.
+``reports/5_clock_balance.rpt``::
+
+    Delay stages: register tree 0 and root gate branch 1 (BUFx4_ASAP7_75t_R), clk_cfg 13 (BUFx4_ASAP7_75t_L)
+    Mean register arrival ss: clk_core 554.8 ps, clk_cfg 551.9 ps
+    Mean register arrival ff: clk_core 341.2 ps, clk_cfg 324.4 ps
+    Gated branches at ss after all taps: from -20.4 to 31.6 ps off the mean
+    Port registers of clk_core at ss: 337, from -15.8 to 13.9 ps off the mean
+
+Routing. Setup at global route came to +8.3 ps at SS after the repair, and hold to
+-31.3 ps at FF (both corners loaded). Detailed routing ended with no DRC marker. With
+extracted parasitics setup read -26.9 ps at SS (total -118.9 ps), on a few paths across
+the west band such as link 3's ``chirp_started`` into the power control, and hold
+-24.7 ps at FF (total -6.6 ns). Link 3's ``s_tready`` output no longer appears among the
+failing endpoints.
+
+The ECO. The top ran ``flow/eco_top.sh``: the swap rounds of ``flow/eco.sh``, a
+``repair_design`` on the extracted parasitics, and hold buffers for the endpoints that
+fail at FF or at SS, with one incremental route for all of them. The swaps took setup
+to -0.01 ps. The slew repair found 87 pins over the limit and changed 158 cells on 328
+nets, and 1,361 hold buffers went in before 968 endpoints. The incremental detailed
+route stopped twice on pins of untouched nets (DRT-1231 at
+``g_statistics[0].u_statistics.operand_q[5]``'s scan enable and at
+``g_link[3].u_ingress.entry_n_q[1][53]``'s data pin), each in its third iteration, and
+the third try routed with no marker. It took about 2 hours 20 minutes in all, with a
+partition's route sharing the machine for most of it.
+
+After the route, setup read -493.3 ps at SS. The ECO's sessions never set the flow's
+dont-use list, because until now they only swapped flavours, and the slew repair had
+put ``HB1xp67`` delay cells on channel 3's distribution wires. One such path::
+
+    wire15807/Y (HB1xp67_ASAP7_75t_SL)   32.0 fF   531.1 ps slew   196.7 ps
+    wire15789/Y (HB1xp67_ASAP7_75t_SL)   27.0 fF   437.8 ps slew   209.1 ps
+    u_distribution.g_channel[3].g_inbound_stage.stage_data_n_q[44]$_DFF_P_/D   slack -163.9 ps
+
+A round of holds and swaps then ran after the route (414 setup swaps, -493.3 to
+-163.9 ps). That round was added to ``flow/eco_top.sh`` while T13's ECO was running,
+and the running shell read it from the file, so T13's ECO had it, but ended on a syntax
+error at the file's next line before its reports. The report steps, ``final.tcl`` and
+``views.tcl`` were then run by hand with the same commands as the Makefile's.
+
+==============================  ============  ============  ==============================
+state, T13                      SS setup      FF hold       note
+==============================  ============  ============  ==============================
+global route, after repair      +8.3 ps       -31.3 ps      both corners loaded
+detailed route, extracted       -26.9 ps      -24.7 ps      0 DRC markers
+after the swaps, one corner     -0.01 ps      -22.5 ps      30 setup swaps
+after the ECO's route           -493.3 ps     --            HB1xp67 from the slew repair
+after the last swaps            -163.9 ps     -20.8 ps      TT hold -9.4 ps, SS hold +0.8 ps
+==============================  ============  ============  ==============================
+
+Hold. 176 of the 968 endpoints got fewer buffers than they needed, because another one
+would have left less than 10 ps of setup at SS, and 172 of them are input pin registers
+of the links. Routed, their leaf of the register tree arrives up to 64 ps after the input
+budget's reference register at FF (``g_link[0].u_ingress.pin_data_q[63]`` at 402.2 ps,
+the reference register at 337.8 ps), though sign-off's clocks check, which measures from
+the mean of the registers, passes. The input path then misses hold by about 23 ps at FF with about
+47 ps of setup at SS, and an RVT hold buffer costs about 2.5 times at SS what it gives
+at FF. The ECO's clock step moves such registers to nearer clock nets, but it did not
+run on the top.
+
+What changed in the flow after T13 (66c73f6): the slew repair sets the dont-use list (on
+T12's database it then inserted 149 buffers, none of them a delay cell), the top's ECO
+runs the clock step after the swaps and before the hold lists, into the same incremental
+route, and the round of holds and swaps after the route is now in the script. T13 was
+not signed off. The own clock-slew script gives no figure on it, because 12 hold
+buffers' output nets have no parasitics in its SPEF (29 drivers with the 17 unread
+AXI4-Lite inputs, against an allowance of 20).
+
+Sign-off's slack, clocks and electrical checks on T13 (``signoff run
+signoff/hank_pdc.toml --only slack,clocks,electrical``, not a sign-off) end::
+
+    PASS  clocks       16 of 16 items passed, 476 s
+    OPEN  electrical   1 of 13 items passed, 252 s
+    OPEN  slack        37 of 42 items passed, 252 s
+    SIGNOFF PARTIAL hank_pdc (not signed off): 1 passed; open: slack, electrical; not run: ...
+
+Setup misses at SS on 23 endpoints (-812.5 ps in all), hold at FF on 166 and at TT on 14,
+and 182 pins are over the data slew limit at SS, the worst (626.1 ps at ``place7147/A``)
+behind one of the 138 ``HB1xp67`` cells of the slew repair.

@@ -8,7 +8,7 @@ The picture shows the routed partition of run R9 (114.9 x 170.6 um), the partiti
 
 ## Targets and results
 
-Figures are from runs R9 (partition) and T12 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, with the flow and RTL of commit 061dbf4 (the top's ECO limited to swaps as in the commit that adds this text) and the records of that commit. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R9. The top is not: its sign-off on T12 ends `SIGNOFF FAIL hank_pdc: 25 passed; failed: gatesim; open: mutants, slack, electrical`. Gate simulation failed on the bench's new address sweep, which expected the chirp statistics, which have no reset, to read 0; with that check limited to the response, design, bench and gate simulation pass (`signoff run --only design,bench,gatesim`, no sign-off).
+Figures are from runs R9 (partition) and T12 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, with the flow and RTL of commit 061dbf4 (the top's ECO limited to swaps as in 311bc80) and the records of that commit, unless a figure names run T13, which ran on the flow of c6858e4 and was timed by sign-off's slack, clocks and electrical checks alone. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R9. The top is not: its last whole sign-off, on T12, ends `SIGNOFF FAIL hank_pdc: 25 passed; failed: gatesim; open: mutants, slack, electrical`. Gate simulation failed on the bench's new address sweep, which expected the chirp statistics, which have no reset, to read 0; with that check limited to the response, design, bench and gate simulation pass (`signoff run --only design,bench,gatesim`, no sign-off). The flow has changed since R9 and T12 (scan stitching in a fixed order, and the top's tree and ECO), so their stamps are out of date at the current commit, and neither level has been built to completion on it.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
@@ -41,9 +41,9 @@ Done: the partition, signed off on run R9; the specification, interface and desi
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top timing (T12, `runs/top_route.rst`): setup misses by 32.0 ps at SS on link 3's `s_tready` output alone, whose register drives its pin through an inverter that the placer put 100 um east. Channel 3's distribution (-131 ps on T10) now meets setup, with its send registers beside the skid buffers, and the late gated branches of T10 (up to 120 ps) are within 33 ps. Hold misses by 50.2 ps at FF on 1,157 endpoints, the clk_cfg to clk_core transfers and their scan neighbours: clk_cfg's RVT delay stages meet clk_core's mean at SS but lead it by 37 ps at FF. The ECO stage can insert hold buffers, but on the top each incremental detailed route took 35 minutes and the first stopped on DRT-1231, so the top's ECO swaps cells only. 95 pins exceed the data slew limit (worst 403 ps), and the top's clock slew is 91.2 ps at SS at the reorder SRAM's clock tap, which the ECO's clock split took in its first run.
-- `make signoff` has not been run from a clean checkout; its steps were run one by one on the builds of R9 and T12.
-- Mutants at the top: 25 of 30 caught (26 needed); the five survivors give port traces identical cycle for cycle to the design over all twelve runs (`tb/README.rst`), and a reading of each against the specification finds no port behaviour that it changes.
+- Top timing. On T12 setup missed by 32.0 ps at SS on link 3's `s_tready` output alone, and hold by 50.2 ps at FF on 1,157 endpoints, the clk_cfg to clk_core transfers, because clk_cfg's RVT delay stages led clk_core by 37 ps at FF; 95 pins exceeded the data slew limit and the top's clock slew was 91.2 ps at the reorder SRAM's clock tap. T13 (`runs/top_route.rst`) has clk_cfg's stages in LVT (lead at FF 16.8 ps), its own inverter for the `s_tready` chain, SRAM taps off the delay stages, and the top's own ECO with slew repair and hold buffers at FF and SS. Its tree and routing answer T12's findings (after the route's extraction, setup -26.9 ps and hold -24.7 ps), but its ECO's slew repair ran without the dont-use list and put HB1xp67 delay cells on channel 3's distribution wires: after the ECO, setup is -163.9 ps at SS, hold -20.8 ps at FF on 166 endpoints (input pin registers whose routed clock leaf arrives up to 64 ps after the input budget's reference register at FF; the clocks check passes), and 182 pins exceed the slew limit (sign-off, `--only`). 66c73f6 sets the list, moves such port registers before the hold lists, and swaps again after the ECO's route; it has not been run. The top's incremental ECO route took about 2 hours 20 minutes on T13, with two DRT-1231 stops.
+- `make signoff` from a clean checkout was started once (on the flow before 164697c). Its partition build passed in 6,607 s but gave another partition than R9, whose ECO ended at -1.27 ps of setup at SS, because the scan stitching removed tie cells in the order of a Python set; 164697c fixes the order and adds a round of swaps after the ECO's route. The run was stopped in the top's tree to free the machine, so sign-off and the own scripts have not run inside it; they were run one by one on R9 and T12.
+- Mutants at the top: 25 of 30 caught (26 needed). Each of the five survivors was read against the RTL and simulated over all twelve runs with every output port recorded, and none changed a port (`tb/README.rst`, Surviving mutants), so no bench run can catch them.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
 
