@@ -35,6 +35,7 @@ T10    abb9d43    hank_pdc      ECO, GDS        -131.3     -806          -34.1  
 R9     061dbf4    hank_channel  ECO, GDS        +3.7       0             +0.8    0         0      27,555, 54.8%    ``channel_route.rst``
 T12    061dbf4    hank_pdc      ECO, GDS        -32.0      -32.0         -50.2   0         0      25,945, 72.3%    ``top_route.rst``
 T13    c6858e4    hank_pdc      ECO, GDS        -163.9     -812.5        -20.8   0         0      25,945           ``top_route.rst``
+R10    164697c    hank_channel  ECO, GDS        +3.1       0             +2.9    0         0      27,555, 54.8%    ``channel_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -43,7 +44,7 @@ the four partitions as macros. P1 and T3 ran on working trees between commits. E
 partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
-``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R9
+``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R10
 and T12, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
@@ -61,7 +62,7 @@ sign-off's, R7's figures are sign-off's, and R8's the ECO stage's. R7 is the par
 record until R9. T8 stopped after the tree (an experiment on R5's views), T9 was stopped in
 detailed routing for T10, and T9 and T10 ran on R7's views. T10's slack is sign-off's.
 R9 ran on the flow of the commit that adds its row, and its figures are sign-off's
-(``SIGNOFF PASS``). It is the partition of record. T12 ran on the same flow, with the
+(``SIGNOFF PASS``). It was the partition of record until R10. T12 ran on the same flow, with the
 top's ECO limited to swaps by the commit that records it, and on R9's views. Its slack is
 sign-off's. T12 is the top's last whole sign-off run. T13 ran on the flow of c6858e4 from
 T12's placement and on R9's views, with a round of swaps after its ECO's route that the
@@ -73,6 +74,8 @@ from global placement on, because the scan stitching removed the scan outputs' t
 in the order of a Python set, which changes with each process. Its ECO ended at -1.27 ps
 of setup at SS, where R9's read +3.66 ps, and the rebuild was stopped in the top's tree.
 164697c removes them in name order, and two hash seeds then give the same database.
+R10 is the partition built with that flow, and its figures are sign-off's (``SIGNOFF
+PASS``). It is the partition of record from then on; the top's runs up to T13 placed R9.
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
 drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9

@@ -279,3 +279,44 @@ partition's own gates. Hold at FF is met by under 1 ps, on input-pin registers w
 setup at SS is also within 4 ps (``weight_x_pin[9]``: +3.66 ps setup, and the hold
 buffers there cannot grow), so flat timing at the top, where hold inside a block can
 read a few ps worse, may still miss there.
+
+
+Run R10: a rebuild that repeats
+-------------------------------
+
+A rebuild of R9 from a clean checkout of its own flow did not give R9 again. Synthesis
+matched to the byte, but the databases differed from global placement on, because the
+scan stitching removed the scan outputs' tie cells in the order of a Python set of net
+names, and that order changes with each process's hash seed. The freed slots then gave
+later objects other places in the database, the route differed in detail, and the
+rebuild's ECO ended at -1.27 ps of setup at SS where R9's read +3.66 ps.
+
+R10 is the partition built with the flow of 164697c, which removes the tie cells in name
+order (two seeds now give the same global placement database) and adds a round of holds
+and swaps after the ECO's last incremental route. Its ECO split two clock nets (88.8 and
+85.4 ps at SS), inserted 11 hold buffers, and routed each change with one DRT-1231 retry
+(``error_operand_b[3]``). The incremental route left setup at -0.12 ps, and the new round
+took it to +3.14 ps with four swaps. ``reports/6_eco.rpt``::
+
+    == swaps after the route
+    FF: 0 endpoints with hold slack under 1.0 ps
+    SS: 4 setup swaps, worst setup -0.12 -> 3.14 ps
+
+=================================  ============  ============  ================
+R10                                SS setup      FF hold       port skew (SS)
+=================================  ============  ============  ================
+route stage, two corners loaded    -16.2 ps      -15.9 ps      --
+after the ECO's route, one corner  -0.12 ps      --            --
+after the ECO, one corner          +3.14 ps      +2.92 ps      --
+sign-off                           +3.14 ps      +2.92 ps      34.6 ps
+=================================  ============  ============  ================
+
+Sign-off on R10 (``signoff run signoff/hank_channel.toml --record``) ends
+``SIGNOFF PASS hank_channel: 27 passed``, with 43.2 mW and 0.42% of static drop. The own
+scripts on its final database pass: clock slew 76.4 ps at SS and 71.5 ps at FF, scan
+shift on every chain (931 flops at most), 5.8% SLVT and 95.1% of the flops gated. The
+clock-slew script read the ECO's SPEF, which ``make signoff`` would take from the views.
+Stage times on eight threads: route 2,266 s and eco about 4,600 s, of which the
+incremental routes took most and about 30 minutes were a pause while the top's ECO
+route had the machine. R10's views differ from R9's, so the top, which was built on
+R9's, is out of date with it.

@@ -4,26 +4,26 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R9 (114.9 x 170.6 um), the partition of record, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. R9 has R7's netlist and placement, built again for an RTL change, and an ECO stage that splits clock nets and inserts hold buffers. The routed top of run T12 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R10 (114.9 x 170.6 um), the partition of record, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. R10 has R9's netlist and flow, with the scan stitching in a fixed order and a round of swaps after the ECO's route. The routed top of run T12 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
-Figures are from runs R9 (partition) and T12 (top) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv`) and from the testbench and scripts, with the flow and RTL of commit 061dbf4 (the top's ECO limited to swaps as in 311bc80) and the records of that commit, unless a figure names run T13, which ran on the flow of c6858e4 and was timed by sign-off's slack, clocks and electrical checks alone. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R9. The top is not: its last whole sign-off, on T12, ends `SIGNOFF FAIL hank_pdc: 25 passed; failed: gatesim; open: mutants, slack, electrical`. Gate simulation failed on the bench's new address sweep, which expected the chirp statistics, which have no reset, to read 0; with that check limited to the response, design, bench and gate simulation pass (`signoff run --only design,bench,gatesim`, no sign-off). The flow has changed since R9 and T12 (scan stitching in a fixed order, and the top's tree and ECO), so their stamps are out of date at the current commit, and neither level has been built to completion on it.
+Figures are from runs R10 (partition, flow of 164697c), T12 (top, flow of 061dbf4 with the top's ECO limited to swaps as in 311bc80, on partition R9) and T13 (top, flow of c6858e4, on R9) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv` holds R10's and T12's) and from the testbench and scripts. Where a row names R9, the figure is from R9, the partition of record before R10. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R10, as on R9. The top is not: its last whole sign-off, on T12, ends `SIGNOFF FAIL hank_pdc: 25 passed; failed: gatesim; open: mutants, slack, electrical`. Gate simulation failed on the bench's address sweep, which expected the chirp statistics, which have no reset, to read 0; with that check limited to the response, design, bench and gate simulation pass (`signoff run --only design,bench,gatesim`, no sign-off). T13 was timed by sign-off's slack, clocks and electrical checks alone (clocks pass). The top's flow has changed since T13 (66c73f6), and the top has not been built on R10 or on that flow.
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.7 ps setup at SS, +0.8 ps hold at FF, by sign-off; top: -32.0 ps setup at SS (one output, link 3's `s_tready`), -50.2 ps hold at FF (1,157 endpoints), by sign-off; flat: -15.9 ps and -50.2 ps | R9, T12 | met at the partition, open at the top |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.1 ps setup at SS, +2.9 ps hold at FF, by sign-off; top: -32.0 ps setup at SS (one output, link 3's `s_tready`), -50.2 ps hold at FF (1,157 endpoints), by sign-off, and on T13 -163.9 ps and -20.8 ps; flat (T12 on R9): -15.9 ps and -50.2 ps | R10, T12, T13 | met at the partition, open at the top |
 | Partition size, planned 24,000 cells (limit 48,000) | 27,555 cells after synthesis | R9 | 15% over plan, within limit |
 | Top's own size, planned 14,000 cells (ceiling 28,000) | 25,945 cells after synthesis | T12 | under the ceiling, 1.85 times the plan |
 | Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2) | R9 | met |
 | Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T12 | met |
 | Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R9, T12 | met |
-| Port registers within 5% of the period of the mean clock arrival | partition: 35.3 ps at worst (44.4 allowed); top: passes at every corner | sign-off on R9 and T12 | met |
+| Port registers within 5% of the period of the mean clock arrival | partition: 34.6 ps at worst (44.4 allowed); top: passes at every corner | sign-off on R10, T12 and T13 | met |
 | SLVT at most 32% of cells | 4.9% over the flattened block, top 1.7% | `scripts/cell_shares.py` on T12 with R9 | met |
 | Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T12 with R9 | met |
 | Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T12 and R9 | met |
-| Clock-path slew at most 85 ps | partition 76.3 ps at SS; top 91.2 ps at SS at the reorder SRAM's clock tap (T10 had 81.0 ps) | `scripts/clock_slew.tcl` on R9 and T12 | met at the partition, open at the top |
+| Clock-path slew at most 85 ps | partition 76.4 ps at SS; top 91.2 ps at SS at the reorder SRAM's clock tap (T10 had 81.0 ps), no figure on T13 (12 hold buffers' nets without parasitics) | `scripts/clock_slew.tcl` on R10, T12 and T13 | met at the partition, open at the top |
 | No control output unknown after reset | none, RTL and the final netlists of T12 with R9 | `scripts/reset_xcheck.py` | met |
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` | met in gate simulation |
 | Idle standard-cell power at most 15% of full load | 11.0% (68.3 mW full load, 7.5 mW idle) | `scripts/power_ratios.py` on the final netlists of T12 and R9 with their SPEF | met |
@@ -37,7 +37,7 @@ Figures are from runs R9 (partition) and T12 (top) of `runs/README.rst`, from si
 
 RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None changes what is seen at the ports, and the bench, coverage and gate simulation pass at both levels. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
-Done: the partition, signed off on run R9; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
+Done: the partition, signed off on runs R9 and R10 (R10 on the current partition flow); the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
