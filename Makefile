@@ -31,10 +31,18 @@ ABSTRACT_SDC_FILE := $(firstword $(wildcard constraints/$(LEVEL)_abstract.sdc) $
 EXTRA_LEFS :=
 EXTRA_LIBS :=
 PARTITION_STAMP :=
+# The routed partition's LEF where its views stage has written it, else the placement
+# abstract's, so that the top can be placed before the partition is routed. Until its
+# tree, the top times the partition with the placement abstract's SS view.
 ifeq ($(LEVEL),hank_pdc)
-EXTRA_LEFS := $(PARTITION_ABSTRACT)/hank_channel.lef
 EXTRA_LIBS := $(PARTITION_ABSTRACT)/hank_channel.lib
+ifneq ($(wildcard $(PARTITION_ABSTRACT)/hank_channel.lef),)
+EXTRA_LEFS := $(PARTITION_ABSTRACT)/hank_channel.lef
+PARTITION_STAMP := $(PARTITION_BUILD)/stamps/abstract $(PARTITION_BUILD)/stamps/views
+else
+EXTRA_LEFS := $(PARTITION_ABSTRACT)/hank_channel_placed.lef
 PARTITION_STAMP := $(PARTITION_BUILD)/stamps/abstract
+endif
 endif
 
 # After placement the top times the partition with its routed view of each corner
@@ -101,7 +109,7 @@ synth:
 ifeq ($(LEVEL),hank_pdc)
 partition-abstract:
 ifeq ($(PARTITION_FROZEN),1)
-	@test -f $(PARTITION_ABSTRACT)/hank_channel.lef || { echo "no partition views in $(PARTITION_ABSTRACT)"; exit 1; }
+	@test -f $(PARTITION_ABSTRACT)/hank_channel.lef -a -f $(PARTITION_ABSTRACT)/hank_channel.lib || { echo "no partition views in $(PARTITION_ABSTRACT)"; exit 1; }
 else
 	$(MAKE) abstract LEVEL=hank_channel BUILD=build/hank_channel
 endif

@@ -1,4 +1,6 @@
-# Views of the placed partition for the top: LEF and one Liberty corner (SS)
+# Views of the placed partition for the top: LEF and one Liberty corner (SS). The LEF is
+# named *_placed.lef, so that it never overwrites the routed LEF that the views stage
+# writes into the same folder; the top takes the routed LEF where it exists.
 
 source flow/common.tcl
 read_db $out/4_place.odb
@@ -10,7 +12,7 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 file mkdir $out/abstract
-set lef $out/abstract/$level.lef
+set lef $out/abstract/${level}_placed.lef
 set lib $out/abstract/$level.lib
 write_abstract_lef -bloat_occupied_layers $lef
 write_timing_model -library_name ${level}_ss $lib
