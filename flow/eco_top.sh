@@ -26,6 +26,10 @@ if [ "${ECO_INSERT:-1}" != 0 ] && [ -s "$OUT_DIR/6_eco_holds.txt" ]; then
   ECO_STEP=insert "${openroad_cmd[@]}" flow/eco.tcl
 fi
 
+# Nets that the incremental global route left without a guide get one, so that the
+# detailed route below reaches them
+ECO_TOP_STEP=guides "${openroad_cmd[@]}" flow/eco_top.tcl
+
 # Detailed route of every net left without wires. A try that stops on pins without
 # access points (DRT-1231) lists their nets and exits with 3; the next try removes their
 # wires too, as in flow/eco.sh.
@@ -51,6 +55,9 @@ if [ -e "$OUT_DIR/6_eco_unrouted" ]; then
   ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
   ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
 fi
+
+# No net is left open
+ECO_TOP_STEP=wires "${openroad_cmd[@]}" flow/eco_top.tcl
 
 echo "== top: after the ECO" >> "$report"
 for corner in ss tt ff; do

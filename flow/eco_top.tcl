@@ -9,6 +9,15 @@
 #             links, whose clock arrives up to 35 ps after the mean at SS and 7 ps at FF)
 #             join the FF list of flow/eco.tcl's holds step, so that its insert step
 #             buffers them too
+#   guides    nets with two or more pins, no wire and no route guide get guides on M1
+#             and M2 over the gcells of their pins, as the global router gives a net
+#             that stays inside its gcells, so that the detailed router routes them; a net
+#             still without a guide stops the ECO. After the insert step's
+#             remove_buffers (chains cut back for setup), the incremental global route
+#             left 12 hold buffers' output nets without a guide, and they stayed open in
+#             the final database (T13); another incremental global route with a load pin
+#             reconnected gave them none either
+#   wires     after the route: no net with two or more pins is left without a wire
 #
 # The procedures and settings of flow/eco.tcl are read by sourcing it with a step name
 # that it does not run; it then stops with its own message, which is checked here.
@@ -23,6 +32,42 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 # A BUFx2 hold stage is about 2.2 times slower at SS than at FF, so an SS miss counts at
 # half its size on the FF scale that the insert step sizes its chains by
 set ss_to_ff 0.5
+
+# Signal and clock nets that join two or more pins but have neither a wire nor a guide
+proc nets_without_guides {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# The gcell line at or below a coordinate, and the one above it
+proc gcell_below {lines value} {
+  set found [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $value} {
+      set found $line
+    }
+  }
+  return $found
+}
+proc gcell_above {lines value limit} {
+  foreach line $lines {
+    if {$line > $value} {
+      return $line
+    }
+  }
+  return $limit
+}
 
 switch $top_step {
   slew {
@@ -108,7 +153,65 @@ switch $top_step {
     }
     close $handle
   }
+  guides {
+    read_db $database
+    set block [ord::get_db_block]
+    set missing [nets_without_guides $block]
+    append_line $report "guides: [llength $missing] nets without wire or guide[expr {[llength $missing] ? " ([join [lmap net $missing {$net getName}] {, }])" : ""}]"
+    if {[llength $missing]} {
+      # Each such net gets the guides that the global router gives a net inside its
+      # gcells: the gcells around its pins on M1 and M2
+      set tech [[ord::get_db] getTech]
+      set m1 [$tech findLayer M1]
+      set m2 [$tech findLayer M2]
+      set grid [$block getGCellGrid]
+      set grid_x [$grid getGridX]
+      set grid_y [$grid getGridY]
+      foreach net $missing {
+        set x0 {}
+        foreach iterm [$net getITerms] {
+          set box [$iterm getBBox]
+          if {$x0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+          } else {
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+          }
+        }
+        set box [odb::new_Rect [gcell_below $grid_x $x0] [gcell_below $grid_y $y0] \
+          [gcell_above $grid_x $x1 [[$block getDieArea] xMax]] [gcell_above $grid_y $y1 [[$block getDieArea] yMax]]]
+        odb::dbGuide_create $net $m1 $m2 $box 0
+        odb::dbGuide_create $net $m2 $m1 $box 0
+      }
+      set left [nets_without_guides $block]
+      if {[llength $left]} {
+        error "[llength $left] nets still without a route guide: [join [lmap net $left {$net getName}] {, }]"
+      }
+      append_line $report "guides: every net has a wire or a guide"
+      write_db $database
+      close [open $out/6_eco_unrouted w]
+    }
+  }
+  wires {
+    read_db $database
+    set block [ord::get_db_block]
+    set open {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        lappend open [$net getName]
+      }
+    }
+    append_line $report "wires: [llength $open] nets with two or more pins and no wire"
+    if {[llength $open]} {
+      error "[llength $open] nets without a wire after the route: [join $open {, }]"
+    }
+  }
   default {
-    error "ECO_TOP_STEP must be slew or holds_ss"
+    error "ECO_TOP_STEP must be slew, holds_ss, guides or wires"
   }
 }
