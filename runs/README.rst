@@ -36,6 +36,7 @@ R9     061dbf4    hank_channel  ECO, GDS        +3.7       0             +0.8   
 T12    061dbf4    hank_pdc      ECO, GDS        -32.0      -32.0         -50.2   0         0      25,945, 72.3%    ``top_route.rst``
 T13    c6858e4    hank_pdc      ECO, GDS        -163.9     -812.5        -20.8   0         0      25,945           ``top_route.rst``
 R10    164697c    hank_channel  ECO, GDS        +3.1       0             +2.9    0         0      27,555, 54.8%    ``channel_route.rst``
+T14    391b94f    hank_pdc      ECO, GDS        -6.4       -24.6         -30.7   0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -45,7 +46,7 @@ partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
 ``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R10
-and T12, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+and T14, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
@@ -76,6 +77,8 @@ of setup at SS, where R9's read +3.66 ps, and the rebuild was stopped in the top
 164697c removes them in name order, and two hash seeds then give the same database.
 R10 is the partition built with that flow, and its figures are sign-off's (``SIGNOFF
 PASS``). It is the partition of record from then on; the top's runs up to T13 placed R9.
+T14 ran on the flow of 391b94f from the top's floorplan, on R10's views; its figures are
+sign-off's, from a whole run (``top_route.rst``).
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
 drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9

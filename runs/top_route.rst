@@ -425,7 +425,12 @@ runs the clock step after the swaps and before the hold lists, into the same inc
 route, and the round of holds and swaps after the route is now in the script. T13 was
 not signed off. The own clock-slew script gives no figure on it, because 12 hold
 buffers' output nets have no parasitics in its SPEF (29 drivers with the 17 unread
-AXI4-Lite inputs, against an allowance of 20).
+AXI4-Lite inputs, against an allowance of 20). Those 12 nets have no wire at all: after
+the insert step cut their chains back for setup with ``remove_buffers``, the incremental
+global route gave them no guide and the detailed route passed them by, so T13's final
+database has 12 open nets (found after T13 by reading the database; T13's GDS was not
+run through sign-off's lvs). 391b94f adds guides for such nets before the ECO's route
+and fails the ECO on any net left without a wire.
 
 Sign-off's slack, clocks and electrical checks on T13 (``signoff run
 signoff/hank_pdc.toml --only slack,clocks,electrical``, not a sign-off) end::
@@ -438,3 +443,96 @@ signoff/hank_pdc.toml --only slack,clocks,electrical``, not a sign-off) end::
 Setup misses at SS on 23 endpoints (-812.5 ps in all), hold at FF on 166 and at TT on 14,
 and 182 pins are over the data slew limit at SS, the worst (626.1 ps at ``place7147/A``)
 behind one of the 138 ``HB1xp67`` cells of the slew repair.
+
+
+Run T14: the top on partition R10, with the ECO's fixes
+-------------------------------------------------------
+
+T14 builds the top from its floorplan with the flow of 391b94f, on the views of partition
+R10 (the partition of record). It is the first top run with the ECO of 66c73f6 (slew
+repair with the dont-use list, the clock step before the hold lists, swaps after the
+route) and with the guides step of 391b94f.
+
+Floorplan. The first start stopped in the floorplan: R10 was built with ``make views``,
+which never runs the partition's placement abstract, so its folder had no placed SS view.
+The abstract stage also wrote its LEF over the routed one whenever it ran after the
+views stage, as ``make signoff``'s top build would have. 43b7eb6 names the placement
+abstract's LEF ``hank_channel_placed.lef``, and the top reads the routed LEF where it
+exists.
+
+The tree. ``reports/5_clock_balance.rpt``::
+
+    Partition view (SS): clock tree path 214.5 to 313.9 ps, insertion taken as 261.9 ps
+    Delay stages: register tree 0 and root gate branch 1 (BUFx4_ASAP7_75t_R), clk_cfg 15 (BUFx4_ASAP7_75t_L)
+    Mean register arrival ss: clk_core 585.1 ps, clk_cfg 599.5 ps
+    Mean register arrival ff: clk_core 358.4 ps, clk_cfg 352.3 ps
+      round 7: 0 gates to delay, 5 to feed earlier, worst 57.0 ps off the mean, stage 61.6 ps
+      round 8: 0 gates to delay, 5 to feed earlier, worst 57.0 ps off the mean, stage 61.6 ps
+    Gated branches at ss after all taps: from -21.6 to 56.8 ps off the mean
+    Port registers of clk_core at ff: 337, from -5.1 to 16.4 ps off the mean
+
+The gated-branch balance did not converge this time: five late gates were still 57 ps
+after the mean when the last two rounds, which only delay early gates, began (T13 ended
+at 31.6 ps). The tree stage's report gave the worst clock slew as 104.4 ps at
+``clkbuf_0__14598_/A`` on placement parasitics.
+
+Routing. No overflow at global route (M2 18.5%, M4 18.2%, M6 14.6%). After the route's
+repair setup read -30.0 ps at SS (the partition's ``stat_valid`` into channel 0's
+statistics, 22.7 fF on the partition's output pin) and hold -32.4 ps at FF, both corners
+loaded. Detailed routing ended with no marker. Extracted: setup -25.9 ps at SS, hold
+-27.0 ps at SS and -29.5 ps at FF. The stage took 4,334 s.
+
+The ECO (8,229 s). The swap rounds took setup from -25.9 to +2.1 ps. The clock step split
+no clock net and moved two port registers. The slew repair found 94 pins over the limit
+at a 10% margin and changed 170 cells. 949 endpoints were on the hold lists (947 from FF,
+2 more from SS); they got 1,025 buffers, and 283 of them fewer than they needed (215
+none), because another buffer would have left less than 10 ps of setup at SS. The
+guides step then found 15 hold buffers' output nets without a guide, as in T13, and
+gave them guides. The incremental detailed route stopped twice on pins of untouched
+nets (DRT-1231 at the start of the third iteration: a scan enable and a scan input) and
+the third try routed with no marker; the route took about 1 hour 55 minutes, the
+machine otherwise idle. The wires step found no open net. After the route setup read
+-22.4 ps, and the last swaps took it to -6.4 ps.
+
+==============================  ============  ============  ==============================
+state, T14                      SS setup      FF hold       note
+==============================  ============  ============  ==============================
+global route, after repair      -30.0 ps      -32.4 ps      both corners loaded
+detailed route, extracted       -25.9 ps      -29.5 ps      0 DRC markers
+after the swaps, one corner     +2.14 ps      -34.3 ps      48 setup swaps
+after the ECO's route           -22.4 ps      --            1,025 hold buffers, 170 cells
+after the last swaps            -6.4 ps       -30.7 ps      TT hold -18.2 ps, SS -16.9 ps
+==============================  ============  ============  ==============================
+
+What binds. Nearly every miss is an input pin register of a link, and the register's
+clock sits on opposite sides of the input budget's reference register at the two
+corners. In sign-off's reports, ``g_link[0].u_ingress.pin_data_q[38]`` is clocked at
+423.8 ps at FF, 75.7 ps after the reference register of FF (348.1 ps), and
+``pin_data_q[59]`` at 566.5 ps at SS, 84.4 ps before the reference register of SS
+(650.9 ps). Sign-off picks the register at the mean arrival of each corner, so these
+registers are early against the mean at SS and late against it at FF. Their clock path
+ends in long wires to the west edge (``max_length9988``, ``wire9987``, ``wire10034``,
+then a leaf buffer with 24 loads); the likely reason, not measured register by register,
+is that such wire delay shrinks less from SS to FF than the buffer-dominated paths to
+the mean. (The tree stage's placement estimate put the mean at 585.1 ps at SS; routed it
+is near 651 ps.) The same input path therefore needs more delay for hold at FF and less for setup at
+SS. Swaps and hold buffers cannot close that window; the registers' clock path has to
+scale like the mean's, which the tree stage, balancing at SS alone, does not ask for.
+
+Sign-off on T14 (``signoff run signoff/hank_pdc.toml --record``, a whole run, 1,499 s
+of checks) ends::
+
+    OPEN  electrical   9 of 13 items passed
+    OPEN  slack        35 of 42 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF OPEN hank_pdc (not signed off): 26 passed; open: mutants, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own scripts on T14 with R10's final netlist and database: scan shift, four-state
+reset and cell shares pass (chains of at most 1,067, 4.9% SLVT, 94.6% of flops gated);
+clock slew fails at SS (89.9 ps on the net of clock gate ``_35237_``, 70.6 ps at FF),
+and flat timing fails (setup -17.5 ps at SS, hold -41.5 ps at FF in func and -21.9 ps in
+shift, on the links' input pin registers). The 17 unread AXI4-Lite inputs are now the
+only drivers without parasitics.
