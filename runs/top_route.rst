@@ -511,18 +511,18 @@ before it at SS (566.5 against 650.9 ps, setup). Most of that is the spread betw
 early and late arrivals on clock paths that share only the clock root (about 49 ps): at
 SS ``pin_data_q[59]``'s clock arrives at 566.5 ps early and 652.3 ps late, about 60 ps
 of it from the constraints' 5% OCV derate on some 600 ps of insertion and the rest from
-the clock port's minimum and maximum transitions. A short OpenSTA session of its own per
-corner on the final database, not kept in the repository (late arrivals, all 7,476
-clk_core registers), puts link 0's pin registers at the registers' mean at SS (653.6
-against 649.9 ps) and 21 ps after it at FF (423.5 against 402.6 ps); the means of links
-1 to 3 are within 4 ps of it at FF. So the input window is narrowed from both sides by
-the derate on unshared clock paths, and at FF by link 0's lateness as well, and the
-ECO's hold buffers ran into setup. The pin registers' tree (twelve of the tree builder's
-delay buffers, ``delaybuf_73`` to ``delaybuf_84``) and the reference register's (five,
-``delaybuf_68`` to ``delaybuf_72``, then a clock gate) leave the root on separate nets;
-a longer shared trunk, or a lower insertion delay, would take much of the derate out of
-these checks. (The tree stage's placement estimate put the mean at 585.1 ps at SS;
-routed it is 649.9 ps.)
+the minimum and maximum slews along the tree (not split further). A short OpenSTA
+session of its own per corner on the final database, not kept in the repository (late
+arrivals, all 7,476 clk_core registers), puts link 0's pin registers at the registers'
+mean at SS (653.6 against 649.9 ps) and 21 ps after it at FF (423.5 against 402.6 ps);
+the means of links 1 to 3 are within 4 ps of it at FF. So the input window is narrowed
+from both sides by the derate on unshared clock paths, and at FF by link 0's lateness as
+well, and the ECO's hold buffers ran into setup. The pin registers' tree (twelve of the
+tree builder's delay buffers, ``delaybuf_73`` to ``delaybuf_84``) and the reference
+register's (five, ``delaybuf_68`` to ``delaybuf_72``, then a clock gate) leave the root
+on separate nets; a longer shared trunk, or a lower insertion delay, would take much of
+the derate out of these checks. (The tree stage's placement estimate put the mean at
+585.1 ps at SS; routed it is 649.9 ps.)
 
 Sign-off on T14 (``signoff run signoff/hank_pdc.toml --record``, a whole run, 1,499 s
 of checks) ends::

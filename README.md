@@ -41,7 +41,7 @@ Done: the partition, signed off on runs R9 and R10 (R10 on the current partition
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top timing (T14, `runs/top_route.rst`). Setup misses by 6.4 ps at SS on 6 endpoints and hold by 30.7 ps at FF on 328, 18.2 ps at TT on 117 and 16.9 ps at SS on 5, nearly all at the links' input pin registers. In sign-off's paths their clock is 84 ps before the input budget's reference register at SS and 76 ps after it at FF, mostly the spread between early and late arrivals on clock paths that share only the clock root (the 5% OCV derate on about 600 ps of insertion at SS, and the clock port's minimum and maximum transitions); link 0's registers are also 21 ps after the mean at FF. The input window is narrowed from both sides, and the ECO's hold buffers stopped short on 283 of 949 endpoints to keep 10 ps of setup. A longer shared clock trunk or a lower insertion delay would take much of the derate out. Flat timing across the hierarchy shows the same registers (-17.5 ps setup, -41.5 ps hold).
+- Top timing (T14, `runs/top_route.rst`). Setup misses by 6.4 ps at SS on 6 endpoints and hold by 30.7 ps at FF on 328, 18.2 ps at TT on 117 and 16.9 ps at SS on 5, nearly all at the links' input pin registers. In sign-off's paths their clock is 84 ps before the input budget's reference register at SS and 76 ps after it at FF, mostly the spread between early and late arrivals on clock paths that share only the clock root (the 5% OCV derate on about 600 ps of insertion at SS, and minimum and maximum slews along the tree); link 0's registers are also 21 ps after the mean at FF. The input window is narrowed from both sides, and the ECO's hold buffers stopped short on 283 of 949 endpoints to keep 10 ps of setup. A longer shared clock trunk or a lower insertion delay would take much of the derate out. Flat timing across the hierarchy shows the same registers (-17.5 ps setup, -41.5 ps hold).
 - Top slew. 4 pins over the 320 ps data slew limit at SS (346.4 ps, scan enable pins of channel 3's distribution registers) and 1 at TT (324.0 ps). The top's clock slew is 89.9 ps at SS on one net, where clock gate `_35237_` (ICGx1) drives its branch's root buffer 26 um away; the ECO's clock step splits only nets that a buffer drives.
 - The top's gated-branch balance did not converge on T14: five late gates were left 57 ps after the mean at SS when its last rounds, which only delay early gates, began, and the worst branch ended 56.8 ps off the mean (31.6 ps on T13).
 - The top's incremental ECO route stops on pins of untouched nets (DRT-1231) in its third iteration and is tried again with their wires removed: about 1 hour 55 minutes on T14 and 2 hours 20 minutes on T13, three tries each.
