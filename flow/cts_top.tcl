@@ -243,6 +243,53 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 repair_clock_nets -max_wire_length $clock_max_wire
 
+# Clock gates with a long output wire
+# The builder puts each gated branch's first buffer among the branch's registers and leaves
+# the gate beside its enable logic, and repair_clock_nets buffers only a wire longer than
+# its limit. In T14 an ICGx1 drove its branch's first buffer 26 um away, and the routed
+# clock slew there was 89.9 ps at SS, over the 85 ps limit. A gate whose farthest load is
+# more than gate_reach_x2 um away takes the x2 size of its flavour, and more than
+# gate_reach_x3 um the x3 size. This comes before the branch balance, which then sees
+# the gates' new delays. The root gates are left as they are: each drives a buffer
+# placed beside it below.
+set gate_reach_x2 [expr {[info exists ::env(CTS_GATE_REACH_X2)] ? $::env(CTS_GATE_REACH_X2) : 12}]
+set gate_reach_x3 [expr {[info exists ::env(CTS_GATE_REACH_X3)] ? $::env(CTS_GATE_REACH_X3) : 24}]
+set gate_sizes [dict create x2 0 x3 0]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_(ASAP7_75t_(R|L|SL))$} $master_name -> suffix] || [dict exists $root_gates_by_name [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] found gate_x gate_y
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+  }
+  if {$reach > $gate_reach_x3} {
+    set size x3
+  } elseif {$reach > $gate_reach_x2} {
+    set size x2
+  } else {
+    continue
+  }
+  set new_master [[ord::get_db] findMaster ICG${size}_$suffix]
+  if {$new_master eq "NULL"} {
+    error "no master ICG${size}_$suffix"
+  }
+  $inst swapMaster $new_master
+  dict incr gate_sizes $size
+}
+detailed_placement
+
 # Clock port buffers
 # The SDC drives each clock from a BUFx2, which cannot drive the wire to the tree's root
 # within the 85 ps clock slew. A buffer beside the pin takes that wire.
@@ -855,16 +902,22 @@ proc group_lead {clock {early 0}} {
 }
 
 # A buffer over a group of registers, fed from the nearest tree net that arrives early
-# enough, then delayed until the group leads the mean by early ps
-proc tap_group {name clock members candidates center_x center_y {early 0}} {
-  set target [expr {[mean_clock_arrival $clock ss] - $early - 40}]
+# enough, then delayed until the group leads the mean by early ps (a negative early
+# trails it). The feed net arrives at least lead ps before that, so that the group's
+# clock has at least lead ps of delay stages at SS.
+proc tap_group {name clock members candidates center_x center_y {early 0} {lead 0}} {
+  set target [expr {[mean_clock_arrival $clock ss] - $early - 40 - $lead}]
   set best ""
   foreach candidate $candidates {
     lassign $candidate net x y arrival
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    # With a lead, the repeated wire to the group counts too, since it is no stage
+    if {$lead > 0} {
+      set arrival [expr {$arrival + $::feed_wire_delay * $distance / double($::dbu)}]
+    }
     if {$arrival > $target} {
       continue
     }
-    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $net]
     }
@@ -893,6 +946,180 @@ proc tap_group {name clock members candidates center_x center_y {early 0}} {
 
 set port_report {}
 set port_tap_count 0
+
+# Input pin registers
+# The links' input ports are timed against a reference register at the mean clock
+# arrival, with no clock path shared beyond the root. In T14 the 5% OCV derate on about
+# 600 ps of unshared insertion, with the minimum and maximum slews, put an input pin
+# register's capture clock 84 ps before the reference at SS (setup) and 76 ps after it
+# at FF (hold). Hold buffers are about 2.2 times slower at SS than at FF, so no chain
+# fitted that window, and 328 endpoints missed hold at FF. An RVT delay stage is also
+# about 2.2 times slower at SS than at FF, and the LVT tree about 1.6 times, so a
+# register clocked through RVT stages in place of part of the tree arrives at the same
+# time at SS and earlier at FF. The ungated input pin registers of clk_core therefore
+# all go to taps with at least input_port_lead ps of RVT stages at SS, aimed
+# input_port_late ps after the mean at SS; at FF they then lead the mean. The check
+# that port registers lie within 5% of the period (44.4 ps) of the mean bounds both.
+set input_port_lead [expr {[info exists ::env(INPUT_PORT_LEAD)] ? $::env(INPUT_PORT_LEAD) : 180}]
+set input_port_late [expr {[info exists ::env(INPUT_PORT_LATE)] ? $::env(INPUT_PORT_LATE) : 10}]
+set input_tapped [dict create]
+set input_ports {s_axis_in* m_axis_out_tready}
+set tree_nets [ungated_tree_nets $trunk]
+set tree_names [dict create]
+foreach net $tree_nets {
+  dict set tree_names [$net getName] 1
+}
+set inputs {}
+set gated_inputs 0
+foreach inst [port_registers $input_ports] {
+  if {[register_arrival $inst ss clk_core] eq ""} {
+    continue
+  }
+  if {![dict exists $tree_names [[[$inst findITerm CLK] getNet] getName]]} {
+    incr gated_inputs
+    continue
+  }
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  lappend inputs [list $inst $x $y]
+}
+set groups {}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $inputs]] {
+  lassign $entry inst x y
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] members center_x center_y
+    if {[llength $members] < $port_group_size && abs($x - $center_x) + abs($y - $center_y) < $port_group_reach} {
+      lappend members $inst
+      set count [llength $members]
+      set center_x [expr {($center_x * ($count - 1) + $x) / $count}]
+      set center_y [expr {($center_y * ($count - 1) + $y) / $count}]
+      lset groups $index [list $members $center_x $center_y]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list [list $inst] $x $y]
+  }
+}
+set candidates {}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss]]
+}
+set index 0
+set input_groups {}
+foreach group $groups {
+  lassign $group members center_x center_y
+  set name input_clock_$index
+  if {[tap_group $name clk_core $members $candidates $center_x $center_y [expr {-$input_port_late}] $input_port_lead]} {
+    foreach inst $members {
+      dict set input_tapped [$inst getName] 1
+    }
+    lappend input_groups $name $members
+    incr index
+  }
+}
+set port_tap_count $index
+detailed_placement
+repair_clock_nets -max_wire_length $clock_max_wire
+estimate_parasitics -placement
+
+# The taps load their feed nets and the long feed wires get repeaters after each group
+# is measured, which in the first try of this step left the groups from 54 ps before to
+# 42 ps after the mean at SS. Up to four rounds therefore measure every group again: an
+# early group gets more stages, and a late one loses stages from the end of its chain.
+set input_tolerance [expr {[info exists ::env(INPUT_PORT_TOLERANCE)] ? $::env(INPUT_PORT_TOLERANCE) : 10}]
+# One RVT delay stage at SS, as the first try's chains measured it
+set input_stage 31.0
+proc input_group_offset {members corner} {
+  set total 0.0
+  foreach inst $members {
+    set total [expr {$total + [register_arrival $inst $corner clk_core]}]
+  }
+  return [expr {$total / [llength $members] - [mean_clock_arrival clk_core $corner]}]
+}
+# Takes the last delay stage out of the chain ahead of a tap buffer; 0 if there is none
+proc remove_last_stage {buffer} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set stage [$driver getInst]
+  if {[[$stage getMaster] getName] ne [$::delay_master getName] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  # The stage is left unconnected rather than destroyed, since the parasitics estimate
+  # fails on a removed net (EST-0104); the removal of loadless clock buffers at the end
+  # takes it out.
+  set upstream [[$stage findITerm A] getNet]
+  $input disconnect
+  [$stage findITerm A] disconnect
+  $input connect $upstream
+  return 1
+}
+set input_rounds {}
+for {set round 1} {$round <= 4} {incr round} {
+  set fixed 0
+  set worst 0.0
+  foreach {name members} $input_groups {
+    set error [expr {[input_group_offset $members ss] - $input_port_late}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) <= $input_tolerance} {
+      continue
+    }
+    set buffer [$block findInst $name]
+    if {$error < 0} {
+      set ::group_members $members
+      delay_before $buffer ${name}_more${round} [list group_lead clk_core [expr {-$input_port_late}]]
+    } else {
+      set count [expr {max(1, int(round($error / $input_stage)))}]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        if {![remove_last_stage $buffer]} {
+          break
+        }
+      }
+      estimate_parasitics -placement
+    }
+    incr fixed
+  }
+  lappend input_rounds [format "round %d: %d groups more than %.0f ps off the aim, worst %.1f ps" $round $fixed $input_tolerance $worst]
+  puts [lindex $input_rounds end]
+  if {$fixed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set input_means [dict create]
+foreach corner {ss ff} {
+  dict set input_means $corner [mean_clock_arrival clk_core $corner]
+}
+set input_offsets [dict create ss {} ff {}]
+foreach {name members} $input_groups {
+  foreach corner {ss ff} {
+    set total 0.0
+    foreach inst $members {
+      set total [expr {$total + [register_arrival $inst $corner clk_core]}]
+    }
+    dict lappend input_offsets $corner [expr {$total / [llength $members] - [dict get $input_means $corner]}]
+  }
+}
+foreach line $input_rounds {
+  lappend port_report "  $line"
+}
+lappend port_report [format "clk_core inputs: %d of %d ungated input pin registers moved to %d taps with at least %.0f ps of stages at SS, aimed %.0f ps after the mean; %d gated ones left on their gates" \
+  [dict size $input_tapped] [llength $inputs] $index $input_port_lead $input_port_late $gated_inputs]
+foreach corner {ss ff} {
+  if {[llength [dict get $input_offsets $corner]]} {
+    lappend port_report [format "  input taps at %s: groups from %.1f to %.1f ps off the mean" $corner \
+      [tcl::mathfunc::min {*}[dict get $input_offsets $corner]] [tcl::mathfunc::max {*}[dict get $input_offsets $corner]]]
+  }
+}
+
 foreach {clock trunk_net ports} [list clk_core $trunk {s_axis_in* m_axis_out* scan_out*} \
     clk_cfg $cfg_trunk {s_axil_*}] {
   set tree_nets [ungated_tree_nets $trunk_net]
@@ -905,7 +1132,7 @@ foreach {clock trunk_net ports} [list clk_core $trunk {s_axis_in* m_axis_out* sc
   set gated 0
   foreach inst [port_registers $ports] {
     set arrival [register_arrival $inst ss $clock]
-    if {$arrival eq ""} {
+    if {$arrival eq "" || [dict exists $input_tapped [$inst getName]]} {
       continue
     }
     set offset [expr {$arrival - $mean}]
@@ -974,6 +1201,8 @@ foreach corner {ss ff} {
   puts $balance_report [format "Mean register arrival %s: clk_core %.1f ps, clk_cfg %.1f ps" $corner \
     [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_cfg $corner]]
 }
+puts $balance_report [format "Clock gates with a long output wire: %d to x2, %d to x3" \
+  [dict get $gate_sizes x2] [dict get $gate_sizes x3]]
 puts $balance_report [format "Gated branches: %d gates, %d delay stages, %d late gates fed from an earlier net" \
   [llength $gates] $gate_stages $gate_moves]
 foreach line $gate_report {

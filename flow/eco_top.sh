@@ -13,8 +13,11 @@ ECO_CLOCK=0 ECO_INSERT=0 bash flow/eco.sh
 # Routed, some input pin registers were clocked 64 ps after the input budgets' reference
 # register at FF (T13), so port registers move to nearer clock nets here, before the hold
 # lists are made
+# The clock tree puts the input pin registers after the mean at SS and before it at FF
+# on purpose (flow/cts_top.tcl, Input pin registers), within sign-off's 44.4 ps; only
+# those more than 40 ps off move.
 echo "== top: clock nets and port registers" >> "$report"
-ECO_STEP=clock "${openroad_cmd[@]}" flow/eco.tcl
+ECO_RETAP_LIMIT="${ECO_RETAP_LIMIT:-40}" ECO_STEP=clock "${openroad_cmd[@]}" flow/eco.tcl
 
 echo "== top: slew repair" >> "$report"
 ECO_TOP_STEP=slew "${openroad_cmd[@]}" flow/eco_top.tcl

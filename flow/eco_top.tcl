@@ -28,7 +28,10 @@ if {![catch {source flow/eco.tcl} message] || ![string match "ECO_STEP must be *
 }
 
 set top_step $::env(ECO_TOP_STEP)
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+# At a 10% margin (T14) the routed slew still reached 346 ps at SS, 8% over the 320 ps limit,
+# on scan enable nets that a BUFx4 drives 90 um to 17 loads: the route and the hold
+# buffers after this step lengthen such nets. The margin is therefore 25%.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 25}]
 # A BUFx2 hold stage is about 2.2 times slower at SS than at FF, so an SS miss counts at
 # half its size on the FF scale that the insert step sizes its chains by
 set ss_to_ff 0.5
