@@ -243,53 +243,6 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 repair_clock_nets -max_wire_length $clock_max_wire
 
-# Clock gates with a long output wire
-# The builder puts each gated branch's first buffer among the branch's registers and leaves
-# the gate beside its enable logic, and repair_clock_nets buffers only a wire longer than
-# its limit. In T14 an ICGx1 drove its branch's first buffer 26 um away, and the routed
-# clock slew there was 89.9 ps at SS, over the 85 ps limit. A gate whose farthest load is
-# more than gate_reach_x2 um away takes the x2 size of its flavour, and more than
-# gate_reach_x3 um the x3 size. This comes before the branch balance, which then sees
-# the gates' new delays. The root gates are left as they are: each drives a buffer
-# placed beside it below.
-set gate_reach_x2 [expr {[info exists ::env(CTS_GATE_REACH_X2)] ? $::env(CTS_GATE_REACH_X2) : 12}]
-set gate_reach_x3 [expr {[info exists ::env(CTS_GATE_REACH_X3)] ? $::env(CTS_GATE_REACH_X3) : 24}]
-set gate_sizes [dict create x2 0 x3 0]
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^ICGx1_(ASAP7_75t_(R|L|SL))$} $master_name -> suffix] || [dict exists $root_gates_by_name [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm GCLK]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  lassign [$output getAvgXY] found gate_x gate_y
-  set reach 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set reach [expr {max($reach, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
-  }
-  if {$reach > $gate_reach_x3} {
-    set size x3
-  } elseif {$reach > $gate_reach_x2} {
-    set size x2
-  } else {
-    continue
-  }
-  set new_master [[ord::get_db] findMaster ICG${size}_$suffix]
-  if {$new_master eq "NULL"} {
-    error "no master ICG${size}_$suffix"
-  }
-  $inst swapMaster $new_master
-  dict incr gate_sizes $size
-}
-detailed_placement
-
 # Clock port buffers
 # The SDC drives each clock from a BUFx2, which cannot drive the wire to the tree's root
 # within the 85 ps clock slew. A buffer beside the pin takes that wire.
@@ -581,305 +534,6 @@ proc clock_means {corner} {
   return $means
 }
 
-estimate_parasitics -placement
-# Nets of each clock's ungated tree
-set tree_net_names [dict create]
-foreach root [list $trunk $cfg_trunk] {
-  foreach net [ungated_tree_nets $root] {
-    dict set tree_net_names [$net getName] 1
-  }
-}
-
-# Branches: each clock gate with the registers below it, and each leaf buffer of the
-# ungated tree with the registers on its net. On T9's first tree one ungated leaf, behind
-# three buffers of a long branch, came 117 ps after the mean.
-proc leaf_registers {buffer} {
-  set found {}
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-set gate_members [dict create]
-set gate_clocks [dict create]
-set gate_inputs [dict create]
-set gates {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master] && ![dict exists $root_gates_by_name [$inst getName]]} {
-    set members [gate_registers $inst]
-    set input CLK
-  } elseif {[string match BUF* $master] && [dict exists $tree_net_names [[[$inst findITerm Y] getNet] getName]]} {
-    set members [leaf_registers $inst]
-    set input A
-  } else {
-    continue
-  }
-  if {[llength $members] == 0} {
-    continue
-  }
-  set clock ""
-  foreach candidate {clk_core clk_cfg} {
-    if {[register_arrival [lindex $members 0] ss $candidate] ne ""} {
-      set clock $candidate
-      break
-    }
-  }
-  if {$clock eq ""} {
-    continue
-  }
-  dict set gate_members [$inst getName] $members
-  dict set gate_clocks [$inst getName] $clock
-  dict set gate_inputs [$inst getName] $input
-  lappend gates $inst
-}
-
-
-# Gates with port registers are held closer to the mean, for the port skew limit
-set port_gates [dict create]
-foreach inst [port_registers {s_axis_in* m_axis_out* scan_out* s_axil_*}] {
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  while {$driver ne "NULL"} {
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match ICG* $master]} {
-      dict set port_gates [[$driver getInst] getName] 1
-      break
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      break
-    }
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-}
-
-set gate_report {}
-set gate_stages 0
-set gate_moves 0
-set delayed {}
-set rounds 8
-for {set round 1} {$round <= $rounds} {incr round} {
-  estimate_parasitics -placement
-  # Delay of one stage, as the gates delayed in the last round saw it
-  if {[llength $delayed]} {
-    set total 0.0
-    set stages 0
-    foreach {gate before count} $delayed {
-      set now [arrival_ps [get_pins [[$gate findITerm [dict get $gate_inputs [$gate getName]]] getName]] ss [dict get $gate_clocks [$gate getName]]]
-      set total [expr {$total + $now - $before}]
-      incr stages $count
-    }
-    set stage_estimate [expr {max(10.0, $total / $stages)}]
-  }
-  set early {}
-  set late {}
-  set worst 0.0
-  set means [clock_means ss]
-  foreach gate $gates {
-    set offset [gate_offset $gate ss $means]
-    set worst [expr {max($worst, abs($offset))}]
-    if {[dict exists $port_gates [$gate getName]]} {
-      lassign [list $port_gate_tolerance $port_gate_tolerance] early_limit late_limit
-    } else {
-      lassign [list $gate_tolerance $late_gate_tolerance] early_limit late_limit
-    }
-    if {$offset < -$early_limit && -$offset > $stage_estimate / 2} {
-      lappend early [list $gate $offset]
-    } elseif {$offset > $late_limit} {
-      lappend late [list $gate $offset]
-    }
-  }
-  lappend gate_report [format "round %d: %d gates to delay, %d to feed earlier, worst %.1f ps off the mean, stage %.1f ps" \
-    $round [llength $early] [llength $late] $worst $stage_estimate]
-  puts [lindex $gate_report end]
-  if {[llength $early] + [llength $late] == 0 || $round == $rounds} {
-    break
-  }
-  # Stages ahead of the early gates' clock pins
-  set delayed {}
-  foreach entry $early {
-    lassign $entry gate offset
-    set count [expr {max(1, int(round(-$offset / $stage_estimate)))}]
-    set input [$gate findITerm [dict get $gate_inputs [$gate getName]]]
-    lappend delayed $gate [arrival_ps [get_pins [$input getName]] ss [dict get $gate_clocks [$gate getName]]] $count
-    lassign [$gate getLocation] x y
-    for {set stage 0} {$stage < $count} {incr stage} {
-      set net [$input getNet]
-      set name gate_delay_${gate_stages}
-      set buffer [odb::dbInst_create $block $delay_master $name]
-      set next [odb::dbNet_create $block ${name}_y]
-      $next setSigType CLOCK
-      $input disconnect
-      $input connect $next
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $next
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr gate_stages
-    }
-  }
-  # Each late gate is fed from the nearest net of its register tree whose driver arrives
-  # early enough, counting the wire to the gate, and a buffer beside that driver takes the
-  # wire, so that the net gains one short load. The next round delays the gate if it lands
-  # early. (On T10 a late gate climbed its own tree only, and a gate far from every net
-  # above it stayed 66 to 120 ps late behind the long wire.)
-  set candidates {}
-  foreach {clock root} [list clk_core $tree_root clk_cfg $cfg_root] {
-    set root_net [[$root findITerm Y] getNet]
-    foreach net [concat [list $root_net] [ungated_tree_nets $root_net]] {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        lassign [$driver getAvgXY] found x y
-        lappend candidates [list $net $clock $driver $x $y]
-      }
-    }
-  }
-  # The last two rounds only delay early gates, whose stages land within a few ps
-  if {$round >= $rounds - 1} {
-    set late {}
-  }
-  foreach entry $late {
-    lassign $entry gate offset
-    set clock [dict get $gate_clocks [$gate getName]]
-    set input [$gate findITerm [dict get $gate_inputs [$gate getName]]]
-    set wanted [expr {[arrival_ps [get_pins [$input getName]] ss $clock] - $offset - $feed_buffer_delay}]
-    lassign [$input getAvgXY] found gate_x gate_y
-    set chosen ""
-    set nearest 0.0
-    foreach candidate $candidates {
-      lassign $candidate net net_clock driver x y
-      if {$net_clock ne $clock || $net eq [$input getNet]} {
-        continue
-      }
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-      if {$chosen ne "" && $distance >= $nearest} {
-        continue
-      }
-      if {[arrival_ps [get_pins [$driver getName]] ss $clock] + $feed_wire_delay * $distance > $wanted} {
-        continue
-      }
-      set chosen $net
-      set nearest $distance
-    }
-    if {$chosen eq ""} {
-      continue
-    }
-    lassign [[$chosen getFirstOutput] getAvgXY] found x y
-    set name gate_feed_${gate_moves}
-    set buffer [odb::dbInst_create $block $tap_master $name]
-    set branch [odb::dbNet_create $block ${name}_y]
-    $branch setSigType CLOCK
-    $input disconnect
-    $input connect $branch
-    [$buffer findITerm A] connect $chosen
-    [$buffer findITerm Y] connect $branch
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr gate_moves
-  }
-
-  # A feed buffer's wire to its gate gets repeaters here, which T10 saw as 66 to 120 ps
-  # of delay after the last round. Each round therefore measures the tree with them.
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $clock_max_wire
-  detailed_placement
-}
-estimate_parasitics -placement
-
-# Balance
-# The partitions' registers must see the top's mean arrival, so their pins lead it by the
-# partition's insertion delay. If the latest pin is too late, the register tree is
-# delayed. Otherwise the root gates' branch is, ahead of the gates: their enables come
-# from registers on the tree, and a later gate clock leaves those paths more of the
-# period. Each earlier pin then gets stages of its own, and clk_cfg, which is timed with
-# clk_core, is brought to the same mean.
-set tree_stages [delay_before $tree_root clock_delay \
-  {expr {[latest_partition ss] + $partition_insertion - [mean_clock_arrival clk_core ss]}}]
-set branch_stages [delay_before $gate_root root_gate_delay \
-  {expr {[mean_clock_arrival clk_core ss] - $partition_insertion - [latest_partition ss]}}]
-set channel_stages [dict create]
-foreach channel {0 1 2 3} {
-  set ::channel $channel
-  dict set channel_stages $channel [delay_before [dict get $pin_buffers $channel] channel_delay_$channel \
-    {expr {[mean_clock_arrival clk_core ss] - $partition_insertion - [partition_arrival $channel ss]}}]
-}
-set cfg_stages [delay_before $cfg_root cfg_delay \
-  {expr {[mean_clock_arrival clk_core ss] - [mean_clock_arrival clk_cfg ss]}} A $cfg_delay_master]
-detailed_placement
-estimate_parasitics -placement
-
-# SRAM clock taps
-# Each SRAM gets a buffer of its own beside its clock pin, fed from a net of the ungated
-# tree that arrives sram_early ps ahead of the mean register arrival at SS less about 30 ps
-# for the buffer and its wire, at 0.3 ps/um for the distance. One more pass corrects each
-# choice by the arrival that the SRAM then sees.
-
-proc nearest_tap {candidates pin_x pin_y target} {
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net x y arrival
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
-    set cost [expr {abs($arrival - $target) + 0.3 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival $distance]
-    }
-  }
-  return [lrange $best 1 end]
-}
-
-proc sram_early_ps {iterm corner} {
-  set pin [get_pins [$iterm getName]]
-  return [expr {[mean_clock_arrival clk_core $corner] - [arrival_ps $pin $corner]}]
-}
-
-set target [expr {[mean_clock_arrival clk_core ss] - $sram_early - 30}]
-# A delay stage is a small buffer, and one that also drives an SRAM's tap buffer across the
-# block broke the 85 ps clock slew limit (91.2 ps at SS in T12), so its nets are not taps.
-set candidates {}
-foreach net [ungated_tree_nets $trunk] {
-  set driver [$net getFirstOutput]
-  if {[[$driver getInst] getMaster] in [list $delay_master $cfg_delay_master]} {
-    continue
-  }
-  lassign [$driver getAvgXY] found x y
-  lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss]]
-}
-set taps {}
-foreach entry $sram_clocks {
-  lassign $entry inst iterm
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  lassign [nearest_tap $candidates $pin_x $pin_y $target] net arrival distance
-  regsub -all {[^A-Za-z0-9]+} [string map {.u_macro ""} [$inst getName]] _ base
-  set buffer [odb::dbInst_create $block $tap_master sram_clock_buffer_$base]
-  set branch [odb::dbNet_create $block sram_clock_$base]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend taps [list $inst $iterm $buffer $pin_x $pin_y $arrival]
-}
-detailed_placement
-estimate_parasitics -placement
-
-foreach tap $taps {
-  lassign $tap inst iterm buffer pin_x pin_y arrival
-  set error [expr {[sram_early_ps $iterm ss] - $sram_early}]
-  if {abs($error) > 5} {
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex [nearest_tap $candidates $pin_x $pin_y [expr {$arrival + $error}]] 0]
-  }
-}
-estimate_parasitics -placement
-
 # Port register taps
 # Sign-off holds every register on a port path to within 5% of the period of its clock's
 # mean arrival. The builder's tree spreads the top's registers over about 200 ps, so the
@@ -1022,14 +676,323 @@ foreach group $groups {
   }
 }
 set port_tap_count $index
+set input_tap_index $index
 detailed_placement
 repair_clock_nets -max_wire_length $clock_max_wire
 estimate_parasitics -placement
 
-# The taps load their feed nets and the long feed wires get repeaters after each group
-# is measured, which in the first try of this step left the groups from 54 ps before to
-# 42 ps after the mean at SS. Up to four rounds therefore measure every group again: an
-# early group gets more stages, and a late one loses stages from the end of its chain.
+estimate_parasitics -placement
+# Nets of each clock's ungated tree
+set tree_net_names [dict create]
+foreach root [list $trunk $cfg_trunk] {
+  foreach net [ungated_tree_nets $root] {
+    dict set tree_net_names [$net getName] 1
+  }
+}
+
+# Branches: each clock gate with the registers below it, and each leaf buffer of the
+# ungated tree with the registers on its net. On T9's first tree one ungated leaf, behind
+# three buffers of a long branch, came 117 ps after the mean.
+proc leaf_registers {buffer} {
+  set found {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set gate_members [dict create]
+set gate_clocks [dict create]
+set gate_inputs [dict create]
+set gates {}
+# The input pin registers' taps keep their own aim (Input pin registers, above)
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match input_clock_* [$inst getName]]} {
+    continue
+  }
+  if {[string match ICG* $master] && ![dict exists $root_gates_by_name [$inst getName]]} {
+    set members [gate_registers $inst]
+    set input CLK
+  } elseif {[string match BUF* $master] && [dict exists $tree_net_names [[[$inst findITerm Y] getNet] getName]]} {
+    set members [leaf_registers $inst]
+    set input A
+  } else {
+    continue
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+  set clock ""
+  foreach candidate {clk_core clk_cfg} {
+    if {[register_arrival [lindex $members 0] ss $candidate] ne ""} {
+      set clock $candidate
+      break
+    }
+  }
+  if {$clock eq ""} {
+    continue
+  }
+  dict set gate_members [$inst getName] $members
+  dict set gate_clocks [$inst getName] $clock
+  dict set gate_inputs [$inst getName] $input
+  lappend gates $inst
+}
+
+
+# Gates with port registers are held closer to the mean, for the port skew limit
+set port_gates [dict create]
+foreach inst [port_registers {s_axis_in* m_axis_out* scan_out* s_axil_*}] {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict set port_gates [[$driver getInst] getName] 1
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
+
+set gate_report {}
+set gate_stages 0
+set gate_moves 0
+set delayed {}
+set rounds 8
+for {set round 1} {$round <= $rounds} {incr round} {
+  estimate_parasitics -placement
+  # Delay of one stage, as the gates delayed in the last round saw it
+  if {[llength $delayed]} {
+    set total 0.0
+    set stages 0
+    foreach {gate before count} $delayed {
+      set now [arrival_ps [get_pins [[$gate findITerm [dict get $gate_inputs [$gate getName]]] getName]] ss [dict get $gate_clocks [$gate getName]]]
+      set total [expr {$total + $now - $before}]
+      incr stages $count
+    }
+    set stage_estimate [expr {max(10.0, $total / $stages)}]
+  }
+  set early {}
+  set late {}
+  set worst 0.0
+  set means [clock_means ss]
+  foreach gate $gates {
+    set offset [gate_offset $gate ss $means]
+    set worst [expr {max($worst, abs($offset))}]
+    if {[dict exists $port_gates [$gate getName]]} {
+      lassign [list $port_gate_tolerance $port_gate_tolerance] early_limit late_limit
+    } else {
+      lassign [list $gate_tolerance $late_gate_tolerance] early_limit late_limit
+    }
+    if {$offset < -$early_limit && -$offset > $stage_estimate / 2} {
+      lappend early [list $gate $offset]
+    } elseif {$offset > $late_limit} {
+      lappend late [list $gate $offset]
+    }
+  }
+  lappend gate_report [format "round %d: %d gates to delay, %d to feed earlier, worst %.1f ps off the mean, stage %.1f ps" \
+    $round [llength $early] [llength $late] $worst $stage_estimate]
+  puts [lindex $gate_report end]
+  if {[llength $early] + [llength $late] == 0 || $round == $rounds} {
+    break
+  }
+  # Stages ahead of the early gates' clock pins
+  set delayed {}
+  foreach entry $early {
+    lassign $entry gate offset
+    set count [expr {max(1, int(round(-$offset / $stage_estimate)))}]
+    set input [$gate findITerm [dict get $gate_inputs [$gate getName]]]
+    lappend delayed $gate [arrival_ps [get_pins [$input getName]] ss [dict get $gate_clocks [$gate getName]]] $count
+    lassign [$gate getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set net [$input getNet]
+      set name gate_delay_${gate_stages}
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set next [odb::dbNet_create $block ${name}_y]
+      $next setSigType CLOCK
+      $input disconnect
+      $input connect $next
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr gate_stages
+    }
+  }
+  # Each late gate is fed from the nearest net of its register tree whose driver arrives
+  # early enough, counting the wire to the gate, and a buffer beside that driver takes the
+  # wire, so that the net gains one short load. The next round delays the gate if it lands
+  # early. (On T10 a late gate climbed its own tree only, and a gate far from every net
+  # above it stayed 66 to 120 ps late behind the long wire.)
+  set candidates {}
+  foreach {clock root} [list clk_core $tree_root clk_cfg $cfg_root] {
+    set root_net [[$root findITerm Y] getNet]
+    foreach net [concat [list $root_net] [ungated_tree_nets $root_net]] {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![string match input_clock_* [[$driver getInst] getName]]} {
+        lassign [$driver getAvgXY] found x y
+        lappend candidates [list $net $clock $driver $x $y]
+      }
+    }
+  }
+  # The last two rounds only delay early gates, whose stages land within a few ps
+  if {$round >= $rounds - 1} {
+    set late {}
+  }
+  foreach entry $late {
+    lassign $entry gate offset
+    set clock [dict get $gate_clocks [$gate getName]]
+    set input [$gate findITerm [dict get $gate_inputs [$gate getName]]]
+    set wanted [expr {[arrival_ps [get_pins [$input getName]] ss $clock] - $offset - $feed_buffer_delay}]
+    lassign [$input getAvgXY] found gate_x gate_y
+    set chosen ""
+    set nearest 0.0
+    foreach candidate $candidates {
+      lassign $candidate net net_clock driver x y
+      if {$net_clock ne $clock || $net eq [$input getNet]} {
+        continue
+      }
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$chosen ne "" && $distance >= $nearest} {
+        continue
+      }
+      if {[arrival_ps [get_pins [$driver getName]] ss $clock] + $feed_wire_delay * $distance > $wanted} {
+        continue
+      }
+      set chosen $net
+      set nearest $distance
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    lassign [[$chosen getFirstOutput] getAvgXY] found x y
+    set name gate_feed_${gate_moves}
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    set branch [odb::dbNet_create $block ${name}_y]
+    $branch setSigType CLOCK
+    $input disconnect
+    $input connect $branch
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr gate_moves
+  }
+
+  # A feed buffer's wire to its gate gets repeaters here, which T10 saw as 66 to 120 ps
+  # of delay after the last round. Each round therefore measures the tree with them.
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $clock_max_wire
+  detailed_placement
+}
+estimate_parasitics -placement
+
+# Balance
+# The partitions' registers must see the top's mean arrival, so their pins lead it by the
+# partition's insertion delay. If the latest pin is too late, the register tree is
+# delayed. Otherwise the root gates' branch is, ahead of the gates: their enables come
+# from registers on the tree, and a later gate clock leaves those paths more of the
+# period. Each earlier pin then gets stages of its own, and clk_cfg, which is timed with
+# clk_core, is brought to the same mean.
+set tree_stages [delay_before $tree_root clock_delay \
+  {expr {[latest_partition ss] + $partition_insertion - [mean_clock_arrival clk_core ss]}}]
+set branch_stages [delay_before $gate_root root_gate_delay \
+  {expr {[mean_clock_arrival clk_core ss] - $partition_insertion - [latest_partition ss]}}]
+set channel_stages [dict create]
+foreach channel {0 1 2 3} {
+  set ::channel $channel
+  dict set channel_stages $channel [delay_before [dict get $pin_buffers $channel] channel_delay_$channel \
+    {expr {[mean_clock_arrival clk_core ss] - $partition_insertion - [partition_arrival $channel ss]}}]
+}
+set cfg_stages [delay_before $cfg_root cfg_delay \
+  {expr {[mean_clock_arrival clk_core ss] - [mean_clock_arrival clk_cfg ss]}} A $cfg_delay_master]
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock taps
+# Each SRAM gets a buffer of its own beside its clock pin, fed from a net of the ungated
+# tree that arrives sram_early ps ahead of the mean register arrival at SS less about 30 ps
+# for the buffer and its wire, at 0.3 ps/um for the distance. One more pass corrects each
+# choice by the arrival that the SRAM then sees.
+
+proc nearest_tap {candidates pin_x pin_y target} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    set cost [expr {abs($arrival - $target) + 0.3 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $distance]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+proc sram_early_ps {iterm corner} {
+  set pin [get_pins [$iterm getName]]
+  return [expr {[mean_clock_arrival clk_core $corner] - [arrival_ps $pin $corner]}]
+}
+
+set target [expr {[mean_clock_arrival clk_core ss] - $sram_early - 30}]
+# A delay stage is a small buffer, and one that also drives an SRAM's tap buffer across the
+# block broke the 85 ps clock slew limit (91.2 ps at SS in T12), so its nets are not taps.
+set candidates {}
+foreach net [ungated_tree_nets $trunk] {
+  set driver [$net getFirstOutput]
+  if {[[$driver getInst] getMaster] in [list $delay_master $cfg_delay_master]
+      || [string match input_clock_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss]]
+}
+set taps {}
+foreach entry $sram_clocks {
+  lassign $entry inst iterm
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_tap $candidates $pin_x $pin_y $target] net arrival distance
+  regsub -all {[^A-Za-z0-9]+} [string map {.u_macro ""} [$inst getName]] _ base
+  set buffer [odb::dbInst_create $block $tap_master sram_clock_buffer_$base]
+  set branch [odb::dbNet_create $block sram_clock_$base]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend taps [list $inst $iterm $buffer $pin_x $pin_y $arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach tap $taps {
+  lassign $tap inst iterm buffer pin_x pin_y arrival
+  set error [expr {[sram_early_ps $iterm ss] - $sram_early}]
+  if {abs($error) > 5} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex [nearest_tap $candidates $pin_x $pin_y [expr {$arrival + $error}]] 0]
+  }
+}
+estimate_parasitics -placement
+
+
+# Input pin register groups, again
+# The taps load their feed nets, the long feed wires get repeaters after each group is
+# measured, and the gated branches' rounds, the balance and the SRAM taps move the mean
+# after them (in the first try of the taps, made after the gated branches, the groups
+# ended from 54 ps before to 42 ps after the mean at SS). Up to four rounds therefore
+# measure every group again: an early group gets more stages, and a late one loses
+# stages from the end of its chain. Neither changes the load on a feed net.
 set input_tolerance [expr {[info exists ::env(INPUT_PORT_TOLERANCE)] ? $::env(INPUT_PORT_TOLERANCE) : 10}]
 # One RVT delay stage at SS, as the first try's chains measured it
 set input_stage 31.0
@@ -1112,7 +1075,7 @@ foreach line $input_rounds {
   lappend port_report "  $line"
 }
 lappend port_report [format "clk_core inputs: %d of %d ungated input pin registers moved to %d taps with at least %.0f ps of stages at SS, aimed %.0f ps after the mean; %d gated ones left on their gates" \
-  [dict size $input_tapped] [llength $inputs] $index $input_port_lead $input_port_late $gated_inputs]
+  [dict size $input_tapped] [llength $inputs] $input_tap_index $input_port_lead $input_port_late $gated_inputs]
 foreach corner {ss ff} {
   if {[llength [dict get $input_offsets $corner]]} {
     lappend port_report [format "  input taps at %s: groups from %.1f to %.1f ps off the mean" $corner \
@@ -1120,6 +1083,7 @@ foreach corner {ss ff} {
   }
 }
 
+# The other port registers, as described under Port register taps above
 foreach {clock trunk_net ports} [list clk_core $trunk {s_axis_in* m_axis_out* scan_out*} \
     clk_cfg $cfg_trunk {s_axil_*}] {
   set tree_nets [ungated_tree_nets $trunk_net]
@@ -1173,6 +1137,9 @@ foreach {clock trunk_net ports} [list clk_core $trunk {s_axis_in* m_axis_out* sc
   set candidates {}
   foreach net $tree_nets {
     set driver [$net getFirstOutput]
+    if {[string match input_clock_* [[$driver getInst] getName]]} {
+      continue
+    }
     lassign [$driver getAvgXY] found x y
     lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss $clock]]
   }
@@ -1201,8 +1168,6 @@ foreach corner {ss ff} {
   puts $balance_report [format "Mean register arrival %s: clk_core %.1f ps, clk_cfg %.1f ps" $corner \
     [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_cfg $corner]]
 }
-puts $balance_report [format "Clock gates with a long output wire: %d to x2, %d to x3" \
-  [dict get $gate_sizes x2] [dict get $gate_sizes x3]]
 puts $balance_report [format "Gated branches: %d gates, %d delay stages, %d late gates fed from an earlier net" \
   [llength $gates] $gate_stages $gate_moves]
 foreach line $gate_report {
@@ -1290,6 +1255,58 @@ file delete $report
 append_line $report $hold_result
 report_corner_timing $report "after the tree, placement parasitics"
 report_clock_tree $report
+
+# Clock gates with a long output wire
+# The builder puts each gated branch's first buffer among the branch's registers and leaves
+# the gate beside its enable logic, and repair_clock_nets buffers only a wire longer than
+# its limit. In T14 an ICGx1 drove its branch's first buffer 26 um away, and the routed
+# clock slew there was 89.9 ps at SS, over the 85 ps limit. A gate whose farthest load is
+# more than gate_reach_x2 um away takes the x2 size of its flavour, and more than
+# gate_reach_x3 um the x3 size. This comes after the repairs: checked right after the
+# builder, the same gate's wire was under 12 um, and the legalization of the repairs'
+# buffers, which moves cells by up to 10 um, left it 25.6 um long. The root gates are
+# left as they are: each drives a buffer placed beside it.
+set gate_reach_x2 [expr {[info exists ::env(CTS_GATE_REACH_X2)] ? $::env(CTS_GATE_REACH_X2) : 12}]
+set gate_reach_x3 [expr {[info exists ::env(CTS_GATE_REACH_X3)] ? $::env(CTS_GATE_REACH_X3) : 24}]
+set gate_sizes [dict create x2 0 x3 0]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_(ASAP7_75t_(R|L|SL))$} $master_name -> suffix] || [dict exists $root_gates_by_name [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] found gate_x gate_y
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+  }
+  if {$reach > $gate_reach_x3} {
+    set size x3
+  } elseif {$reach > $gate_reach_x2} {
+    set size x2
+  } else {
+    continue
+  }
+  set new_master [[ord::get_db] findMaster ICG${size}_$suffix]
+  if {$new_master eq "NULL"} {
+    error "no master ICG${size}_$suffix"
+  }
+  $inst swapMaster $new_master
+  dict incr gate_sizes $size
+}
+detailed_placement
+set handle [open $reports/5_clock_balance.rpt a]
+puts $handle [format "Clock gates with a long output wire: %d to x2, %d to x3" [dict get $gate_sizes x2] [dict get $gate_sizes x3]]
+close $handle
+
 
 # Tree buffers whose loads have all moved to port taps are removed, with the buffers
 # that fed only them. This comes last, because the parasitics estimate fails on a
