@@ -601,6 +601,73 @@ proc tap_group {name clock members candidates center_x center_y {early 0} {lead 
 set port_report {}
 set port_tap_count 0
 
+# Groups of nearby registers, in rows of the west to east order: up to port_group_size
+# registers within port_group_reach of each group's running centre. entries holds
+# {instance x y}; each group is {members center_x center_y}.
+proc nearby_groups {entries} {
+  set groups {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $entries]] {
+    lassign $entry inst x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] members center_x center_y
+      if {[llength $members] < $::port_group_size && abs($x - $center_x) + abs($y - $center_y) < $::port_group_reach} {
+        lappend members $inst
+        set count [llength $members]
+        set center_x [expr {($center_x * ($count - 1) + $x) / $count}]
+        set center_y [expr {($center_y * ($count - 1) + $y) / $count}]
+        lset groups $index [list $members $center_x $center_y]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $inst] $x $y]
+    }
+  }
+  return $groups
+}
+
+# Candidate tap nets with their driver's place and arrival at SS: {net x y arrival}. The
+# input pin registers' taps are no candidates.
+proc tap_candidates {nets clock} {
+  set candidates {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {[string match input_clock_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss $clock]]
+  }
+  return $candidates
+}
+
+# Port registers of a clock more than tolerance ps from its mean arrival at SS, less
+# those named in skip: {{instance x y} ...} for those on the ungated tree (tree_names),
+# and the count of the others, which sit behind clock gates
+proc ungated_port_registers {ports clock tree_names tolerance skip} {
+  set mean [mean_clock_arrival $clock ss]
+  set found {}
+  set gated 0
+  foreach inst [port_registers $ports] {
+    set arrival [register_arrival $inst ss $clock]
+    if {$arrival eq "" || [dict exists $skip [$inst getName]]} {
+      continue
+    }
+    if {abs($arrival - $mean) <= $tolerance} {
+      continue
+    }
+    if {![dict exists $tree_names [[[$inst findITerm CLK] getNet] getName]]} {
+      incr gated
+      continue
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] found_xy x y
+    lappend found [list $inst $x $y]
+  }
+  return [list $found $gated]
+}
+
 # Input pin registers
 # The links' input ports are timed against a reference register at the mean clock
 # arrival, with no clock path shared beyond the root. In T14 the 5% OCV derate on about
@@ -623,45 +690,9 @@ set tree_names [dict create]
 foreach net $tree_nets {
   dict set tree_names [$net getName] 1
 }
-set inputs {}
-set gated_inputs 0
-foreach inst [port_registers $input_ports] {
-  if {[register_arrival $inst ss clk_core] eq ""} {
-    continue
-  }
-  if {![dict exists $tree_names [[[$inst findITerm CLK] getNet] getName]]} {
-    incr gated_inputs
-    continue
-  }
-  lassign [[$inst findITerm CLK] getAvgXY] found x y
-  lappend inputs [list $inst $x $y]
-}
-set groups {}
-foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $inputs]] {
-  lassign $entry inst x y
-  set placed 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [lindex $groups $index] members center_x center_y
-    if {[llength $members] < $port_group_size && abs($x - $center_x) + abs($y - $center_y) < $port_group_reach} {
-      lappend members $inst
-      set count [llength $members]
-      set center_x [expr {($center_x * ($count - 1) + $x) / $count}]
-      set center_y [expr {($center_y * ($count - 1) + $y) / $count}]
-      lset groups $index [list $members $center_x $center_y]
-      set placed 1
-      break
-    }
-  }
-  if {!$placed} {
-    lappend groups [list [list $inst] $x $y]
-  }
-}
-set candidates {}
-foreach net $tree_nets {
-  set driver [$net getFirstOutput]
-  lassign [$driver getAvgXY] found x y
-  lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss]]
-}
+lassign [ungated_port_registers $input_ports clk_core $tree_names -1 [dict create]] inputs gated_inputs
+set groups [nearby_groups $inputs]
+set candidates [tap_candidates $tree_nets clk_core]
 set index 0
 set input_groups {}
 foreach group $groups {
@@ -1091,58 +1122,11 @@ foreach {clock trunk_net ports} [list clk_core $trunk {s_axis_in* m_axis_out* sc
   foreach net $tree_nets {
     dict set tree_names [$net getName] 1
   }
-  set mean [mean_clock_arrival $clock ss]
-  set movable {}
-  set gated 0
-  foreach inst [port_registers $ports] {
-    set arrival [register_arrival $inst ss $clock]
-    if {$arrival eq "" || [dict exists $input_tapped [$inst getName]]} {
-      continue
-    }
-    set offset [expr {$arrival - $mean}]
-    if {abs($offset) <= $port_tolerance} {
-      continue
-    }
-    if {![dict exists $tree_names [[[$inst findITerm CLK] getNet] getName]]} {
-      incr gated
-      continue
-    }
-    lassign [[$inst findITerm CLK] getAvgXY] found x y
-    lappend movable [list $inst $x $y]
-  }
+  lassign [ungated_port_registers $ports $clock $tree_names $port_tolerance $input_tapped] movable gated
 
-  # Groups of nearby registers, in rows of the west to east order
-  set groups {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $movable]] {
-    lassign $entry inst x y
-    set placed 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] members center_x center_y
-      if {[llength $members] < $port_group_size && abs($x - $center_x) + abs($y - $center_y) < $port_group_reach} {
-        lappend members $inst
-        set count [llength $members]
-        set center_x [expr {($center_x * ($count - 1) + $x) / $count}]
-        set center_y [expr {($center_y * ($count - 1) + $y) / $count}]
-        lset groups $index [list $members $center_x $center_y]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend groups [list [list $inst] $x $y]
-    }
-  }
+  set groups [nearby_groups $movable]
 
-  # Candidate tap nets with their arrival
-  set candidates {}
-  foreach net $tree_nets {
-    set driver [$net getFirstOutput]
-    if {[string match input_clock_* [[$driver getInst] getName]]} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    lappend candidates [list $net $x $y [arrival_ps [get_pins [$driver getName]] ss $clock]]
-  }
+  set candidates [tap_candidates $tree_nets $clock]
 
   set index 0
   foreach group $groups {

@@ -37,6 +37,7 @@ T12    061dbf4    hank_pdc      ECO, GDS        -32.0      -32.0         -50.2  
 T13    c6858e4    hank_pdc      ECO, GDS        -163.9     -812.5        -20.8   0         0      25,945           ``top_route.rst``
 R10    164697c    hank_channel  ECO, GDS        +3.1       0             +2.9    0         0      27,555, 54.8%    ``channel_route.rst``
 T14    391b94f    hank_pdc      ECO, GDS        -6.4       -24.6         -30.7   0         0      25,945           ``top_route.rst``
+T16    24b3b8d    hank_pdc      ECO, GDS        -8.7       -8.7          -35.6   0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -46,7 +47,7 @@ partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
 ``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R10
-and T14, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+and T16, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
@@ -79,6 +80,10 @@ R10 is the partition built with that flow, and its figures are sign-off's (``SIG
 PASS``). It is the partition of record from then on; the top's runs up to T13 placed R9.
 T14 ran on the flow of 391b94f from the top's floorplan, on R10's views; its figures are
 sign-off's, from a whole run (``top_route.rst``).
+T16 ran on the flow of 24b3b8d from T14's placement, on R10's views; its figures are
+sign-off's, from a whole run. T15, the first try of the input pin register taps (the
+flow of 48ea727), was stopped in its route for T16 and has no row (``top_route.rst``,
+Run T16).
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
 drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9

@@ -541,3 +541,112 @@ clock slew fails at SS (89.9 ps on the net of clock gate ``_35237_``, 70.6 ps at
 and flat timing fails (setup -17.5 ps at SS, hold -41.5 ps at FF in func and -21.9 ps in
 shift, on the links' input pin registers). The 17 unread AXI4-Lite inputs are now the
 only drivers without parasitics.
+
+Run T16: the input pin registers on RVT taps
+--------------------------------------------
+
+T16 builds the top from T14's placement with the clock tree of 24b3b8d, on partition R10.
+T14 missed hold at FF on 328 endpoints, nearly all input pin registers of the links, and
+its record put the cause at the OCV derate on clock paths that share only the root. A
+hold buffer is about 2.2 times slower at SS than at FF (``BUFx2`` in RVT: 26.5 ps at SS,
+12.0 ps at FF; LVT 19.8 and 10.0; SLVT 16.1 and 8.9, each driving 0.6 fF from a 15 ps
+slope, in a short OpenSTA session on the kit's Liberty files), so with T14's window (at
+most about 162 ps of input path at SS for setup, at least about 87 ps at FF for hold)
+no chain of any flavour fitted. The clock tree can move the window instead: an RVT
+delay stage is about 2.2 times slower at SS than at FF and the LVT tree about 1.6
+times, so a register clocked through RVT stages in place of part of the tree arrives at
+the same time at SS and earlier at FF.
+
+The tree. The input pin registers of ``clk_core`` go to 19 taps, in groups of up to 16,
+each with at least 180 ps of RVT ``BUFx4`` stages at SS and aimed 10 ps after the mean
+(``flow/README.rst``, Clock tree at the top). A first tree (T15, commit 48ea727) made
+the taps after the gated branches' rounds: the taps loaded the tree, and the groups
+ended from 54 ps before to 42 ps after the mean at SS and a gated branch with port
+registers 52 ps late, over sign-off's 44.4 ps; its route was stopped for T16. T16 makes
+the taps first and corrects them after the rounds. ``reports/5_clock_balance.rpt``::
+
+    Gated branches at ss after all taps: from -20.9 to 33.9 ps off the mean
+      round 1: 17 groups more than 10 ps off the aim, worst 69.8 ps
+      round 4: 1 groups more than 10 ps off the aim, worst 19.5 ps
+      input taps at ss: groups from -2.3 to 14.7 ps off the mean
+      input taps at ff: groups from -21.1 to -0.3 ps off the mean
+    Port registers of clk_core at ss: 337, from -2.2 to 15.2 ps off the mean
+    Port registers of clk_core at ff: 337, from -21.3 to 21.7 ps off the mean
+    Clock gates with a long output wire: 1 to x2, 1 to x3
+
+The gated branches' rounds converged better than on T14 (worst 27.3 ps off the mean in
+the last round, T14 57.0 ps); the input pin registers' taps are not branches of those
+rounds, and the cause was not traced further. After the tree, placement parasitics: setup -19.2 ps at SS on one divider
+path whose hold buffers the tree stage's hold repair put on a setup path, hold -0.4 ps
+at FF.
+
+Routing. No overflow at global route (M2 19.0%, M4 18.7%, M6 13.3%). After the route's
+repair setup read +7.3 ps at SS and hold -54.8 ps at FF, both corners loaded. Detailed
+routing ended with no marker. Extracted, both corners loaded: setup -37.9 ps at SS
+(internal paths from ``u_reorder.beat_index_q[0]``), hold -57.0 ps at SS and -47.0 ps
+at FF, the worst at FF now internal paths into the statistics, ``u_config_transfer``
+and the divider rather than input pin registers. The stage took 4,685 s.
+
+The ECO (8,496 s). The swap rounds took setup from -37.9 to +4.2 ps. The clock step split
+no clock net and moved 47 port registers: 45 input pin registers, mostly link 0's, whose
+taps came out 40.0 to 42.8 ps after the mean at SS (4 to 6 ps after it at FF) on the
+routed parasitics, over the step's 40 ps, to leaf nets of the register tree or to other
+input taps 12.6 to 14.6 ps off. So routed, the input groups lie about 30 ps later at SS
+than the tree stage's placement estimate put them, and the RVT stages' effect shows as
+a later SS arrival more than an earlier FF one. The slew repair (25% margin) found 87
+pins over and changed 430 cells. 1,148 endpoints were on the hold lists (1,140 from FF,
+8 more from SS; T14 949); they got 1,847 buffers, and 169 of them fewer than they needed
+(135 none; T14 283 and 215). The guides step gave 8 nets guides. The incremental detailed
+route again stopped twice at the start of its third iteration (DRT-1231 on a scan enable
+net and on ``_23028_``), and the third try ended with one router marker. The wires step
+found no open net. After the route setup read -92.5 ps, and 79 swaps took it to -8.7 ps.
+
+==============================  ============  ============  ==============================
+state, T16                      SS setup      FF hold       note
+==============================  ============  ============  ==============================
+global route, after repair      +7.3 ps       -54.8 ps      both corners loaded
+detailed route, extracted       -37.9 ps      -47.0 ps      0 DRC markers, both corners
+after the swaps, one corner     +4.2 ps       --            42 setup swaps
+after the ECO's route           -92.5 ps      --            1,847 hold buffers, 430 cells
+after the last swaps            -8.7 ps       -35.6 ps      TT hold -18.0 ps, SS -19.3 ps
+==============================  ============  ============  ==============================
+
+What binds. The worst hold endpoints at FF after the ECO (its report, one corner a
+session) are link 0's ``pin_data_q[49]``, ``[50]``, ``[45]``, ``[25]`` and ``[32]``, from
+-35.6 to -31.5 ps: all five are registers that the clock step had moved off their RVT
+tap onto a leaf of the register tree. The setup miss is link 1's ``pin_valid_q``.
+
+Sign-off on T16 (``signoff run signoff/hank_pdc.toml --record``, a whole run, 2,003 s of
+checks) ends::
+
+    OPEN  electrical   9 of 13 items passed
+    OPEN  slack        35 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    FAIL  routing      5 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF FAIL hank_pdc (not signed off): 25 passed; failed: routing; open: mutants, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack: setup -8.7 ps at SS on one endpoint, hold -35.6 ps at FF on 207 endpoints
+(T14: 328), -18.0 ps at TT on 75 (117) and -19.3 ps at SS on 7 (5). At FF, 144 of the
+misses are input pin registers of the links: the 42 that the clock step moved off
+their taps, with the worst, and 102 others at -12.3 ps at worst (T14: -17.7 to -30.7 ps
+by link); 48 are the statistics' internal paths (-26.1 ps), 9 the divider's remainder
+(-8.2 ps). Routing fails on one M6 short between ``net16908`` and partition
+``u_channel2`` at (400.392, 150.288) um, the marker that the ECO route's third try left;
+it is not yet repaired. Electrical: 8 pins over the data slew limit at SS (387.2 ps at
+scan enable pins of channel 3's distribution registers) and 5 at TT, more than T14's 4
+at a 10% margin. Clocks, gate simulation, drc, lvs and IR pass.
+
+The own scripts on T16 with R10's final netlist and database: scan shift, four-state
+reset and cell shares pass (chains of at most 1,067, 4.8% SLVT, 94.6% of flops gated);
+clock slew passes (71.1 ps at SS, 69.0 ps at FF; the tree sized one clock gate to x2 and one to x3);
+flat timing fails (setup -23.3 ps at SS, hold -40.6 ps at FF in func and -24.1 ps in
+shift). 19 drivers are without parasitics in the clock-slew and flat-timing sessions
+(T14: 17, the unread AXI4-Lite inputs); the two more were not identified.
+
+Next. Routed, the taps arrive about 30 ps later at SS than the tree stage's placement
+estimate: the aim at placement should be about 20 ps before the mean, so that they land
+near 10 ps after it, and the clock step should leave the input pin registers' taps
+unless they pass sign-off's 44.4 ps. The M6 short wants its net's wires removed and
+routed again as a scripted stage on the routed database.
