@@ -47,6 +47,7 @@ Open, each listed in `signoff/pending` where sign-off judges it:
 - The top's incremental ECO route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed: three tries each on T13, T14 and T16 (T16's ECO took 8,496 s in all), and T16's third try ended with one router marker.
 - The partition's ECO (`flow/eco.sh`) has no guides or wires step yet: R10's final database has no open net (read from the database), but a partition whose hold chains are cut back could be left with open nets as T13 was.
 - `make signoff` from a clean checkout was started once (on the flow before 164697c) and stopped in the top's tree; it has not run to the end, so sign-off and the own scripts were run one by one on R10 and on T14 and T16. The placement abstract no longer overwrites the routed LEF there (43b7eb6).
+- `flow/cts_top.tcl` was refactored after T16 (d509669: three loops made procedures, one of them checked equal on random data in `tclsh`); the top's tree has not been rebuilt with that text. The power ratios were not run on T16; the power rows are T14's.
 - Mutants at the top: 25 of 30 caught (26 needed). Each of the five survivors was read against the RTL and simulated over all twelve runs with every output port recorded, and none changed a port (`tb/README.rst`, Surviving mutants), so no bench run can catch them.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
