@@ -98,7 +98,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract cts route eco final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios signoff-scripts picture
+.PHONY: all synth floorplan pdn global_place place abstract cts route eco closure final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios signoff-scripts picture
 
 all: place
 
@@ -179,9 +179,23 @@ eco: route
 	$(call run_stage,eco,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) $(PARTITION_VIEW_LIBS),$(STAMPS)/route,$(BUILD)/6_eco.odb,\
 	  env $(ECO_SETTINGS) $(ECO_COMMAND),$(ECO_SETTINGS))
 
-final: eco
-	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/eco,$(BUILD)/final.gds,\
-	  $(OPENROAD) flow/final.tcl)
+# The top's closing round on the ECO's result (flow/closure_top.sh): input pin registers
+# back on their taps, the ECO route's marker nets routed again, slew and hold repaired once
+# more on the routed extraction, with its own incremental route
+ifeq ($(LEVEL),hank_pdc)
+closure: eco
+	$(call run_stage,closure,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/closure_top.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/eco,$(BUILD)/6_closure.odb,\
+	  bash flow/closure_top.sh)
+FINAL_AFTER := closure
+FINAL_INPUT := 6_closure
+else
+FINAL_AFTER := eco
+FINAL_INPUT := 6_eco
+endif
+
+final: $(FINAL_AFTER)
+	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py $(PARTITION_GDS),$(STAMPS)/$(FINAL_AFTER),$(BUILD)/final.gds,\
+	  FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/final.tcl)
 
 # Hand-off views of the routed level, one corner a session
 views: final

@@ -37,12 +37,15 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 1.0}]
 # A cell made slower for hold keeps this much setup slack at SS
 set hold_swap_setup_margin [expr {[info exists ::env(ECO_HOLD_SWAP_SETUP_MARGIN)] ? $::env(ECO_HOLD_SWAP_SETUP_MARGIN) : 15.0}]
-set database $out/6_eco.odb
-set hold_list $out/6_eco_holds.txt
-set hold_slacks $out/6_eco_hold_slacks.txt
+# ECO_NAME names the database and the files of a round: 6_eco for the ECO stage, another
+# name for a later round on its result (flow/closure_top.sh)
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_eco"}]
+set database $out/$eco_name.odb
+set hold_list $out/${eco_name}_holds.txt
+set hold_slacks $out/${eco_name}_hold_slacks.txt
 # A cell made faster for setup keeps this much hold slack at FF
 set hold_swap_margin [expr {[info exists ::env(ECO_SETUP_SWAP_HOLD_MARGIN)] ? $::env(ECO_SETUP_SWAP_HOLD_MARGIN) : 10.0}]
-set report $reports/6_eco.rpt
+set report $reports/$eco_name.rpt
 # Hold buffers: BUFx2 in RVT, about 10 ps each at FF, in chains long enough
 # for the margin and a little more
 set insert_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
@@ -63,7 +66,7 @@ proc load_corner {corner} {
   # Extracted parasitics only: a swap changes no wire. (Estimates taken first make every
   # swap call the global router's callback, which crashed on this database.)
   source $::platform/setRC.tcl
-  read_spef -corner $corner [expr {[file exists $::out/6_eco.spef] ? "$::out/6_eco.spef" : "$::out/6_route.spef"}]
+  read_spef -corner $corner [expr {[file exists $::out/$::eco_name.spef] ? "$::out/$::eco_name.spef" : "$::out/6_route.spef"}]
   read_sdc $::env(SDC_FILE)
 }
 
@@ -140,12 +143,22 @@ proc output_slack {inst side} {
 
 # Registers that a data port reaches through buffers, inverters and at most one other
 # gate (the valid registers take their port through their synchronous reset's gate).
-# Clock, scan enable and test mode ports are left out.
-proc port_registers {} {
+# Clock, scan enable and test mode ports are left out, and ports that match none of
+# patterns.
+proc port_registers {{patterns *}} {
   set block [ord::get_db_block]
   set found [dict create]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk_|scan_en|test_mode)} [$bterm getName]]} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
       continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
@@ -230,6 +243,12 @@ proc clock_domain {net} {
   }
 }
 
+# Whether a clock net is the output of one of the top's input pin register taps
+proc input_tap_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match input_clock_* [[$driver getInst] getName]]}]
+}
+
 # Wires of the nets whose pins changed are removed, and the global router gives them
 # guides. The route step detailed-routes them in a session of its own.
 proc prepare_route {nets} {
@@ -240,8 +259,8 @@ proc prepare_route {nets} {
   }
   global_route -end_incremental
   write_db $::database
-  file delete $::out/6_eco_reroute.txt
-  close [open $::out/6_eco_unrouted w]
+  file delete $::out/${::eco_name}_reroute.txt
+  close [open $::out/${::eco_name}_unrouted w]
 }
 
 proc start_incremental_route {} {
@@ -257,7 +276,7 @@ switch $step {
     set ::clock_tree_built 1
     source $platform/setRC.tcl
     foreach corner {ss ff} {
-      read_spef -corner $corner [expr {[file exists $out/6_eco.spef] ? "$out/6_eco.spef" : "$out/6_route.spef"}]
+      read_spef -corner $corner [expr {[file exists $out/$eco_name.spef] ? "$out/$eco_name.spef" : "$out/6_route.spef"}]
     }
     read_sdc $::env(SDC_FILE)
     sta::worst_slack_cmd max
@@ -395,6 +414,13 @@ switch $step {
       }
       set clock_pin [$inst findITerm CLK]
       set old_net [$clock_pin getNet]
+      # The top's input pin registers sit on taps after the mean at SS and before it at FF
+      # on purpose (flow/cts_top.tcl, Input pin registers). On T16 this step moved 45 of
+      # them, 40 to 43 ps after the mean at SS, onto ordinary leaves, and they then carried
+      # the worst hold misses at FF (-35.6 ps, against -12.3 ps on the taps).
+      if {[input_tap_net $old_net]} {
+        continue
+      }
       set domain [clock_domain $old_net]
       lassign [$clock_pin getAvgXY] found pin_x pin_y
       set best ""
@@ -628,8 +654,8 @@ switch $step {
           incr destroyed
         }
       }
-    } elseif {[file exists $out/6_eco_reroute.txt]} {
-      set handle [open $out/6_eco_reroute.txt]
+    } elseif {[file exists $out/${eco_name}_reroute.txt]} {
+      set handle [open $out/${eco_name}_reroute.txt]
       foreach name [split [string trim [read $handle]] "\n"] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -642,7 +668,7 @@ switch $step {
     append_line $report "route: wires of $destroyed more nets removed"
 
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {$failed} {
       set nets {}
@@ -663,7 +689,7 @@ switch $step {
       if {![llength $nets]} {
         error "detailed route stopped: $message"
       }
-      set handle [open $out/6_eco_reroute.txt a]
+      set handle [open $out/${eco_name}_reroute.txt a]
       foreach name [lsort -unique $nets] {
         puts $handle $name
       }
@@ -671,21 +697,21 @@ switch $step {
       append_line $report "route: stopped on [llength [lsort -unique $nets]] pins without access points ([join [lsort -unique $nets] {, }])"
       exit 3
     }
-    check_antennas -report_file $reports/6_eco_antennas.rpt
+    check_antennas -report_file $reports/${eco_name}_antennas.rpt
     set markers 0
-    if {[file exists $reports/6_eco_drc.rpt]} {
-      set handle [open $reports/6_eco_drc.rpt]
+    if {[file exists $reports/${eco_name}_drc.rpt]} {
+      set handle [open $reports/${eco_name}_drc.rpt]
       set markers [regexp -all -line {^\s*violation type} [read $handle]]
       close $handle
     }
     append_line $report "route: router DRC markers $markers"
     write_db $database
-    file delete $out/6_eco_reroute.txt $out/6_eco_unrouted
+    file delete $out/${eco_name}_reroute.txt $out/${eco_name}_unrouted
 
     read_corner_libraries {ss}
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/6_eco.spef
+    write_spef $out/$eco_name.spef
   }
   report {
     set corner $::env(ECO_CORNER)

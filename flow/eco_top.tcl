@@ -17,6 +17,9 @@
 #             left 12 hold buffers' output nets without a guide, and they stayed open in
 #             the final database (T13); another incremental global route with a load pin
 #             reconnected gave them none either
+#   closure_edits  a later round on the routed result (flow/closure_top.sh): input pin
+#             registers off their taps go back to the nearest tap, and the nets of the
+#             previous route's router markers lose their wires
 #   wires     after the route: no net with two or more pins is left without a wire
 #
 # The procedures and settings of flow/eco.tcl are read by sourcing it with a step name
@@ -74,8 +77,10 @@ proc gcell_above {lines value limit} {
 
 switch $top_step {
   slew {
+    # With scan_en free: under the functional mode's case analysis the repair left the
+    # scan enable nets alone, and sign-off's functional run still judges their slew (T16:
+    # 8 scan enable pins of channel 3's distribution registers at 387 ps)
     load_corner ss
-    read_sdc $::env(FUNC_SDC_FILE)
     # The ECO's sessions only swap flavours and leave the cell list open. Without it the
     # repair strung HB1xp67 delay cells along channel 3's distribution wires (T13, 531 ps
     # of slew and -493 ps of setup after the route).
@@ -194,7 +199,80 @@ switch $top_step {
       }
       append_line $report "guides: every net has a wire or a guide"
       write_db $database
-      close [open $out/6_eco_unrouted w]
+      close [open $out/${eco_name}_unrouted w]
+    }
+  }
+  closure_edits {
+    # A later round on a routed result (flow/closure_top.sh): the ungated input pin
+    # registers of clk_core that are on no input tap go back to the nearest one, and the
+    # nets of the previous route's router markers lose their wires, so that both are
+    # routed again
+    read_db $database
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    start_incremental_route
+    set touched [dict create]
+    set taps {}
+    foreach net [$block getNets] {
+      if {[input_tap_net $net]} {
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        lappend taps [list $net $x $y]
+      }
+    }
+    set moves 0
+    foreach inst [port_registers {s_axis_in* m_axis_out_tready}] {
+      set clock_pin [$inst findITerm CLK]
+      set old_net [$clock_pin getNet]
+      if {$old_net eq "NULL" || [$old_net getSigType] ne "CLOCK" || [input_tap_net $old_net]
+          || [clock_domain $old_net] ne "root"} {
+        continue
+      }
+      lassign [$clock_pin getAvgXY] found pin_x pin_y
+      set best ""
+      foreach tap $taps {
+        lassign $tap net x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net]
+        }
+      }
+      if {$best eq "" || [lindex $best 0] > 60} {
+        append_line $report [format "tap %s: on %s, no input tap within 60 um" [$inst getName] [$old_net getName]]
+        continue
+      }
+      lassign $best distance new_net
+      $clock_pin disconnect
+      $clock_pin connect $new_net
+      dict set touched [$old_net getName] $old_net
+      dict set touched [$new_net getName] $new_net
+      incr moves
+      append_line $report [format "tap %s: from %s to %s (%.1f um)" [$inst getName] [$old_net getName] [$new_net getName] $distance]
+    }
+    append_line $report "closure: $moves input pin registers moved back to input taps"
+
+    # Router markers of the previous route: the nets named in their sources
+    set previous [expr {[info exists ::env(ECO_PREVIOUS)] ? $::env(ECO_PREVIOUS) : "6_eco"}]
+    set markers $reports/${previous}_drc.rpt
+    if {![file exists $markers]} {
+      error "no router marker report $markers"
+    }
+    set handle [open $markers]
+    set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    set rerouted {}
+    foreach source $marker_nets {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        error "router marker net [string range $source 4 end] not found as a signal or clock net"
+      }
+      dict set touched [$net getName] $net
+      lappend rerouted [$net getName]
+    }
+    append_line $report "closure: [llength $rerouted] nets of the previous route's markers to route again[expr {[llength $rerouted] ? " ([join $rerouted {, }])" : ""}]"
+    if {[dict size $touched]} {
+      prepare_route [dict values $touched]
+    } else {
+      global_route -end_incremental
     }
   }
   wires {
@@ -215,6 +293,6 @@ switch $top_step {
     }
   }
   default {
-    error "ECO_TOP_STEP must be slew, holds_ss, guides or wires"
+    error "ECO_TOP_STEP must be slew, holds_ss, guides, closure_edits or wires"
   }
 }

@@ -11,7 +11,8 @@ if {[info exists ::env(FILL_CELLS)]} {
   set fill_cells $::env(FILL_CELLS)
 }
 
-read_db $out/6_eco.odb
+# The top's last round is the closure stage's (flow/closure_top.sh)
+read_db $out/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "6_eco"}].odb
 read_libraries
 
 # Net names
