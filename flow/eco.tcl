@@ -243,10 +243,12 @@ proc clock_domain {net} {
   }
 }
 
-# Whether a clock net is the output of one of the top's input pin register taps
+# Whether a clock net is the output of one of the top's input pin register taps: the tap
+# buffers are input_clock_N, and their delay stages, input_clock_N_delay_K and the like,
+# drive the earlier nets of the chain
 proc input_tap_net {net} {
   set driver [$net getFirstOutput]
-  return [expr {$driver ne "NULL" && [string match input_clock_* [[$driver getInst] getName]]}]
+  return [expr {$driver ne "NULL" && [regexp {^input_clock_[0-9]+$} [[$driver getInst] getName]]}]
 }
 
 # Wires of the nets whose pins changed are removed, and the global router gives them
