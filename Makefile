@@ -261,7 +261,7 @@ clean-level:
 # and the target fails at the end if any did.
 SIGNOFF_LOGS := build/signoff/scripts
 # The views stage extracts the final database. Until it has run, the last routing extraction stands in.
-newest_spef = $$(ls -t build/$(1)/abstract/$(1).spef build/$(1)/6_eco.spef build/$(1)/6_route.spef 2>/dev/null | head -1)
+newest_spef = $$(ls -t build/$(1)/abstract/$(1).spef build/$(1)/6_closure.spef build/$(1)/6_eco.spef build/$(1)/6_route.spef 2>/dev/null | head -1)
 
 define signoff_step
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
