@@ -169,10 +169,10 @@ route: cts
 # so the top runs flow/eco_top.sh: the swaps, then a slew repair on extracted parasitics
 # and hold buffers for the FF and SS hold lists, with one incremental route for both.
 ECO_SETTINGS :=
-ECO_SCRIPTS := flow/eco.tcl flow/eco.sh
+ECO_SCRIPTS := flow/eco.tcl flow/eco.sh flow/eco_top.tcl
 ECO_COMMAND := bash flow/eco.sh
 ifeq ($(LEVEL),hank_pdc)
-ECO_SCRIPTS += flow/eco_top.tcl flow/eco_top.sh
+ECO_SCRIPTS += flow/eco_top.sh
 ECO_COMMAND := bash flow/eco_top.sh
 endif
 eco: route

@@ -52,6 +52,9 @@ echo "== hold buffers" >> "$report"
 ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
 if [ "${ECO_INSERT:-1}" != 0 ] && [ -s "$OUT_DIR/6_eco_holds.txt" ]; then
   ECO_STEP=insert "${openroad_cmd[@]}" flow/eco.tcl
+  # Nets that the incremental global route left without a guide get one, as at the top
+  # (flow/eco_top.tcl), so that the detailed route reaches them
+  ECO_TOP_STEP=guides "${openroad_cmd[@]}" flow/eco_top.tcl
   if [ -e "$OUT_DIR/6_eco_unrouted" ]; then
     route_changes
 
@@ -62,6 +65,9 @@ if [ "${ECO_INSERT:-1}" != 0 ] && [ -s "$OUT_DIR/6_eco_holds.txt" ]; then
     ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
   fi
 fi
+
+# No net is left open (flow/eco_top.tcl)
+ECO_TOP_STEP=wires "${openroad_cmd[@]}" flow/eco_top.tcl
 
 echo "== after the ECO" >> "$report"
 for corner in ss tt ff; do

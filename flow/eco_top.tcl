@@ -1,4 +1,5 @@
-# The top's own ECO steps, run by flow/eco_top.sh between the steps of flow/eco.tcl
+# The top's own ECO steps, run by flow/eco_top.sh between the steps of flow/eco.tcl; the
+# guides and wires steps also serve the partition's ECO (flow/eco.sh)
 #
 # ECO_TOP_STEP:
 #   slew      SS: repair_design on the extracted parasitics of the routed top, which the
