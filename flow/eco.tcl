@@ -97,7 +97,8 @@ proc neighbour_master {master direction} {
 }
 
 # Failing endpoints of one side with the cells of each one's worst path, from the endpoint
-# back, the launching register left out: {endpoint slack_ps {cell ...}}
+# back, the launching register left out, and the cell input pins on it: {endpoint slack_ps
+# {cell ...} {pin ...}}
 # The clock network is left alone: a path from a hardened block lists the block's clock
 # buffers among its cells, and a swap there moves the block's every register.
 proc failing_ends {side margin} {
@@ -110,16 +111,19 @@ proc failing_ends {side margin} {
       continue
     }
     set cells {}
+    set inputs {}
     foreach pin [lrange [[$end path] pins] 1 end-1] {
-      if {[get_property $pin direction] ne "output"} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
         continue
       }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      if {[get_property $pin direction] eq "output"} {
         lappend cells [get_full_name [$pin instance]]
+      } elseif {[get_property $pin direction] eq "input"} {
+        lappend inputs [get_full_name $pin]
       }
     }
-    lappend found [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] $cells]
+    lappend found [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] $cells $inputs]
   }
   return $found
 }
@@ -572,6 +576,15 @@ switch $step {
     # Hold buffers for the endpoints that swaps left failing, in the SS session. The FF
     # slack of the hold list sets a chain's length, and a buffer that leaves the endpoint
     # less than insert_setup_margin of setup slack at SS is taken out again.
+    # With ECO_INSERT_POINT=margin a chain goes before the pin of the hold path, the
+    # endpoint or a cell input on it, with the most setup slack at SS, and a buffer must
+    # leave that pin the margin too. Before the endpoint alone, the top's closure round on
+    # T16 could not place one buffer on 17 statistics and divider endpoints with 20 to
+    # 45 ps of setup slack, since an RVT BUFx2 costs about 25 ps at SS there.
+    set insert_point [expr {[info exists ::env(ECO_INSERT_POINT)] ? $::env(ECO_INSERT_POINT) : "endpoint"}]
+    if {$insert_point ni {endpoint margin}} {
+      error "ECO_INSERT_POINT must be endpoint or margin"
+    }
     load_corner ss
     set handle [open $hold_list]
     set ends [split [string trim [read $handle]] "\n"]
@@ -585,10 +598,21 @@ switch $step {
       if {$end eq ""} {
         continue
       }
-      lassign $end endpoint slack
-      set pin [get_pins $endpoint]
+      lassign $end endpoint slack - inputs
+      set end_pin [get_pins $endpoint]
+      set pin $end_pin
+      if {$insert_point eq "margin"} {
+        set best [setup_slack_at $end_pin]
+        foreach name $inputs {
+          set candidate [get_pins -quiet $name]
+          if {[llength $candidate] == 1 && [setup_slack_at $candidate] > $best} {
+            set best [setup_slack_at $candidate]
+            set pin $candidate
+          }
+        }
+      }
       set needed [expr {max(1, int(ceil(($hold_margin + $insert_margin - $slack) / $insert_stage_ff)))}]
-      set setup_before [setup_slack_at $pin]
+      set setup_before [setup_slack_at $end_pin]
       set db_pin [sta::sta_to_db_pin $pin]
       lassign [$db_pin getAvgXY] found x y
       set dbu [$block getDbUnitsPerMicron]
@@ -600,7 +624,7 @@ switch $step {
         # The new buffer drives the endpoint
         set buffer [[[$db_pin getNet] getFirstOutput] getInst]
         incr count
-        if {[setup_slack_at $pin] < $insert_setup_margin} {
+        if {[setup_slack_at $pin] < $insert_setup_margin || [setup_slack_at $end_pin] < $insert_setup_margin} {
           # remove_buffers strips every buffer when it is given none
           set cells [get_cells -quiet [$buffer getName]]
           if {[llength $cells] != 1} {
@@ -611,8 +635,9 @@ switch $step {
         }
         lappend chain [$buffer getName]
       }
-      append_line $report [format "insert %s (FF hold %.2f ps): %d of %d buffers, SS setup slack %.1f -> %.1f ps" \
-        $endpoint $slack [llength $chain] $needed $setup_before [setup_slack_at $pin]]
+      append_line $report [format "insert %s (FF hold %.2f ps): %d of %d buffers%s, SS setup slack %.1f -> %.1f ps" \
+        $endpoint $slack [llength $chain] $needed \
+        [expr {$pin eq $end_pin ? "" : " at [get_full_name $pin]"}] $setup_before [setup_slack_at $end_pin]]
       lappend inserted {*}$chain
     }
     append_line $report "SS: [llength $inserted] hold buffers inserted"

@@ -20,7 +20,9 @@
 #             reconnected gave them none either
 #   closure_edits  a later round on the routed result (flow/closure_top.sh): input pin
 #             registers off their taps go back to the nearest tap, and the nets of the
-#             previous route's router markers lose their wires
+#             previous route's router markers lose their wires, with a keep-out round
+#             each marker against a hardened block's shapes
+#   keepouts_off  after the route: those keep-outs are taken out again
 #   wires     after the route: no net with two or more pins is left without a wire
 #
 # The procedures and settings of flow/eco.tcl are read by sourcing it with a step name
@@ -145,13 +147,13 @@ switch $top_step {
     close $handle
     set added 0
     foreach end $ends {
-      lassign $end endpoint slack cells
+      lassign $end endpoint slack cells inputs
       set scaled [expr {$slack * $ss_to_ff}]
       if {![dict exists $merged $endpoint]} {
-        dict set merged $endpoint [list $endpoint $scaled $cells]
+        dict set merged $endpoint [list $endpoint $scaled $cells $inputs]
         incr added
       } elseif {$scaled < [lindex [dict get $merged $endpoint] 1]} {
-        dict set merged $endpoint [list $endpoint $scaled $cells]
+        dict set merged $endpoint [list $endpoint $scaled $cells $inputs]
       }
       append_line $report [format "  SS %-47s %8.2f ps" $endpoint $slack]
     }
@@ -250,6 +252,10 @@ switch $top_step {
       append_line $report [format "tap %s: from %s to %s (%.1f um)" [$inst getName] [$old_net getName] [$new_net getName] $distance]
     }
     append_line $report "closure: $moves input pin registers moved back to input taps"
+    file delete $out/${eco_name}_taps_moved
+    if {$moves} {
+      close [open $out/${eco_name}_taps_moved w]
+    }
 
     # Router markers of the previous route: the nets named in their sources
     set previous [expr {[info exists ::env(ECO_PREVIOUS)] ? $::env(ECO_PREVIOUS) : "6_eco"}]
@@ -258,8 +264,9 @@ switch $top_step {
       error "no router marker report $markers"
     }
     set handle [open $markers]
-    set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    set marker_text [read $handle]
     close $handle
+    set marker_nets [lsort -unique [regexp -all -inline {net:\S+} $marker_text]]
     set rerouted {}
     foreach source $marker_nets {
       set net [$block findNet [string range $source 4 end]]
@@ -270,11 +277,75 @@ switch $top_step {
       lappend rerouted [$net getName]
     }
     append_line $report "closure: [llength $rerouted] nets of the previous route's markers to route again[expr {[llength $rerouted] ? " ([join $rerouted {, }])" : ""}]"
+    # A marker against a hardened block's own shapes gets a keep-out on its layer, 1 um
+    # round it, for the route; keepouts_off takes them out again. Routed again without
+    # one, T16's M6 short against partition u_channel2 came back at the same place.
+    set keepouts {}
+    foreach {- srcs x0 y0 x1 y1 layer_name} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker_text] {
+      set blocked 0
+      foreach {- name} [regexp -all -inline {inst:(\S+)} $srcs] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set blocked 1
+        }
+      }
+      if {!$blocked} {
+        continue
+      }
+      set layer [[[ord::get_db] getTech] findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "router marker on unknown layer $layer_name"
+      }
+      set box [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] {expr {int(round($value * $dbu))}}]
+      odb::dbObstruction_create $block $layer {*}$box
+      lappend keepouts [list $layer_name {*}$box]
+    }
+    set handle [open $out/${eco_name}_keepouts.txt w]
+    foreach keepout $keepouts {
+      puts $handle $keepout
+    }
+    close $handle
+    append_line $report "closure: [llength $keepouts] route keep-outs at markers against hardened blocks[expr {[llength $keepouts] ? " ([join $keepouts {; }])" : ""}]"
     if {[dict size $touched]} {
       prepare_route [dict values $touched]
     } else {
       global_route -end_incremental
     }
+  }
+  keepouts_off {
+    # The keep-outs of closure_edits, after the route
+    read_db $database
+    set block [ord::get_db_block]
+    set listed {}
+    if {[file exists $out/${eco_name}_keepouts.txt]} {
+      set handle [open $out/${eco_name}_keepouts.txt]
+      set listed [split [string trim [read $handle]] "\n"]
+      close $handle
+    }
+    set removed 0
+    foreach keepout $listed {
+      if {$keepout eq ""} {
+        continue
+      }
+      lassign $keepout layer_name x0 y0 x1 y1
+      set found 0
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] == $x0 && [$box yMin] == $y0
+            && [$box xMax] == $x1 && [$box yMax] == $y1} {
+          odb::dbObstruction_destroy $obstruction
+          set found 1
+          incr removed
+          break
+        }
+      }
+      if {!$found} {
+        error "route keep-out $keepout not found in the database"
+      }
+    }
+    append_line $report "keep-outs: $removed removed after the route"
+    file delete $out/${eco_name}_keepouts.txt
+    write_db $database
   }
   wires {
     read_db $database
@@ -294,6 +365,6 @@ switch $top_step {
     }
   }
   default {
-    error "ECO_TOP_STEP must be slew, holds_ss, guides, closure_edits or wires"
+    error "ECO_TOP_STEP must be slew, holds_ss, guides, closure_edits, keepouts_off or wires"
   }
 }
