@@ -169,7 +169,7 @@ route: cts
 # so the top runs flow/eco_top.sh: the swaps, then a slew repair on extracted parasitics
 # and hold buffers for the FF and SS hold lists, with one incremental route for both.
 ECO_SETTINGS :=
-ECO_SCRIPTS := flow/eco.tcl flow/eco.sh flow/eco_top.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco.sh flow/eco_route.sh flow/eco_top.tcl
 ECO_COMMAND := bash flow/eco.sh
 ifeq ($(LEVEL),hank_pdc)
 ECO_SCRIPTS += flow/eco_top.sh

@@ -43,24 +43,8 @@ else
   done
 fi
 
-# Detailed route of the nets left without wires. A try that stops on pins without access
-# points (DRT-1231) lists their nets and exits with 3; the next try removes their wires
-# too, as in flow/eco.sh.
-route_changes() {
-  local attempt status
-  for attempt in 1 2 3 4 5; do
-    status=0
-    ECO_STEP=route "${openroad_cmd[@]}" flow/eco.tcl || status=$?
-    if [ "$status" -eq 0 ]; then
-      return 0
-    fi
-    if [ "$status" -ne 3 ]; then
-      return "$status"
-    fi
-  done
-  echo "route: every wire removed after $attempt tries" >> "$report"
-  ECO_STEP=route ECO_ROUTE_ALL=1 "${openroad_cmd[@]}" flow/eco.tcl
-}
+# route_changes: detailed route after an edit, tried again on DRT-1231
+source flow/eco_route.sh
 
 for round in $(seq "$first" "$rounds"); do
   previous=$([ "$round" -eq 1 ] && echo 6_eco || echo "$ECO_NAME")

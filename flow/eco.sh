@@ -12,23 +12,8 @@ rm -f "$report" "$OUT_DIR/6_eco_holds.txt" "$OUT_DIR/6_eco.spef" "$OUT_DIR/6_eco
   "$OUT_DIR/6_eco_unrouted"
 cp "$OUT_DIR/6_route.odb" "$OUT_DIR/6_eco.odb"
 
-# Detailed route after an edit. A try that stops on pins without access points lists
-# their nets and exits with 3; the next try removes their wires too.
-route_changes() {
-  local attempt status
-  for attempt in 1 2 3 4 5; do
-    status=0
-    ECO_STEP=route "${openroad_cmd[@]}" flow/eco.tcl || status=$?
-    if [ "$status" -eq 0 ]; then
-      return 0
-    fi
-    if [ "$status" -ne 3 ]; then
-      return "$status"
-    fi
-  done
-  echo "route: every wire removed after $attempt tries" >> "$report"
-  ECO_STEP=route ECO_ROUTE_ALL=1 "${openroad_cmd[@]}" flow/eco.tcl
-}
+# route_changes: detailed route after an edit, tried again on DRT-1231
+source flow/eco_route.sh
 
 echo "== clock nets and port registers" >> "$report"
 if [ "${ECO_CLOCK:-1}" != 0 ]; then
