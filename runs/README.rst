@@ -38,6 +38,7 @@ T13    c6858e4    hank_pdc      ECO, GDS        -163.9     -812.5        -20.8  
 R10    164697c    hank_channel  ECO, GDS        +3.1       0             +2.9    0         0      27,555, 54.8%    ``channel_route.rst``
 T14    391b94f    hank_pdc      ECO, GDS        -6.4       -24.6         -30.7   0         0      25,945           ``top_route.rst``
 T16    24b3b8d    hank_pdc      ECO, GDS        -8.7       -8.7          -35.6   0         0      25,945           ``top_route.rst``
+T17    d029245    hank_pdc      closure, GDS    +0.1       0             -18.4   0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -47,7 +48,7 @@ partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
 ``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R10
-and T16, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+and T17, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
@@ -84,6 +85,14 @@ T16 ran on the flow of 24b3b8d from T14's placement, on R10's views; its figures
 sign-off's, from a whole run. T15, the first try of the input pin register taps (the
 flow of 48ea727), was stopped in its route for T16 and has no row (``top_route.rst``,
 Run T16).
+T17 is T16's ECO result with the first round of the closure stage (flow of d029245),
+run by hand in a copy of T16's folder with the environment that make exports, and then
+its final and views stages; its figures are sign-off's, from a whole run. The tree
+stage of 3125b6a, run alone from T14's placement, wrote T16's ``5_cts.odb`` byte for
+byte (``top_route.rst``, Runs T17 and T18). ``make signoff`` in a clean clone of 98b8bf1,
+with an empty build folder, rebuilt the partition byte for byte as R10 (``cmp`` of the
+synthesized netlist, the placed, clock-tree, routed and ECO databases, the final netlist
+and GDS, the LEF and the SS and FF Liberty views).
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
 drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9

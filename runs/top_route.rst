@@ -650,3 +650,82 @@ estimate: the aim at placement should be about 20 ps before the mean, so that th
 near 10 ps after it, and the clock step should leave the input pin registers' taps
 unless they pass sign-off's 44.4 ps. The M6 short wants its net's wires removed and
 routed again as a scripted stage on the routed database.
+
+Runs T17 and T18: closing ECO rounds on T16's routed result
+-----------------------------------------------------------
+
+The tree stage first. ``flow/cts_top.tcl`` was refactored after T16 (d509669: three loops
+made procedures). With the flow of 3125b6a, the tree stage alone, run from T14's
+placement on R10's views in a build folder of its own, wrote a ``5_cts.odb`` byte for
+byte equal to T16's (``cmp``), and its ``5_cts.rpt`` and ``5_clock_balance.rpt`` equal
+T16's (``diff``). The refactor changed nothing that the tree stage makes.
+
+The closure stage (``make closure``, ``flow/closure_top.sh``, ``flow/README.rst``) is a
+scripted ECO on the routed database: it takes the ECO's ``6_eco.odb`` and writes
+``6_closure.odb``. T16's ECO result needed it for three things: the 45 input pin
+registers that the ECO's clock step had moved off their RVT taps, the M6 short that the
+ECO route left, and the slew and hold misses that the ECO's route brought.
+
+T17 is the first round (flow of d029245) on a copy of T16's folder, run by hand with the
+environment that make exports, since T16's stamps predate the refactored tree script.
+The round took 9,969 s, most of it in two incremental detailed routes of about 75
+minutes each on eight threads, each of which runs its first iterations over the whole
+top. ``reports/6_closure.rpt``:
+
+- 39 input pin registers of links 0 to 2 went back to the nearest input tap (within
+  16.3 um); the other 6 of the 45 had been moved onto other input taps. ``net16908``
+  lost its wires. Routed again on its own, the short came back at the same place (one
+  marker), which led to the keep-outs of T18.
+- Slew repair, at a 10% margin with ``scan_en`` free: 8 pins over before, 9 cells new or
+  changed.
+- Hold: 241 endpoints under 1 ps at FF (worst -25.8 ps, a statistics scan input), 37 at
+  SS; one setup swap; 237 endpoints on the FF list and 2 more from SS; 140 buffers, while
+  127 endpoints got none because one ``BUFx2`` before the endpoint took setup at SS under
+  the 10 ps margin (17 statistics and divider endpoints with 20 to 45 ps of setup slack
+  among them).
+- The second route ended with no router marker, and the wires step found no open net.
+  After 4 setup swaps: setup +0.1 ps at SS, hold -7.1 ps at SS, -14.7 ps at TT and
+  -18.4 ps at FF (one corner a session).
+
+Sign-off on T17 (``signoff run signoff/hank_pdc.toml --record -j 6``, whole):
+::
+
+    OPEN  electrical   9 of 13 items passed
+    OPEN  slack        36 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row hank_pdc:routing: remove the row
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF FAIL hank_pdc (not signed off): 25 passed; failed: routing; open: mutants, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing now passes: the one failure is the pending row that T16's short had needed,
+which sign-off asks to remove (it is removed since). With the row gone, every failure of
+T17 is on the pending list. Setup passes (+0.1 ps at SS, an input pin register of link
+3). Hold misses by 18.4 ps at FF on 99 endpoints (347.6 ps in all; T16 -35.6 ps on 207),
+14.7 ps at TT on 29 (T16 75) and 7.1 ps at SS on 2 (T16 7), the same in shift. The worst
+are the statistics' and the divider's internal paths that the round could not buffer
+before their endpoints (``held_sum_y_n[40]``, ``par_weight_x[3]``, ``par_weight_y[7]``),
+then input pin registers of the links. Electrical: one pin over the data slew limit,
+``place7292/A`` at 340.8 ps at SS and 323.5 ps at TT; the scan enable pins of channel 3's
+distribution registers pass. Clocks (port registers within 44.4 ps of the mean at every
+corner), gate simulation, drc, lvs and IR pass; mutants are unchanged (25 of 30).
+
+The own scripts on T17 with R10's final netlist and database: scan shift, four-state
+reset, cell shares and clock slew pass; flat timing fails (setup -17.4 ps at SS on 72
+endpoints, input pin registers that sign-off times at +0.1 ps; hold -18.4 ps at FF on
+239, -7.0 ps at SS on 2, -1.0 ps at SS in shift on 1), with 17 drivers without
+parasitics (T16: 19).
+
+T18 is the second round (flow of a4981ae, ``CLOSURE_START=2``) on T17's ``6_closure.odb``.
+It puts each hold chain before the pin of its hold path with the most setup slack at SS
+(``ECO_INSERT_POINT=margin``) and gives a router marker against a hardened block a
+keep-out for the route. Its edits step found no register off its taps and no router
+marker (T17's second route had left none), and its slew repair found the one pin over
+(``place7292/A``, a ``BUFx12f`` in SLVT driven 104 um from a ``BUFx4f``) but changed no
+cell. 123 endpoints were under 1 ps at FF and 2 at SS; 56 buffers went in, most of the
+statistics' and divider's chains before an inner pin (for instance ``held_sum_y_n[40]``
+of statistics 1: two buffers before ``_28714_/A``, setup at SS 25.3 ps before and 25.8 ps
+after), while input pin registers whose path is one chain of buffers have the same setup
+slack at every pin and again got none where one ``BUFx2`` took setup under 10 ps. Its
+incremental route was running when this record was written.

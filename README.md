@@ -4,32 +4,32 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R10 (114.9 x 170.6 um), the partition of record, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. R10 has R9's netlist and flow, with the scan stitching in a fixed order and a round of swaps after the ECO's route. The routed top of run T16 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R10 (114.9 x 170.6 um), the partition of record, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. R10 has R9's netlist and flow, with the scan stitching in a fixed order and a round of swaps after the ECO's route. The routed top of run T17 is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
 
-Figures are from runs R10 (partition, flow of 164697c) and T16 (top, flow of 24b3b8d, on partition R10) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv` holds both) and from the testbench and scripts. Where a row names R9, T12 or T14, the figure is from that earlier run. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R10, as on R9. The top is not: its whole sign-off on T16 ends `SIGNOFF FAIL hank_pdc (not signed off): 25 passed; failed: routing; open: mutants, slack, electrical`, the failure one M6 short that the ECO's last route try left (T14 passed routing). On T16 gate simulation passes, and the top's misses are 8.7 ps of setup on one endpoint and up to 35.6 ps of hold, mostly at the links' input pin registers and the statistics' internal paths (`runs/top_route.rst`, Run T16).
+Figures are from runs R10 (partition, flow of 164697c) and T17 (top: T16's ECO result, flow of 24b3b8d from T14's placement, with the first round of the closure stage of d029245, on partition R10) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv` holds both) and from the testbench and scripts. Where a row names R9, T12, T14 or T16, the figure is from that earlier run. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R10, as on R9. The top is not: its whole sign-off on T17 ends `SIGNOFF FAIL hank_pdc (not signed off): 25 passed; failed: routing; open: mutants, slack, electrical`, where the routing failure is only sign-off's request to remove the pending row that T16's M6 short had needed (routing itself passes, and the row is removed since), so that every remaining failure is on the pending list. On T17 setup passes (+0.1 ps at SS), gate simulation passes, and hold misses by up to 18.4 ps at FF on 99 endpoints, in the statistics' and divider's internal paths and at the links' input pin registers (`runs/top_route.rst`, Runs T17 and T18).
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.1 ps setup at SS, +2.9 ps hold at FF, by sign-off; top: -8.7 ps setup at SS (1 endpoint), -35.6 ps hold at FF (207 endpoints), -18.0 ps at TT and -19.3 ps at SS, by sign-off, mostly at the links' input pin registers and the statistics; flat: -23.3 ps setup at SS and -40.6 ps hold at FF (`scripts/flat_timing.py`) | R10, T16 | met at the partition, open at the top |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.1 ps setup at SS, +2.9 ps hold at FF, by sign-off; top: +0.1 ps setup at SS, -18.4 ps hold at FF (99 endpoints), -14.7 ps at TT (29) and -7.1 ps at SS (2), by sign-off, in the statistics' and divider's internal paths and at the links' input pin registers; flat: -17.4 ps setup at SS and -18.4 ps hold at FF (`scripts/flat_timing.py`) | R10, T17 | met at the partition, open at the top |
 | Partition size, planned 24,000 cells (limit 48,000) | 27,555 cells after synthesis | R9 | 15% over plan, within limit |
 | Top's own size, planned 14,000 cells (ceiling 28,000) | 25,945 cells after synthesis | T12 | under the ceiling, 1.85 times the plan |
 | Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2) | R9 | met |
 | Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T12 | met |
-| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R10, T14; T16 has one M6 short left by its ECO's route (open) | met on T14, open on T16 |
-| Port registers within 5% of the period of the mean clock arrival | partition: 34.6 ps at worst (44.4 allowed); top: passes at every corner | sign-off on R10 and T16 | met |
-| SLVT at most 32% of cells | 4.8% over the flattened block, top 1.6% | `scripts/cell_shares.py` on T16 with R10 | met |
-| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T16 with R10 | met |
-| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T16 with R10 | met |
-| Clock-path slew at most 85 ps | partition 76.4 ps at SS; top 71.1 ps at SS, 69.0 ps at FF (T14: 89.9 ps at SS, where the clock tree now sizes up the clock gate) | `scripts/clock_slew.tcl` on R10 and T16 | met |
-| No control output unknown after reset | none, RTL and the final netlists of T16 with R10 | `scripts/reset_xcheck.py` | met |
+| Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R10, T17 (T16's M6 short routed again by the closure stage) | met |
+| Port registers within 5% of the period of the mean clock arrival | partition: 34.6 ps at worst (44.4 allowed); top: passes at every corner | sign-off on R10 and T17 | met |
+| SLVT at most 32% of cells | 4.8% over the flattened block, top 1.6% | `scripts/cell_shares.py` on T17 with R10 | met |
+| Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T17 with R10 | met |
+| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T17 with R10 | met |
+| Clock-path slew at most 85 ps | partition 76.4 ps at SS; top 71.1 ps at SS, 69.0 ps at FF (T14: 89.9 ps at SS, where the clock tree now sizes up the clock gate) | `scripts/clock_slew.tcl` on R10 and T17 | met |
+| No control output unknown after reset | none, RTL and the final netlists of T17 with R10 | `scripts/reset_xcheck.py` | met |
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` on T14 and R10 | met in gate simulation |
 | Idle standard-cell power at most 15% of full load | 10.9% (68.3 mW full load, 7.5 mW idle) | `scripts/power_ratios.py` on the final netlists of T14 and R10 with their SPEF | met |
 | One channel at most 40% of full load | 39.5% (26.9 mW) | as above | met, with little margin |
-| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R10 and T14 (T16 passes too) | met |
-| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 321,479 markers in 17 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R10 and T14 (T16 passes both too) | met as sign-off draws it |
+| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R10 and T14 (T16 and T17 pass too) | met |
+| DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 321,479 markers in 17 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R10 and T14 (T16 and T17 pass both too) | met as sign-off draws it |
 | Coverage, lines and branches at least 90% | top 99.2% and 97.1%, partition 98.8% and 95.9% | sign-off | met |
 | Mutants caught, 26 of 30 and 14 of 20 | top 25 of 30 and 19 of 20, partition 29 of 30 and 17 of 20 | sign-off | open at the top |
 
@@ -37,17 +37,17 @@ Figures are from runs R10 (partition, flow of 164697c) and T16 (top, flow of 24b
 
 RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None changes what is seen at the ports, and the bench, coverage and gate simulation pass at both levels. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
-Done: the partition, signed off on runs R9 and R10 (R10 on the current partition flow); the top routed to GDS on R10 (T14 and T16) with a whole sign-off run on each; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
+Done: the partition, signed off on runs R9 and R10 (R10 on the current partition flow); the top routed to GDS on R10 (T14, T16 and T17) with a whole sign-off run on each; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Top timing (T16, `runs/top_route.rst`). Setup misses by 8.7 ps at SS on one endpoint (link 1's `pin_valid_q`) and hold by 35.6 ps at FF on 207 endpoints, 18.0 ps at TT on 75 and 19.3 ps at SS on 7. The links' input ports are timed against a reference register at the mean arrival whose clock path shares only the root with theirs, and the 5% OCV derate on about 600 ps of insertion narrows their window from both sides (T14: their clock 84 ps before the reference at SS and 76 ps after it at FF). Since 24b3b8d the clock tree puts the input pin registers on taps with RVT delay stages, which are relatively faster at FF than the LVT tree. On T16 the input pin registers that kept their taps miss hold at FF by at most 12.3 ps (102 endpoints; T14 up to 30.7 ps), but routed the taps came out 40 to 43 ps after the mean at SS (the tree stage aimed at 10 ps on placement parasitics), the ECO's clock step moved 45 of them, over its 40 ps limit, onto ordinary leaves, and those include the worst misses (-35.6 ps). The statistics' internal paths miss by up to 26.1 ps on 48 endpoints. Next: aim the taps lower at placement so that they land near 10 ps routed, and let the clock step leave them. Flat timing across the hierarchy shows the same registers (-23.3 ps setup, -40.6 ps hold).
-- Top slew. 8 pins over the 320 ps data slew limit at SS (387.2 ps, scan enable pins of channel 3's distribution registers) and 5 at TT (332.7 ps); the ECO's slew repair at a 25% margin (T14: 10%, 4 pins at 346.4 ps) runs before its hold buffers and route, which lengthened these nets again.
-- The top's gated-branch balance converged better on T16 (worst 27.3 ps off the mean in its last round, branches from -20.9 to 33.9 ps at SS; T14 56.8 ps), but its last rounds still leave three late gates.
-- The top's incremental ECO route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed: three tries each on T13, T14 and T16 (T16's ECO took 8,496 s in all), and T16's third try ended with one router marker.
-- The partition's ECO (`flow/eco.sh`) has no guides or wires step yet: R10's final database has no open net (read from the database), but a partition whose hold chains are cut back could be left with open nets as T13 was.
-- `make signoff` from a clean checkout was started once (on the flow before 164697c) and stopped in the top's tree; it has not run to the end, so sign-off and the own scripts were run one by one on R10 and on T14 and T16. The placement abstract no longer overwrites the routed LEF there (43b7eb6).
-- `flow/cts_top.tcl` was refactored after T16 (d509669: three loops made procedures, one of them checked equal on random data in `tclsh`); the top's tree has not been rebuilt with that text. The power ratios were not run on T16; the power rows are T14's.
+- Top timing (T17, `runs/top_route.rst`). Setup passes; hold misses by 18.4 ps at FF on 99 endpoints, 14.7 ps at TT on 29 and 7.1 ps at SS on 2. The worst are the statistics' and divider's internal paths whose endpoints have 20 to 45 ps of setup slack, so that the closure stage's first round could not place one `BUFx2` before them (about 25 ps at SS), then input pin registers of the links within a few ps. The links' input ports are timed against a reference register at the mean arrival whose clock path shares only the root with theirs, and the 5% OCV derate on about 600 ps of insertion narrows their window from both sides; the clock tree puts the input pin registers on taps with RVT delay stages, which are relatively faster at FF. The closure stage's second round (T18) puts each hold chain before the pin of its path with the most setup slack; its result is in `runs/top_route.rst`. Flat timing across the hierarchy shows the same registers (-17.4 ps setup at SS on input pin registers that sign-off times at +0.1 ps, -18.4 ps hold at FF).
+- Top slew. One pin over the 320 ps data slew limit, `place7292/A` at 340.8 ps at SS and 323.5 ps at TT (T17). The closure stage's slew repair runs with `scan_en` free, which mended T16's scan enable pins; under the functional case analysis the ECO's repair had left them.
+- The top's gated-branch balance leaves three gates late in its last rounds (worst 27.3 ps off the mean at SS on T16's tree).
+- The top's incremental detailed routes run their first iterations over the whole top: about 75 minutes each on eight threads in the closure stage (T17's first round took 9,969 s with two of them), and the ECO's route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed (three tries each on T13, T14 and T16).
+- The partition's ECO (`flow/eco.sh`) now runs the guides and open-net steps of the top's ECO (372c8cb). R10 was built before that, and its final database has no open net (read from the database); a rerun of R10's ECO with the new steps was stopped for lack of memory and has not been repeated.
+- `make signoff` from a clean checkout has not run to the end: its runs take longer than one working session (the partition about 1.8 hours, the top's ECO and closure stages alone about 5 hours). One was started on 98b8bf1 in a clean clone with an empty build folder: its partition build passed (10,647 s, on a busy machine), and its synthesized netlist, placed, clock-tree, routed and ECO databases, final netlist and GDS, LEF and SS and FF Liberty views are byte for byte those of R10 (`cmp`); the top's build was still running when this was written. Sign-off and the own scripts were run one by one on R10 and on T14, T16 and T17.
+- T17 was run by hand (the closure script with the environment that make exports) in a copy of T16's folder, because T16's stamps predate the refactored tree script; the tree stage of the current script, run alone from T14's placement, wrote T16's `5_cts.odb` byte for byte.
 - Mutants at the top: 25 of 30 caught (26 needed). Each of the five survivors was read against the RTL and simulated over all twelve runs with every output port recorded, and none changed a port (`tb/README.rst`, Surviving mutants), so no bench run can catch them.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
@@ -64,7 +64,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 | `make place LEVEL=hank_channel` | the partition from RTL to detailed placement |
 | `make place LEVEL=hank_pdc` | the top, after the partition's placement and abstract |
 | `make views LEVEL=hank_channel` | the partition's clock tree, routing, fill, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make views LEVEL=hank_pdc` | the same for the top, on the partition's views |
+| `make views LEVEL=hank_pdc` | the same for the top, on the partition's views, with the closure stage's ECO rounds after the ECO |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each, then the project's own checks (flat timing, scan shift, four-state reset, cell shares, clock slew, power ratios) |
 | `make signoff-scripts LEVEL=...` | the project's own checks on the latest stage of one level |
 | `python3 model/make_cases.py` | writes the vector sets in `tests/cases/` |
