@@ -39,6 +39,7 @@ R10    164697c    hank_channel  ECO, GDS        +3.1       0             +2.9   
 T14    391b94f    hank_pdc      ECO, GDS        -6.4       -24.6         -30.7   0         0      25,945           ``top_route.rst``
 T16    24b3b8d    hank_pdc      ECO, GDS        -8.7       -8.7          -35.6   0         0      25,945           ``top_route.rst``
 T17    d029245    hank_pdc      closure, GDS    +0.1       0             -18.4   0         0      25,945           ``top_route.rst``
+T18    a4981ae    hank_pdc      closure, GDS    -6.2       -36.2         -7.2    0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -48,7 +49,7 @@ partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
 ``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R10
-and T17, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+and T18, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
@@ -89,7 +90,10 @@ T17 is T16's ECO result with the first round of the closure stage (flow of d0292
 run by hand in a copy of T16's folder with the environment that make exports, and then
 its final and views stages; its figures are sign-off's, from a whole run. The tree
 stage of 3125b6a, run alone from T14's placement, wrote T16's ``5_cts.odb`` byte for
-byte (``top_route.rst``, Runs T17 and T18). ``make signoff`` in a clean clone of 98b8bf1,
+byte (``top_route.rst``, Runs T17 and T18). T18 is T17's closure database with the
+second round of the closure stage of a4981ae (``CLOSURE_START=2``), its final and views
+stages then run the same way; its figures are sign-off's, from a whole run
+(``SIGNOFF OPEN``). ``make signoff`` in a clean clone of 98b8bf1,
 with an empty build folder, rebuilt the partition byte for byte as R10 (``cmp`` of the
 synthesized netlist, the placed, clock-tree, routed and ECO databases, the final netlist
 and GDS, the LEF and the SS and FF Liberty views).
