@@ -97,8 +97,9 @@ stages then run the same way; its figures are sign-off's, from a whole run
 with an empty build folder, rebuilt the partition byte for byte as R10 (``cmp`` of the
 synthesized netlist, the placed, clock-tree, routed and ECO databases, the final netlist
 and GDS, the LEF and the SS and FF Liberty views), and then the top's synthesized netlist,
-floorplan, grid, placed and clock-tree databases byte for byte as T14's and T16's; its
-route was running when this was written.
+floorplan, grid, placed, clock-tree and routed databases byte for byte as T14's and
+T16's (the routed SPEF differs only in its date line); its ECO was running when this was
+written.
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
 drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9

@@ -46,7 +46,7 @@ Open, each listed in `signoff/pending` where sign-off judges it:
 - The top's gated-branch balance leaves three gates late in its last rounds (worst 27.3 ps off the mean at SS on T16's tree).
 - The top's incremental detailed routes run their first iterations over the whole top: about 75 minutes each on eight threads in the closure stage (T17's first round took 9,969 s with two of them), and the ECO's route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed (three tries each on T13, T14 and T16).
 - The partition's ECO (`flow/eco.sh`) now runs the guides and open-net steps of the top's ECO (372c8cb). R10 was built before that, and its final database has no open net (read from the database); a rerun of R10's ECO with the new steps was stopped for lack of memory and has not been repeated.
-- `make signoff` from a clean checkout has not run to the end: its runs take longer than one working session (the partition about 1.8 hours, the top's ECO and closure stages alone about 5 hours). One was started on 98b8bf1 in a clean clone with an empty build folder: its partition build passed (10,647 s, on a busy machine), and its synthesized netlist, placed, clock-tree, routed and ECO databases, final netlist and GDS, LEF and SS and FF Liberty views are byte for byte those of R10 (`cmp`), and the top's synthesized netlist, floorplan, grid, placed and clock-tree databases byte for byte those of T14 and T16 (`cmp`); its route was running when this was written. Sign-off and the own scripts were run one by one on R10 and on T14, T16, T17 and T18.
+- `make signoff` from a clean checkout has not run to the end: its runs take longer than one working session (the partition about 1.8 hours, the top's ECO and closure stages alone about 5 hours). One was started on 98b8bf1 in a clean clone with an empty build folder: its partition build passed (10,647 s, on a busy machine), and its synthesized netlist, placed, clock-tree, routed and ECO databases, final netlist and GDS, LEF and SS and FF Liberty views are byte for byte those of R10 (`cmp`), and the top's synthesized netlist, floorplan, grid, placed, clock-tree and routed databases byte for byte those of T14 and T16 (`cmp`; the routed SPEF differs only in its date line); its ECO was running when this was written, and the stop of the session ends it. Sign-off and the own scripts were run one by one on R10 and on T14, T16, T17 and T18.
 - T17 and T18 were run by hand (the closure script, then the final and views stages, with the environment that make exports) in copies of T16's folder, because T16's stamps predate the refactored tree script; the tree stage of the current script, run alone from T14's placement, wrote T16's `5_cts.odb` byte for byte. T17 ran the closure script of d029245 (one round, chains before the endpoint) and T18 the second round of a4981ae, so no run has yet made both rounds with one script.
 - Mutants at the top: 25 of 30 caught (26 needed). Each of the five survivors was read against the RTL and simulated over all twelve runs with every output port recorded, and none changed a port (`tb/README.rst`, Surviving mutants), so no bench run can catch them.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
