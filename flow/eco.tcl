@@ -43,14 +43,26 @@ set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_eco"}]
 set database $out/$eco_name.odb
 set hold_list $out/${eco_name}_holds.txt
 set hold_slacks $out/${eco_name}_hold_slacks.txt
-# A cell made faster for setup keeps this much hold slack at FF
+# A cell made faster for setup keeps this much hold slack at FF. With ECO_SWAP_FF_RATIO set,
+# the hold that a swap costs at FF is taken as that ratio of what it gains at SS, and the
+# endpoint register may be swapped too. The ratio was measured on the top's input pin
+# paths (T18): a BUFx2 from R to SL gained 13.1 ps at SS and cost 3.4 ps at FF, and the
+# register from R to SL gained 9.0 ps and cost 0.1 ps.
 set hold_swap_margin [expr {[info exists ::env(ECO_SETUP_SWAP_HOLD_MARGIN)] ? $::env(ECO_SETUP_SWAP_HOLD_MARGIN) : 10.0}]
+set swap_ff_ratio [expr {[info exists ::env(ECO_SWAP_FF_RATIO)] ? $::env(ECO_SWAP_FF_RATIO) : ""}]
 set report $reports/$eco_name.rpt
 # Hold buffers: BUFx2 in RVT, about 10 ps each at FF, in chains long enough
 # for the margin and a little more
 set insert_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
 set insert_stage_ff 10.0
-set insert_margin 3.0
+set insert_margin [expr {[info exists ::env(ECO_INSERT_MARGIN)] ? $::env(ECO_INSERT_MARGIN) : 3.0}]
+# With ECO_HOLD_FLAVOURS=1 each chain is the mix of BUFx2 flavours that covers its miss at
+# FF for the least delay at SS. Delays of one BUFx2 on the top's input pin paths (T16),
+# FF and SS, with the FF figure taken about 7% low:
+#   R 12.0 and 26.5 ps, L 10.0 and 19.8 ps, SL 8.9 and 16.1 ps
+# SL buys the most hold for the setup that it takes, so short misses get SL stages.
+set insert_flavours [expr {[info exists ::env(ECO_HOLD_FLAVOURS)] && $::env(ECO_HOLD_FLAVOURS)}]
+set flavour_delays {BUFx2_ASAP7_75t_R {11.2 26.5} BUFx2_ASAP7_75t_L {9.3 19.8} BUFx2_ASAP7_75t_SL {8.3 16.1}}
 set insert_setup_margin [expr {[info exists ::env(ECO_INSERT_SETUP_MARGIN)] ? $::env(ECO_INSERT_SETUP_MARGIN) : 10.0}]
 # Clock nets with a sink slew over this at SS get a second driver. The tree is built to
 # 85 ps at SS.
@@ -132,6 +144,34 @@ proc failing_ends {side margin} {
 proc setup_slack_at {pin} {
   set slack [get_property $pin slack_max]
   return [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
+# The BUFx2 flavours of a hold chain that give at least needed ps at FF for the least delay
+# at SS, up to six stages; the longest chain of SL stages where none covers it
+proc hold_chain {needed} {
+  set best {}
+  set best_cost 1e30
+  lassign [dict get $::flavour_delays BUFx2_ASAP7_75t_R] r_ff r_ss
+  lassign [dict get $::flavour_delays BUFx2_ASAP7_75t_L] l_ff l_ss
+  lassign [dict get $::flavour_delays BUFx2_ASAP7_75t_SL] sl_ff sl_ss
+  for {set r 0} {$r <= 6} {incr r} {
+    for {set l 0} {$r + $l <= 6} {incr l} {
+      for {set sl 0} {$r + $l + $sl <= 6} {incr sl} {
+        if {$r + $l + $sl == 0 || $r * $r_ff + $l * $l_ff + $sl * $sl_ff < $needed} {
+          continue
+        }
+        set cost [expr {$r * $r_ss + $l * $l_ss + $sl * $sl_ss}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [concat [lrepeat $sl BUFx2_ASAP7_75t_SL] [lrepeat $l BUFx2_ASAP7_75t_L] [lrepeat $r BUFx2_ASAP7_75t_R]]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    set best [lrepeat 6 BUFx2_ASAP7_75t_SL]
+  }
+  return $best
 }
 
 proc output_slack {inst side} {
@@ -485,6 +525,13 @@ switch $step {
         puts $handle "[get_full_name [$pin instance]] $slack"
       }
     }
+    # and at each register's data pins, since a faster register changes its own hold time
+    foreach pin [all_registers -data_pins] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && [string is double -strict $slack]} {
+        puts $handle "[get_full_name [$pin instance]] $slack"
+      }
+    }
     close $handle
   }
   repair {
@@ -506,21 +553,32 @@ switch $step {
     # router's callback on this database.)
     set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set swaps 0
+    # Hold at FF that the swaps so far are taken to have cost, by cell
+    set spent [dict create]
     for {set pass 0} {$pass < 20} {incr pass} {
       set ends [failing_ends max $setup_margin]
       set progress 0
       foreach end $ends {
         lassign $end endpoint slack cells
+        if {$swap_ff_ratio ne ""} {
+          lappend cells [get_full_name [[get_pins $endpoint] instance]]
+        }
         foreach name $cells {
           set faster [neighbour_master [get_property [get_cells $name] ref_name] 1]
-          if {$faster eq "" || ![dict exists $hold_at $name] || [dict get $hold_at $name] < $hold_swap_margin} {
+          if {$faster eq "" || ![dict exists $hold_at $name]} {
+            continue
+          }
+          set left [expr {[dict get $hold_at $name] - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
+          if {$left < $hold_swap_margin} {
             continue
           }
           set inst [get_cells $name]
           set old [get_property $inst ref_name]
           replace_cell $inst [get_lib_cells $faster]
           set now [get_property [get_pins $endpoint] slack_max]
-          if {$now > $slack + 0.05} {
+          set cost [expr {$swap_ff_ratio eq "" ? 0.0 : $swap_ff_ratio * ($now - $slack)}]
+          if {$now > $slack + 0.05 && $left - $cost >= $hold_swap_margin} {
+            dict set spent $name [expr {[dict get $hold_at $name] - $left + $cost}]
             append_line $report [format "setup %s (%.2f ps): %s %s -> %s, now %.2f ps" $endpoint $slack $name $old $faster $now]
             incr swaps
             set progress 1
@@ -611,33 +669,75 @@ switch $step {
           }
         }
       }
-      set needed [expr {max(1, int(ceil(($hold_margin + $insert_margin - $slack) / $insert_stage_ff)))}]
+      set needed [expr {$hold_margin + $insert_margin - $slack}]
       set setup_before [setup_slack_at $end_pin]
+      set register_swap ""
+      if {$insert_flavours} {
+        set masters [hold_chain $needed]
+        # Where the chain would take setup under the margin, a faster endpoint register
+        # makes room first: its setup time falls by about 9 ps from R to SL (T18), and its
+        # hold time changes by 1.3 ps at most, which the chain then covers too
+        set cost [tcl::mathop::+ {*}[lmap master $masters {lindex [dict get $flavour_delays $master] 1}]]
+        set register [[get_pins $endpoint] instance]
+        while {min([setup_slack_at $pin], [setup_slack_at $end_pin]) - $cost < $insert_setup_margin} {
+          set old [get_property $register ref_name]
+          set faster [neighbour_master $old 1]
+          if {$faster eq ""} {
+            break
+          }
+          set room [setup_slack_at $end_pin]
+          replace_cell $register [get_lib_cells $faster]
+          if {[setup_slack_at $end_pin] <= $room + 0.05} {
+            replace_cell $register [get_lib_cells $old]
+            break
+          }
+          set register_swap [format ", register %s -> %s" $old $faster]
+        }
+        if {$register_swap ne ""} {
+          set masters [hold_chain [expr {$needed + 1.5}]]
+        }
+      } else {
+        set masters [lrepeat [expr {max(1, int(ceil($needed / $insert_stage_ff)))}] $insert_cell]
+      }
       set db_pin [sta::sta_to_db_pin $pin]
       lassign [$db_pin getAvgXY] found x y
       set dbu [$block getDbUnitsPerMicron]
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       set chain {}
-      for {set stage 0} {$stage < $needed} {incr stage} {
-        insert_buffer -load_pins $pin -buffer_cell $insert_cell -location $location \
-          -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
-        # The new buffer drives the endpoint
-        set buffer [[[$db_pin getNet] getFirstOutput] getInst]
-        incr count
-        if {[setup_slack_at $pin] < $insert_setup_margin || [setup_slack_at $end_pin] < $insert_setup_margin} {
+      set stopped 0
+      foreach master $masters {
+        # A stage that takes setup under the margin comes out, and in flavour mode a
+        # faster one is tried in its place
+        set tries [expr {$insert_flavours && $master ne "BUFx2_ASAP7_75t_SL" ? [list $master BUFx2_ASAP7_75t_SL] : [list $master]}]
+        foreach try $tries {
+          insert_buffer -load_pins $pin -buffer_cell $try -location $location \
+            -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+          # The new buffer drives the endpoint
+          set buffer [[[$db_pin getNet] getFirstOutput] getInst]
+          incr count
+          if {[setup_slack_at $pin] >= $insert_setup_margin && [setup_slack_at $end_pin] >= $insert_setup_margin} {
+            lappend chain [$buffer getName]
+            break
+          }
           # remove_buffers strips every buffer when it is given none
           set cells [get_cells -quiet [$buffer getName]]
           if {[llength $cells] != 1} {
             error "hold buffer [$buffer getName] not found for removal"
           }
           remove_buffers $cells
+          if {$try eq [lindex $tries end]} {
+            set stopped 1
+          }
+        }
+        if {$stopped} {
           break
         }
-        lappend chain [$buffer getName]
       }
-      append_line $report [format "insert %s (FF hold %.2f ps): %d of %d buffers%s, SS setup slack %.1f -> %.1f ps" \
-        $endpoint $slack [llength $chain] $needed \
-        [expr {$pin eq $end_pin ? "" : " at [get_full_name $pin]"}] $setup_before [setup_slack_at $end_pin]]
+      set flavours [lmap name $chain {lindex [split [[[$block findInst $name] getMaster] getName] _] end}]
+      append_line $report [format "insert %s (FF hold %.2f ps): %d of %d buffers%s%s%s, SS setup slack %.1f -> %.1f ps" \
+        $endpoint $slack [llength $chain] [llength $masters] \
+        [expr {[llength $chain] ? " ([join $flavours { }])" : ""}] \
+        [expr {$pin eq $end_pin ? "" : " at [get_full_name $pin]"}] $register_swap $setup_before [setup_slack_at $end_pin]]
       lappend inserted {*}$chain
     }
     append_line $report "SS: [llength $inserted] hold buffers inserted"

@@ -96,6 +96,41 @@ switch $top_step {
     set violations_before [sta::max_slew_violation_count]
     start_incremental_route
     repair_design -slew_margin $slew_margin
+
+    # Load pins that repair_design leaves over the limit get a repeater halfway along their
+    # net (ECO_SLEW_REPEATERS=1). On T17 it left place7292/A at 340.8 ps, a BUFx12f that a
+    # BUFx4f drives over 104 um, and changed nothing.
+    if {[info exists ::env(ECO_SLEW_REPEATERS)] && $::env(ECO_SLEW_REPEATERS)} {
+      sta::redirect_string_begin
+      report_check_types -max_slew -violators -digits 2
+      set text [sta::redirect_string_end]
+      set repeaters 0
+      foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+          continue
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+          append_line $report "slew $name: $slew ps, not a signal load pin, left"
+          continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          append_line $report "slew $name: $slew ps, no driver, left"
+          continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found load_x load_y
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+        insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx4f_ASAP7_75t_L -location $location \
+          -buffer_name eco_slew_$repeaters -net_name eco_slew_${repeaters}_net
+        append_line $report [format "slew %s: %s ps over %s ps, repeater eco_slew_%d at (%.1f, %.1f) um" \
+          $name $slew $limit $repeaters {*}$location]
+        incr repeaters
+      }
+      append_line $report "SS: $repeaters slew repeaters"
+    }
     # Only new and resized cells move in legalization
     set locked {}
     foreach inst [$block getInsts] {
