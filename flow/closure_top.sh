@@ -4,7 +4,7 @@
 # so that the rounds write 6_closure.odb, 6_closure.spef and reports/6_closure.rpt and
 # leave the ECO's result in place.
 #
-# Each round (CLOSURE_ROUNDS, 3 by default):
+# Each round (CLOSURE_ROUNDS, 4 by default):
 # 1. Input pin registers that are on no input tap go back to the nearest one, and the
 #    nets of the last route's router markers lose their wires, with a keep-out round
 #    each marker against a hardened block (T16: 45 registers moved off their taps by the
@@ -33,7 +33,7 @@ export ECO_INSERT_MARGIN="${ECO_INSERT_MARGIN:-2}"
 export ECO_INSERT_SETUP_MARGIN="${ECO_INSERT_SETUP_MARGIN:-12}"
 export ECO_SLEW_REPEATERS="${ECO_SLEW_REPEATERS:-1}"
 report="$OUT_DIR/reports/$ECO_NAME.rpt"
-rounds="${CLOSURE_ROUNDS:-3}"
+rounds="${CLOSURE_ROUNDS:-4}"
 first="${CLOSURE_START:-1}"
 mkdir -p "$OUT_DIR/reports"
 if [ "$first" -eq 1 ]; then

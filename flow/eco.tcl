@@ -146,6 +146,38 @@ proc setup_slack_at {pin} {
   return [expr {[string is double -strict $slack] ? $slack : 1e6}]
 }
 
+# Hold slack at FF by cell from the holds step's file: at its outputs alone, or with a
+# register's data pins too
+proc read_hold_slacks {with_data} {
+  set found [dict create]
+  set handle [open $::hold_slacks]
+  while {[gets $handle line] >= 0} {
+    lassign $line name slack kind
+    if {$kind eq "data" && !$with_data} {
+      continue
+    }
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+  close $handle
+  return $found
+}
+
+# A faster register launches earlier: from RVT to SLVT its clock-to-output fell by about
+# 10 ps at FF, and T19's third round, which swapped endpoint registers without this
+# check, broke hold by up to 10 ps at FF on link paths from the input pin registers and by
+# 8 ps at SS on a scan path. A register is swapped only where its outputs keep
+# register_swap_hold of hold at FF before the swap (holds step) and at SS after it.
+set register_swap_hold 15.0
+proc register_swap_allowed {inst output_hold_ff} {
+  set name [get_full_name $inst]
+  if {![dict exists $output_hold_ff $name] || [dict get $output_hold_ff $name] < $::register_swap_hold} {
+    return 0
+  }
+  return [expr {[output_slack $inst min] >= $::hold_margin}]
+}
+
 # The BUFx2 flavours of a hold chain that give at least needed ps at FF for the least delay
 # at SS, up to six stages; the longest chain of SL stages where none covers it
 proc hold_chain {needed} {
@@ -525,11 +557,12 @@ switch $step {
         puts $handle "[get_full_name [$pin instance]] $slack"
       }
     }
-    # and at each register's data pins, since a faster register changes its own hold time
+    # and at each register's data pins, marked so, since a faster register changes its own
+    # hold time
     foreach pin [all_registers -data_pins] {
       set slack [get_property $pin slack_min]
       if {$slack ne "" && [string is double -strict $slack]} {
-        puts $handle "[get_full_name [$pin instance]] $slack"
+        puts $handle "[get_full_name [$pin instance]] $slack data"
       }
     }
     close $handle
@@ -537,15 +570,8 @@ switch $step {
   repair {
     load_corner ss
     read_sdc $::env(FUNC_SDC_FILE)
-    set hold_at [dict create]
-    set handle [open $hold_slacks]
-    while {[gets $handle line] >= 0} {
-      lassign $line name slack
-      if {![dict exists $hold_at $name] || $slack < [dict get $hold_at $name]} {
-        dict set hold_at $name $slack
-      }
-    }
-    close $handle
+    set hold_at [read_hold_slacks 1]
+    set output_hold_at [read_hold_slacks 0]
 
     # Setup: along each failing endpoint's worst path, the first cell whose faster flavour
     # improves the endpoint and whose output keeps the hold margin at FF; until no endpoint
@@ -577,7 +603,13 @@ switch $step {
           replace_cell $inst [get_lib_cells $faster]
           set now [get_property [get_pins $endpoint] slack_max]
           set cost [expr {$swap_ff_ratio eq "" ? 0.0 : $swap_ff_ratio * ($now - $slack)}]
-          if {$now > $slack + 0.05 && $left - $cost >= $hold_swap_margin} {
+          set db_inst [[ord::get_db_block] findInst [string map {"\\" ""} $name]]
+          if {$db_inst eq "NULL"} {
+            error "cell $name not found in the database"
+          }
+          set register [expr {[$db_inst findITerm CLK] ne "NULL"}]
+          set allowed [expr {$swap_ff_ratio eq "" || !$register || [register_swap_allowed $inst $output_hold_at]}]
+          if {$now > $slack + 0.05 && $left - $cost >= $hold_swap_margin && $allowed} {
             dict set spent $name [expr {[dict get $hold_at $name] - $left + $cost}]
             append_line $report [format "setup %s (%.2f ps): %s %s -> %s, now %.2f ps" $endpoint $slack $name $old $faster $now]
             incr swaps
@@ -647,6 +679,7 @@ switch $step {
     set handle [open $hold_list]
     set ends [split [string trim [read $handle]] "\n"]
     close $handle
+    set output_hold_at [expr {$insert_flavours ? [read_hold_slacks 0] : {}}]
     set block [ord::get_db_block]
     set existing [$block getInsts]
     set inserted {}
@@ -687,7 +720,7 @@ switch $step {
           }
           set room [setup_slack_at $end_pin]
           replace_cell $register [get_lib_cells $faster]
-          if {[setup_slack_at $end_pin] <= $room + 0.05} {
+          if {[setup_slack_at $end_pin] <= $room + 0.05 || ![register_swap_allowed $register $output_hold_at]} {
             replace_cell $register [get_lib_cells $old]
             break
           }
