@@ -570,7 +570,8 @@ switch $step {
   repair {
     load_corner ss
     read_sdc $::env(FUNC_SDC_FILE)
-    set hold_at [read_hold_slacks 1]
+    # Registers' own hold counts only where the endpoint register may be swapped
+    set hold_at [read_hold_slacks [expr {$swap_ff_ratio ne ""}]]
     set output_hold_at [read_hold_slacks 0]
 
     # Setup: along each failing endpoint's worst path, the first cell whose faster flavour
