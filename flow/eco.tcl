@@ -604,11 +604,7 @@ switch $step {
           replace_cell $inst [get_lib_cells $faster]
           set now [get_property [get_pins $endpoint] slack_max]
           set cost [expr {$swap_ff_ratio eq "" ? 0.0 : $swap_ff_ratio * ($now - $slack)}]
-          set db_inst [[ord::get_db_block] findInst [string map {"\\" ""} $name]]
-          if {$db_inst eq "NULL"} {
-            error "cell $name not found in the database"
-          }
-          set register [expr {[$db_inst findITerm CLK] ne "NULL"}]
+          set register [expr {[[sta::sta_to_db_inst $inst] findITerm CLK] ne "NULL"}]
           set allowed [expr {$swap_ff_ratio eq "" || !$register || [register_swap_allowed $inst $output_hold_at]}]
           if {$now > $slack + 0.05 && $left - $cost >= $hold_swap_margin && $allowed} {
             dict set spent $name [expr {[dict get $hold_at $name] - $left + $cost}]
