@@ -4,7 +4,7 @@
 # so that the rounds write 6_closure.odb, 6_closure.spef and reports/6_closure.rpt and
 # leave the ECO's result in place.
 #
-# Each round (CLOSURE_ROUNDS, 4 by default):
+# Each round (CLOSURE_ROUNDS, 5 by default):
 # 1. Input pin registers that are on no input tap go back to the nearest one, and the
 #    nets of the last route's router markers lose their wires, with a keep-out round
 #    each marker against a hardened block (T16: 45 registers moved off their taps by the
@@ -22,18 +22,20 @@ export ECO_INSERT_POINT="${ECO_INSERT_POINT:-margin}"
 
 # Flavour choices, since most of what is left after the ECO sits in narrow windows between
 # setup at SS and hold at FF (T18: input pin registers with 20 to 35 ps of setup and 1 to
-# 7 ps of hold miss). Setup swaps take their hold cost at FF as half their gain at SS, hold
-# chains mix BUFx2 flavours, and slew misses that repair_design leaves get a repeater.
+# 7 ps of hold miss). Setup swaps take their hold cost at FF as 0.3 of their gain at SS
+# (0.24 to 0.26 measured on T20's link 3 input paths, BUFx2 and AND3 from RVT to LVT or
+# SLVT), hold chains mix BUFx2 flavours, and slew misses that repair_design leaves get a
+# repeater.
 # The closure's route took 10 to 16 ps of setup from link 3's input paths (T18), hence
 # the wider setup margin for hold buffers.
-export ECO_SWAP_FF_RATIO="${ECO_SWAP_FF_RATIO:-0.5}"
+export ECO_SWAP_FF_RATIO="${ECO_SWAP_FF_RATIO:-0.3}"
 export ECO_SETUP_SWAP_HOLD_MARGIN="${ECO_SETUP_SWAP_HOLD_MARGIN:-2}"
 export ECO_HOLD_FLAVOURS="${ECO_HOLD_FLAVOURS:-1}"
 export ECO_INSERT_MARGIN="${ECO_INSERT_MARGIN:-2}"
 export ECO_INSERT_SETUP_MARGIN="${ECO_INSERT_SETUP_MARGIN:-12}"
 export ECO_SLEW_REPEATERS="${ECO_SLEW_REPEATERS:-1}"
 report="$OUT_DIR/reports/$ECO_NAME.rpt"
-rounds="${CLOSURE_ROUNDS:-4}"
+rounds="${CLOSURE_ROUNDS:-5}"
 first="${CLOSURE_START:-1}"
 mkdir -p "$OUT_DIR/reports"
 if [ "$first" -eq 1 ]; then
