@@ -32,7 +32,11 @@ export ECO_SWAP_FF_RATIO="${ECO_SWAP_FF_RATIO:-0.3}"
 export ECO_SETUP_SWAP_HOLD_MARGIN="${ECO_SETUP_SWAP_HOLD_MARGIN:-2}"
 export ECO_HOLD_FLAVOURS="${ECO_HOLD_FLAVOURS:-1}"
 export ECO_INSERT_MARGIN="${ECO_INSERT_MARGIN:-2}"
-export ECO_INSERT_SETUP_MARGIN="${ECO_INSERT_SETUP_MARGIN:-12}"
+insert_setup_margin="${ECO_INSERT_SETUP_MARGIN:-12}"
+# The last round changes few nets: T20's route, with 17 new buffers, took at most 3.3 ps
+# of setup, and at 12 ps the fifth round could not buffer link 3's pin_data_q[28] (24.6 ps
+# of setup at SS, -0.22 ps of hold at FF)
+last_insert_setup_margin="${CLOSURE_LAST_INSERT_SETUP_MARGIN:-6}"
 export ECO_SLEW_REPEATERS="${ECO_SLEW_REPEATERS:-1}"
 report="$OUT_DIR/reports/$ECO_NAME.rpt"
 rounds="${CLOSURE_ROUNDS:-5}"
@@ -62,6 +66,7 @@ fi
 source flow/eco_route.sh
 
 for round in $(seq "$first" "$rounds"); do
+  export ECO_INSERT_SETUP_MARGIN=$([ "$round" -eq "$rounds" ] && echo "$last_insert_setup_margin" || echo "$insert_setup_margin")
   previous=$([ "$round" -eq 1 ] && echo 6_eco || echo "$ECO_NAME")
   echo "== closure round $round: input taps and router markers" >> "$report"
   ECO_PREVIOUS="$previous" ECO_TOP_STEP=closure_edits "${openroad_cmd[@]}" flow/eco_top.tcl
