@@ -40,6 +40,8 @@ T14    391b94f    hank_pdc      ECO, GDS        -6.4       -24.6         -30.7  
 T16    24b3b8d    hank_pdc      ECO, GDS        -8.7       -8.7          -35.6   0         0      25,945           ``top_route.rst``
 T17    d029245    hank_pdc      closure, GDS    +0.1       0             -18.4   0         0      25,945           ``top_route.rst``
 T18    a4981ae    hank_pdc      closure, GDS    -6.2       -36.2         -7.2    0         0      25,945           ``top_route.rst``
+T19    98d8957    hank_pdc      closure, GDS    +2.4       0             -8.1    0         0      25,945           ``top_route.rst``
+T20    6e507f0    hank_pdc      closure, GDS    -0.5       -0.5          -0.2    0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -49,7 +51,7 @@ partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
 ``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R10
-and T18, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+and T20, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
@@ -93,7 +95,11 @@ stage of 3125b6a, run alone from T14's placement, wrote T16's ``5_cts.odb`` byte
 byte (``top_route.rst``, Runs T17 and T18). T18 is T17's closure database with the
 second round of the closure stage of a4981ae (``CLOSURE_START=2``), its final and views
 stages then run the same way; its figures are sign-off's, from a whole run
-(``SIGNOFF OPEN``). ``make signoff`` in a clean clone of 98b8bf1,
+(``SIGNOFF OPEN``). T19 is T18's closure database with the third round of 98d8957
+(``CLOSURE_START=3``), run the same way; its figures are sign-off's, from a whole run.
+T20 is T19's with the fourth round of 26d5248, whose swaps after the route stopped on a
+cell lookup and were run again by hand with 6e507f0; its figures are sign-off's, from a
+whole run (``top_route.rst``, Runs T19 and T20). ``make signoff`` in a clean clone of 98b8bf1,
 with an empty build folder, rebuilt the partition byte for byte as R10 (``cmp`` of the
 synthesized netlist, the placed, clock-tree, routed and ECO databases, the final netlist
 and GDS, the LEF and the SS and FF Liberty views), and then the top's synthesized netlist,
