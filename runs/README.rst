@@ -42,6 +42,7 @@ T17    d029245    hank_pdc      closure, GDS    +0.1       0             -18.4  
 T18    a4981ae    hank_pdc      closure, GDS    -6.2       -36.2         -7.2    0         0      25,945           ``top_route.rst``
 T19    98d8957    hank_pdc      closure, GDS    +2.4       0             -8.1    0         0      25,945           ``top_route.rst``
 T20    6e507f0    hank_pdc      closure, GDS    -0.5       -0.5          -0.2    0         0      25,945           ``top_route.rst``
+T21    05fdd3c    hank_pdc      closure, GDS    +2.4       0             +1.0    0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -51,7 +52,7 @@ partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
 ``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R10
-and T20, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+and T21, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
@@ -99,7 +100,9 @@ stages then run the same way; its figures are sign-off's, from a whole run
 (``CLOSURE_START=3``), run the same way; its figures are sign-off's, from a whole run.
 T20 is T19's with the fourth round of 26d5248, whose swaps after the route stopped on a
 cell lookup and were run again by hand with 6e507f0; its figures are sign-off's, from a
-whole run (``top_route.rst``, Runs T19 and T20). ``make signoff`` in a clean clone of 98b8bf1,
+whole run (``top_route.rst``, Runs T19 and T20). T21 is T20's with the fifth round of
+05fdd3c, run the same way; its figures are sign-off's, from a whole run and a run of the
+slack check alone after its stale pending row was removed (``top_route.rst``, Run T21). ``make signoff`` in a clean clone of 98b8bf1,
 with an empty build folder, rebuilt the partition byte for byte as R10 (``cmp`` of the
 synthesized netlist, the placed, clock-tree, routed and ECO databases, the final netlist
 and GDS, the LEF and the SS and FF Liberty views), and then the top's synthesized netlist,
