@@ -37,15 +37,15 @@ Figures are from runs R10 (partition, flow of 164697c) and T21 (top: T16's ECO r
 
 RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None changes what is seen at the ports, and the bench, coverage and gate simulation pass at both levels. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
-Done: the partition, signed off on runs R9 and R10 (R10 on the current partition flow); the top routed to GDS on R10 (T14 and T16 to T21) with a whole sign-off run on each, its slack met by sign-off since T21, the slew limit met there since T19 by a repeater step in the closure stage; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 3 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
+Done: the partition, signed off on runs R9 and R10 (R10 on the current partition flow); the top routed to GDS on R10 (T14 and T16 to T21) with a whole sign-off run on each, its slack met by sign-off since T21, the slew limit met there since T19 by a repeater step in the closure stage; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 4 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Flat timing across the hierarchy (T21 with R10, `scripts/flat_timing.py`): setup -10.0 ps at SS on the links' input pin registers, which sign-off times at +2.4 ps, and hold -8.5 ps at FF from the partitions' statistics outputs to the top's statistics registers. Flat, partition 2's register is clocked at 320 ps and the top's at 412.7 ps at FF (T20), a skew that the partition's timing view hides. The input pin registers are timed against a reference register at the mean arrival whose clock path shares only the root with theirs, and flat that mean includes the partitions' registers. The closure stage got the top's hierarchical slack to pass by choosing flavours for that window (`flow/README.rst`, ECO), in five rounds of about 70 minutes each.
+- Flat timing across the hierarchy (T21 with R10, `scripts/flat_timing.py`): setup -10.0 ps at SS on the links' input pin registers, which sign-off times at +2.4 ps, and hold -8.5 ps at FF from the partitions' statistics outputs to the top's statistics registers. Flat, partition 2's register is clocked at 320 ps and the top's at 412.7 ps at FF (T20), a skew that the partition's timing view hides. The input pin registers are timed against a reference register at the mean arrival whose clock path shares only the root with theirs, and flat that mean includes the partitions' registers. The closure stage got the top's hierarchical slack to pass by choosing flavours for that window (`flow/README.rst`, Routing and ECO), in five rounds of about 70 minutes each.
 - The top's gated-branch balance leaves three gates late in its last rounds (worst 27.3 ps off the mean at SS on T16's tree).
 - The top's incremental detailed routes run their first iterations over the whole top: about 75 minutes each on eight threads in the closure stage (T17's first round took 9,969 s with two of them), and the ECO's route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed (three tries each on T13, T14 and T16).
 - The partition's ECO (`flow/eco.sh`) now runs the guides and open-net steps of the top's ECO (372c8cb), and the ECO script's repair step has changed since R10 only where the closure stage's settings are on. R10 was built before that, and its final database has no open net (read from the database). A rerun of R10's ECO with the current scripts was started twice and stopped by us both times, once for a lookup fault that the closure found, once to give the top's runs the cores; it has not run to the end.
-- `make signoff` from a clean checkout has not run to the end: its runs take longer than one working session (the partition about 1.8 hours, the top's ECO and five closure rounds alone about 10 hours). One was started on 98b8bf1 in a clean clone with an empty build folder: its partition build passed (10,647 s, on a busy machine), and its synthesized netlist, placed, clock-tree, routed and ECO databases, final netlist and GDS, LEF and SS and FF Liberty views are byte for byte those of R10 (`cmp`), and the top's synthesized netlist, floorplan, grid, placed, clock-tree and routed databases byte for byte those of T14 and T16 (`cmp`; the routed SPEF differs only in its date line); its ECO was running when this was written, and the stop of the session ends it. Sign-off and the own scripts were run one by one on R10 and on T14, T16, T17 and T18.
+- `make signoff` from a clean checkout has not run to the end: its runs take longer than one working session (the partition about 1.8 hours, the top's ECO and five closure rounds alone about 10 hours). One was started on 98b8bf1 in a clean clone with an empty build folder: its partition build passed (10,647 s, on a busy machine), and its synthesized netlist, placed, clock-tree, routed and ECO databases, final netlist and GDS, LEF and SS and FF Liberty views are byte for byte those of R10 (`cmp`), and the top's synthesized netlist, floorplan, grid, placed, clock-tree and routed databases byte for byte those of T14 and T16 (`cmp`; the routed SPEF differs only in its date line); its ECO was ended by the stop of that session. Sign-off and the own scripts were run one by one on R10 and on T14 and T16 to T21.
 - T17 to T21 were run by hand (the closure script from a given round, then the final and views stages, with the environment that make exports) in copies of T16's folder, because T16's stamps predate the refactored tree script; the tree stage of the current script, run alone from T14's placement, wrote T16's `5_cts.odb` byte for byte. Each round ran the closure script of its own commit (d029245, a4981ae, 98d8957, 26d5248, 05fdd3c), and T20's swaps after its route were run again by hand after a stop, so no run has yet made all five rounds with one script, and `make closure` from T16's ECO result would not give T21's database byte for byte.
 - Mutants at the top: 25 of 30 caught (26 needed). Each of the five survivors was read against the RTL, simulated over all twelve runs with every output port recorded, and simulated again under 36 runs of stimulus aimed at it, and none changed a port (`tb/README.rst`, Surviving mutants), so no bench run can catch them.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
