@@ -20,6 +20,20 @@ set sram_cells [get_lib_cells */fakeram7_256x256]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# The partition's timing views hold one arc a pin, from the late analysis, whose pin
+# capacitances are the top of the Liberty ranges. Its outputs' early arrival is up to 8.3%
+# below that arc at SS, 6.5% at TT and 5.9% at FF (the views stage's
+# reports/view_early_late_CORNER.rpt, derates off, run R10), so early delays through a
+# partition are derated by that as well as by 5%. A flow session with several corners
+# loaded takes the slow view's value at each, the smallest. Flat timing sees the gates
+# themselves and finds no view, so it sets none of these.
+foreach {view early} {hank_channel_slow 0.87 hank_channel_typical 0.88 hank_channel_fast 0.89} {
+  set partition_cells [get_lib_cells -quiet $view/hank_channel]
+  if {[llength $partition_cells]} {
+    set_timing_derate -early -cell_delay $early $partition_cells
+  }
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -72,3 +72,43 @@ foreach view $escaped {
   close $handle
 }
 exec python3 flow/liberty_buses.py $lib >@ stdout 2>@ stderr
+
+# Early against late arrival at each output
+# A view holds one arc a pin, from the late analysis, whose pin capacitances are the top
+# of the Liberty ranges, so the level above reads early arrivals from it that are too
+# late. The ratio of early to late arrival at each output (derates off, 1.5 fF a pin)
+# gives the extra early derate that the level above sets on the view.
+unset_timing_derate
+set_load 1.5 [all_outputs]
+set ratio_report $reports/view_early_late_$corner.rpt
+set handle [open $ratio_report w]
+puts $handle "# output, early and late arrival in ps at $corner, derates off, 1.5 fF a pin"
+set least ""
+set outputs {}
+foreach output [all_outputs] {
+  lappend outputs [get_full_name $output]
+}
+foreach port [lsort $outputs] {
+  set early_paths [find_timing_paths -to [get_ports $port] -path_delay min]
+  if {![llength $early_paths]} {
+    continue
+  }
+  set early [[lindex $early_paths 0] data_arrival_time]
+  set late_paths [find_timing_paths -to [get_ports $port] -path_delay max]
+  set late [[lindex $late_paths 0] data_arrival_time]
+  if {$late <= 0} {
+    continue
+  }
+  set ratio [expr {$early / $late}]
+  puts $handle [format "%s %.2f %.2f %.4f" $port [expr {$early * 1e12}] [expr {$late * 1e12}] $ratio]
+  if {$least eq "" || $ratio < [lindex $least 1]} {
+    set least [list $port $ratio]
+  }
+}
+if {$least eq ""} {
+  close $handle
+  error "no timed output for the early and late ratio"
+}
+puts $handle [format "least ratio %.4f at %s" [lindex $least 1] [lindex $least 0]]
+close $handle
+puts [format "view early/late at %s: least ratio %.4f at %s" $corner [lindex $least 1] [lindex $least 0]]
