@@ -78,7 +78,8 @@ SETTINGS = LEVEL=$(LEVEL) MACROS=$(MACROS) BLACKBOX=$(BLACKBOX_MODULES) UTIL=$(C
 # A stage runs again only when the content of its inputs, its settings or the
 # stage before it has changed. Stamps hold those hashes, because a fresh
 # checkout gives every file a new date. CHECK_ONLY=1 reports the stages that
-# would run and runs none.
+# would run and runs none. A stage's commands see its hash as STAGE_HASH, by which
+# the closure stage resumes after its last whole round.
 # $(1) stage, $(2) input files, $(3) stamps of earlier stages, $(4) output, $(5) commands,
 # $(6) settings of this stage alone
 define run_stage
@@ -92,7 +93,7 @@ define run_stage
 	  rm -f $(STAMPS)/$(1); \
 	  echo "$(LEVEL) $(1): running, log in $(LOGS)/$(1).log"; \
 	  start=$$(date +%s); \
-	  if ! ( $(5) ) > $(LOGS)/$(1).log 2>&1; then tail -40 $(LOGS)/$(1).log; exit 1; fi; \
+	  if ! ( export STAGE_HASH=$$hash; $(5) ) > $(LOGS)/$(1).log 2>&1; then tail -40 $(LOGS)/$(1).log; exit 1; fi; \
 	  echo "$$hash" > $(STAMPS)/$(1); \
 	  echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt; \
 	fi

@@ -42,7 +42,40 @@ report="$OUT_DIR/reports/$ECO_NAME.rpt"
 rounds="${CLOSURE_ROUNDS:-5}"
 first="${CLOSURE_START:-1}"
 mkdir -p "$OUT_DIR/reports"
+
+# Whole rounds are kept, so that a stage stopped part way (a session's end) goes on from
+# its last whole round when make runs it again with the same inputs. After each round its
+# files (the database, SPEF, hold lists, markers and reports of ECO_NAME) are copied to
+# progress, with make's stage hash (STAGE_HASH) and the round's number. Without
+# CLOSURE_START, a copy with the current hash is put back and the next round follows.
+progress="$OUT_DIR/${ECO_NAME}.progress"
+round_files() {
+  find "$1" "$1/reports" -maxdepth 1 -type f \( -name "$ECO_NAME.*" -o -name "${ECO_NAME}_*" \)
+}
+save_round() {
+  rm -rf "$progress.new"
+  mkdir -p "$progress.new/reports"
+  round_files "$OUT_DIR" | while read -r file; do
+    cp -p "$file" "$progress.new/${file#"$OUT_DIR"/}"
+  done
+  echo "$STAGE_HASH $1" > "$progress.new/round"
+  rm -rf "$progress"
+  mv "$progress.new" "$progress"
+}
+if [ -z "${CLOSURE_START:-}" ] && [ -n "${STAGE_HASH:-}" ] && [ -f "$progress/round" ]; then
+  read -r saved_hash saved_round < "$progress/round"
+  if [ "$saved_hash" = "$STAGE_HASH" ] && [ "$saved_round" -ge 1 ] && [ "$saved_round" -le "$rounds" ]; then
+    round_files "$OUT_DIR" | while read -r file; do rm -f "$file"; done
+    round_files "$progress" | while read -r file; do
+      cp -p "$file" "$OUT_DIR/${file#"$progress"/}"
+    done
+    first=$((saved_round + 1))
+    echo "closure: resuming after round $saved_round from $progress"
+    echo "== closure: resumed after round $saved_round" >> "$report"
+  fi
+fi
 if [ "$first" -eq 1 ]; then
+  rm -rf "$progress"
   # The ECO's router marker report is read by the first step, which stops without it
   for input in "$OUT_DIR/6_eco.odb" "$OUT_DIR/6_eco.spef"; do
     if [ ! -s "$input" ]; then
@@ -99,6 +132,9 @@ for round in $(seq "$first" "$rounds"); do
   echo "== closure round $round: swaps after the route" >> "$report"
   ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
   ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
+  if [ -n "${STAGE_HASH:-}" ]; then
+    save_round "$round"
+  fi
 done
 
 # No net is left open
