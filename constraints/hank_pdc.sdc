@@ -25,9 +25,10 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # below that arc at SS, 6.5% at TT and 5.9% at FF (the views stage's
 # reports/view_early_late_CORNER.rpt, derates off, run R10), so early delays through a
 # partition are derated by that as well as by 5%. A flow session with several corners
-# loaded takes the slow view's value at each, the smallest. Flat timing sees the gates
-# themselves and finds no view, so it sets none of these.
-foreach {view early} {hank_channel_slow 0.87 hank_channel_typical 0.88 hank_channel_fast 0.89} {
+# loaded takes the slow view's value at each, the smallest, and the placed view
+# (hank_channel_ss) takes it too. Flat timing sees the gates themselves and finds no view,
+# so it sets none of these.
+foreach {view early} {hank_channel_ss 0.87 hank_channel_slow 0.87 hank_channel_typical 0.88 hank_channel_fast 0.89} {
   set partition_cells [get_lib_cells -quiet $view/hank_channel]
   if {[llength $partition_cells]} {
     set_timing_derate -early -cell_delay $early $partition_cells
