@@ -38,6 +38,11 @@ insert_setup_margin="${ECO_INSERT_SETUP_MARGIN:-12}"
 # of setup at SS, -0.22 ps of hold at FF)
 last_insert_setup_margin="${CLOSURE_LAST_INSERT_SETUP_MARGIN:-6}"
 export ECO_SLEW_REPEATERS="${ECO_SLEW_REPEATERS:-1}"
+# The last round's route still reroutes untouched nets beside its changes: it took 12.7 ps
+# of hold at FF from a partition output's direct net (T22) and 6.8 ps from another (T23).
+# In that round, endpoints with 300 ps of setup slack or more at FF get hold buffers up
+# to this many ps of hold at FF (flow/eco.tcl, ECO_HOLD_GUARD).
+last_hold_guard="${CLOSURE_LAST_HOLD_GUARD:-15}"
 report="$OUT_DIR/reports/$ECO_NAME.rpt"
 rounds="${CLOSURE_ROUNDS:-5}"
 first="${CLOSURE_START:-1}"
@@ -100,6 +105,7 @@ source flow/eco_route.sh
 
 for round in $(seq "$first" "$rounds"); do
   export ECO_INSERT_SETUP_MARGIN=$([ "$round" -eq "$rounds" ] && echo "$last_insert_setup_margin" || echo "$insert_setup_margin")
+  export ECO_HOLD_GUARD=$([ "$round" -eq "$rounds" ] && echo "$last_hold_guard" || echo "")
   previous=$([ "$round" -eq 1 ] && echo 6_eco || echo "$ECO_NAME")
   echo "== closure round $round: input taps and router markers" >> "$report"
   ECO_PREVIOUS="$previous" ECO_TOP_STEP=closure_edits "${openroad_cmd[@]}" flow/eco_top.tcl

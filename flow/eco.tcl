@@ -51,6 +51,15 @@ set hold_slacks $out/${eco_name}_hold_slacks.txt
 set hold_swap_margin [expr {[info exists ::env(ECO_SETUP_SWAP_HOLD_MARGIN)] ? $::env(ECO_SETUP_SWAP_HOLD_MARGIN) : 10.0}]
 set swap_ff_ratio [expr {[info exists ::env(ECO_SWAP_FF_RATIO)] ? $::env(ECO_SWAP_FF_RATIO) : ""}]
 set report $reports/$eco_name.rpt
+# With ECO_HOLD_GUARD=G, endpoints of paths from a hardened block's output whose setup
+# slack at FF is at least ECO_HOLD_GUARD_SETUP ps (300 by default) get hold buffers up to
+# G ps of hold at FF, not just the margin: an incremental route that reroutes an
+# untouched net beside the changes took 12.7 ps of hold from a partition output's direct
+# net to a statistics register (T22) and 6.8 ps from another (T23), where setup had over
+# 500 ps to spare at SS. Such entries of the hold list are marked guard, and the hold
+# swaps leave them alone. Without the block condition, T23 had 3,347 such endpoints.
+set hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] && $::env(ECO_HOLD_GUARD) ne "" ? $::env(ECO_HOLD_GUARD) : ""}]
+set hold_guard_setup [expr {[info exists ::env(ECO_HOLD_GUARD_SETUP)] ? $::env(ECO_HOLD_GUARD_SETUP) : 300.0}]
 # Hold buffers: BUFx2 in RVT, about 10 ps each at FF, in chains long enough
 # for the margin and a little more
 set insert_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
@@ -113,7 +122,7 @@ proc neighbour_master {master direction} {
 # {cell ...} {pin ...}}
 # The clock network is left alone: a path from a hardened block lists the block's clock
 # buffers among its cells, and a swap there moves the block's every register.
-proc failing_ends {side margin} {
+proc failing_ends {side margin {from_blocks 0}} {
   set ends [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max $margin]
   set found {}
@@ -134,6 +143,11 @@ proc failing_ends {side margin} {
       } elseif {[get_property $pin direction] eq "input"} {
         lappend inputs [get_full_name $pin]
       }
+    }
+    # With from_blocks, only paths launched by a hardened block: the path's pins run from
+    # the endpoint back, so the last cell is the launching one
+    if {$from_blocks && (![llength $cells] || ![[[sta::sta_to_db_inst [get_cells [lindex $cells end]]] getMaster] isBlock])} {
+      continue
     }
     lappend found [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] $cells $inputs]
   }
@@ -540,14 +554,30 @@ switch $step {
     # Hold with scan_en free covers the functional and the shift mode's checks
     load_corner ff
     set ends [failing_ends min $hold_margin]
+    set guarded {}
+    if {$hold_guard ne ""} {
+      set listed [dict create]
+      foreach end $ends {
+        dict set listed [lindex $end 0] 1
+      }
+      foreach end [failing_ends min $hold_guard 1] {
+        if {![dict exists $listed [lindex $end 0]] && [setup_slack_at [get_pins [lindex $end 0]]] >= $hold_guard_setup} {
+          lappend guarded [concat $end guard]
+        }
+      }
+    }
     set handle [open $hold_list w]
-    foreach end $ends {
+    foreach end [concat $ends $guarded] {
       puts $handle $end
     }
     close $handle
     append_line $report "FF: [llength $ends] endpoints with hold slack under $hold_margin ps"
     foreach end $ends {
-      append_line $report [format "  %-50s %8.2f ps  %s" {*}$end]
+      append_line $report [format "  %-50s %8.2f ps  %s" {*}[lrange $end 0 2]]
+    }
+    if {$hold_guard ne ""} {
+      append_line $report [format "FF: %d more endpoints from blocks with hold slack under %.1f ps and setup slack of %.0f ps or more, guarded" \
+        [llength $guarded] $hold_guard $hold_guard_setup]
     }
     # Hold slack at each cell's output, which a setup swap at SS must leave in place
     set handle [open $hold_slacks w]
@@ -632,7 +662,10 @@ switch $step {
       if {$end eq ""} {
         continue
       }
-      lassign $end endpoint slack cells
+      lassign $end endpoint slack cells - kind
+      if {$kind eq "guard"} {
+        continue
+      }
       set done ""
       foreach name $cells {
         set inst [get_cells $name]
@@ -686,7 +719,7 @@ switch $step {
       if {$end eq ""} {
         continue
       }
-      lassign $end endpoint slack - inputs
+      lassign $end endpoint slack - inputs kind
       set end_pin [get_pins $endpoint]
       set pin $end_pin
       if {$insert_point eq "margin"} {
@@ -699,7 +732,7 @@ switch $step {
           }
         }
       }
-      set needed [expr {$hold_margin + $insert_margin - $slack}]
+      set needed [expr {($kind eq "guard" ? $hold_guard : $hold_margin + $insert_margin) - $slack}]
       set setup_before [setup_slack_at $end_pin]
       set register_swap ""
       if {$insert_flavours} {
