@@ -43,6 +43,9 @@ T18    a4981ae    hank_pdc      closure, GDS    -6.2       -36.2         -7.2   
 T19    98d8957    hank_pdc      closure, GDS    +2.4       0             -8.1    0         0      25,945           ``top_route.rst``
 T20    6e507f0    hank_pdc      closure, GDS    -0.5       -0.5          -0.2    0         0      25,945           ``top_route.rst``
 T21    05fdd3c    hank_pdc      closure, GDS    +2.4       0             +1.0    0         0      25,945           ``top_route.rst``
+T22    bb737b2    hank_pdc      closure, GDS    +3.1       0             -11.7   0         0      25,945           ``top_route.rst``
+R11    bb737b2    hank_channel  ECO, GDS        +3.1       0             +2.9    0         0      27,555, 54.8%    ``channel_route.rst``
+T23    d63202a    hank_pdc      closure, GDS    +3.3       0             -5.8    0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -102,7 +105,14 @@ T20 is T19's with the fourth round of 26d5248, whose swaps after the route stopp
 cell lookup and were run again by hand with 6e507f0; its figures are sign-off's, from a
 whole run (``top_route.rst``, Runs T19 and T20). T21 is T20's with the fifth round of
 05fdd3c, run the same way; its figures are sign-off's, from a whole run and a run of the
-slack check alone after its stale pending row was removed (``top_route.rst``, Run T21). ``make signoff`` in a clean clone of 98b8bf1,
+slack check alone after its stale pending row was removed (``top_route.rst``, Run T21).
+T22 and T23 are T21's closure database with the sixth round (bb737b2) and T22's with the
+seventh (d63202a), both with the top's SDC derating early delays through the partition's
+views, run the same way; their figures are from sign-off's slack check alone
+(``top_route.rst``, Runs T22 and T23). R11 is ``make views LEVEL=hank_channel`` with the
+flow of bb737b2 in a copy of R10's folder: its ECO, final and views stages ran again,
+and their databases, netlist, GDS, LEF and Liberty views are byte for byte R10's
+(``channel_route.rst``, Run R11), so its figures are R10's. ``make signoff`` in a clean clone of 98b8bf1,
 with an empty build folder, rebuilt the partition byte for byte as R10 (``cmp`` of the
 synthesized netlist, the placed, clock-tree, routed and ECO databases, the final netlist
 and GDS, the LEF and the SS and FF Liberty views), and then the top's synthesized netlist,

@@ -320,3 +320,20 @@ Stage times on eight threads: route 2,266 s and eco about 4,600 s, of which the
 incremental routes took most and about 30 minutes were a pause while the top's ECO
 route had the machine. R10's views differ from R9's, so the top, which was built on
 R9's, is out of date with it.
+
+Run R11: R10's ECO again with the current scripts
+-------------------------------------------------
+
+R11 is ``make views LEVEL=hank_channel`` (flow of bb737b2, eight threads) in a copy of
+R10's folder. The stages up to the route were up to date by their stamps, and the ECO,
+final and views stages ran again, since the ECO scripts have changed since R10
+(``eco.sh`` runs the guides and open-net steps, and ``eco.tcl`` has the closure stage's
+settings, off here) and ``views.tcl`` now reports the early and late arrival at each
+output. The ECO took 3,218 s while the top's closure round shared the machine. Compared
+with ``cmp``, the ECO database, the final database, netlist, DEF and GDS, the LEF, the
+netlist view and the SS, TT and FF Liberty views are byte for byte R10's. The ECO's SPEF
+differs only in its date line, and the hand-off SDC only in the order of the two derate
+lines of ``fakeram_256x64``, which ``write_sdc`` writes in either order. R10's results
+therefore stand for the current partition flow. The views stage's new report gives the
+least ratio of early to late arrival at an output as 0.9168 at SS, 0.9347 at TT and
+0.9406 at FF, which the top's SDC uses (``flow/README.rst``, Hand-off views).
