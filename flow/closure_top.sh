@@ -41,7 +41,8 @@ export ECO_SLEW_REPEATERS="${ECO_SLEW_REPEATERS:-1}"
 # The last round's route still reroutes untouched nets beside its changes: it took 12.7 ps
 # of hold at FF from a partition output's direct net (T22) and 6.8 ps from another (T23).
 # In that round, endpoints with 300 ps of setup slack or more at FF get hold buffers up
-# to this many ps of hold at FF (flow/eco.tcl, ECO_HOLD_GUARD).
+# to this many ps of hold at FF, not counting their block output net's wire delay
+# (flow/eco.tcl, ECO_HOLD_GUARD).
 last_hold_guard="${CLOSURE_LAST_HOLD_GUARD:-15}"
 report="$OUT_DIR/reports/$ECO_NAME.rpt"
 rounds="${CLOSURE_ROUNDS:-5}"

@@ -58,8 +58,13 @@ set report $reports/$eco_name.rpt
 # net to a statistics register (T22) and 6.8 ps from another (T23), where setup had over
 # 500 ps to spare at SS. Such entries of the hold list are marked guard, and the hold
 # swaps leave them alone. Without the block condition, T23 had 3,347 such endpoints.
+# The wire delay of the block output's net counts as unsure: the entry's slack is the hold
+# slack less that delay, so a chain covers the net rerouted straight. T24's route took a
+# net that had 15.3 ps of hold, over the guard, from 35.3 to 14.0 ps of wire delay.
 set hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] && $::env(ECO_HOLD_GUARD) ne "" ? $::env(ECO_HOLD_GUARD) : ""}]
 set hold_guard_setup [expr {[info exists ::env(ECO_HOLD_GUARD_SETUP)] ? $::env(ECO_HOLD_GUARD_SETUP) : 300.0}]
+# Paths are searched up to this much wire delay over the guard
+set guard_wire_limit 60.0
 # Hold buffers: BUFx2 in RVT, about 10 ps each at FF, in chains long enough
 # for the margin and a little more
 set insert_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
@@ -152,6 +157,24 @@ proc failing_ends {side margin {from_blocks 0}} {
     lappend found [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] $cells $inputs]
   }
   return $found
+}
+
+# Wire delay in ps at FF, early, from the driver of a load pin's net to that pin: the larger
+# of the rising and the falling one, and 0 where either arrival is missing
+proc block_net_wire_delay {load} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0.0
+  }
+  set worst 0.0
+  foreach edge {rise fall} {
+    set at_load [get_property $load arrival_min_$edge]
+    set at_driver [get_property $drivers arrival_min_$edge]
+    if {[string is double -strict $at_load] && [string is double -strict $at_driver]} {
+      set worst [expr {max($worst, $at_load - $at_driver)}]
+    }
+  }
+  return $worst
 }
 
 # Setup slack at a pin in ps, and a large number where no path is timed
@@ -560,9 +583,18 @@ switch $step {
       foreach end $ends {
         dict set listed [lindex $end 0] 1
       }
-      foreach end [failing_ends min $hold_guard 1] {
-        if {![dict exists $listed [lindex $end 0]] && [setup_slack_at [get_pins [lindex $end 0]]] >= $hold_guard_setup} {
-          lappend guarded [concat $end guard]
+      set wire_total 0.0
+      foreach end [failing_ends min [expr {$hold_guard + $guard_wire_limit}] 1] {
+        lassign $end endpoint slack cells inputs
+        if {[dict exists $listed $endpoint] || [setup_slack_at [get_pins $endpoint]] < $hold_guard_setup} {
+          continue
+        }
+        # The block output's net on the path: its load is the input nearest the block
+        set load [expr {[llength $inputs] ? [lindex $inputs end] : $endpoint}]
+        set wire [block_net_wire_delay [get_pins $load]]
+        if {$slack - $wire < $hold_guard} {
+          lappend guarded [list $endpoint [expr {$slack - $wire}] $cells $inputs guard]
+          set wire_total [expr {$wire_total + $wire}]
         }
       }
     }
@@ -576,8 +608,8 @@ switch $step {
       append_line $report [format "  %-50s %8.2f ps  %s" {*}[lrange $end 0 2]]
     }
     if {$hold_guard ne ""} {
-      append_line $report [format "FF: %d more endpoints from blocks with hold slack under %.1f ps and setup slack of %.0f ps or more, guarded" \
-        [llength $guarded] $hold_guard $hold_guard_setup]
+      append_line $report [format "FF: %d more endpoints from blocks with hold slack less their net's wire delay under %.1f ps and setup slack of %.0f ps or more, guarded (wire delay %.1f ps on average)" \
+        [llength $guarded] $hold_guard $hold_guard_setup [expr {[llength $guarded] ? $wire_total / [llength $guarded] : 0.0}]]
     }
     # Hold slack at each cell's output, which a setup swap at SS must leave in place
     set handle [open $hold_slacks w]
