@@ -47,6 +47,7 @@ T22    bb737b2    hank_pdc      closure, GDS    +3.1       0             -11.7  
 R11    bb737b2    hank_channel  ECO, GDS        +3.1       0             +2.9    0         0      27,555, 54.8%    ``channel_route.rst``
 T23    d63202a    hank_pdc      closure, GDS    +3.3       0             -5.8    0         0      25,945           ``top_route.rst``
 T24    b4c3bc3    hank_pdc      closure, GDS    +2.4       0             -9.3    0         0      25,945           ``top_route.rst``
+T25    fb49e5b    hank_pdc      closure, GDS    +3.0       0             +0.1    0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -116,7 +117,9 @@ and their databases, netlist, GDS, LEF and Liberty views are byte for byte R10's
 (``channel_route.rst``, Run R11), so its figures are R10's. T24 is T23's with the eighth round
 (b4c3bc3), whose last-round hold guard buffered 270 more endpoints of paths from the
 partitions, run the same way; its figures are sign-off's, from a whole run
-(``top_route.rst``, Run T24). ``make signoff`` in a clean clone of 98b8bf1,
+(``top_route.rst``, Run T24). T25 is T24's with the ninth round (fb49e5b), whose guard counts a
+partition output net's wire delay as unsure, run the same way; its figures are from
+sign-off's slack check alone (``top_route.rst``, Run T25). ``make signoff`` in a clean clone of 98b8bf1,
 with an empty build folder, rebuilt the partition byte for byte as R10 (``cmp`` of the
 synthesized netlist, the placed, clock-tree, routed and ECO databases, the final netlist
 and GDS, the LEF and the SS and FF Liberty views), and then the top's synthesized netlist,

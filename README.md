@@ -8,12 +8,12 @@ The picture shows the routed partition of run R10 (114.9 x 170.6 um), the partit
 
 ## Targets and results
 
-Figures are from runs R10 (partition, flow of 164697c) and T24 (top: T16's ECO result, flow of 24b3b8d from T14's placement, with eight rounds of the closure stage, the first of d029245 (T17), the second of a4981ae (T18), the third of 98d8957 (T19), the fourth of 26d5248 and 6e507f0 (T20), the fifth of 05fdd3c (T21), the sixth of bb737b2 (T22), the seventh of d63202a (T23) and the eighth of b4c3bc3, on partition R10) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv` holds both) and from the testbench and scripts. Where a row names R9, T12, T14, T16, T17, T20 or T21, the figure is from that earlier run. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R10, as on R9. The top is not. Since bb737b2 the top's SDC derates early delays through the partition's timing views by the views' own ratio of early to late arrival (0.87 to 0.89 with the OCV), because flat timing showed that the views, written from the late analysis, hid hold misses of up to 8.5 ps at FF on the partitions' outputs (`runs/top_route.rst`, Flat timing against the partition's views). With it T21's hold at FF went from +1.0 to -14.0 ps by sign-off; three more closure rounds took it to -9.27 ps on one endpoint, a partition output's net that the last round's route rerouted from a 25 fF detour (Run T24). Its whole sign-off on T24 ended `SIGNOFF FAIL hank_pdc (not signed off): 27 passed; failed: slack; open: mutants`: slack fails on that one endpoint (now a pending row), and mutants is at 25 of 30 caught against 26 needed (`runs/top_route.rst`, Run T24).
+Figures are from runs R10 (partition, flow of 164697c) and T25 (top: T16's ECO result, flow of 24b3b8d from T14's placement, with nine rounds of the closure stage, the first of d029245 (T17), the second of a4981ae (T18), the third of 98d8957 (T19), the fourth of 26d5248 and 6e507f0 (T20), the fifth of 05fdd3c (T21), the sixth of bb737b2 (T22), the seventh of d63202a (T23), the eighth of b4c3bc3 (T24) and the ninth of fb49e5b, on partition R10) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv` holds both) and from the testbench and scripts. Where a row names R9, T12, T14, T16, T17, T20, T21 or T24, the figure is from that earlier run. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R10, as on R9. The top is not. Since bb737b2 the top's SDC derates early delays through the partition's timing views by the views' own ratio of early to late arrival (0.87 to 0.89 with the OCV), because flat timing showed that the views, written from the late analysis, hid hold misses of up to 8.5 ps at FF on the partitions' outputs (`runs/top_route.rst`, Flat timing against the partition's views). With it T21's hold at FF went from +1.0 to -14.0 ps by sign-off; three more closure rounds took it to -9.27 ps on one endpoint, a partition output's net that the last round's route rerouted from a 25 fF detour (Run T24), and a ninth round, whose hold guard counts the wire delay of the partitions' output nets as unsure, to +0.11 ps (Run T25). On T25 sign-off's slack check passes every timing item, 42 of 42 (setup +3.04 ps, hold +0.105 ps at worst), once the pending row for slack was removed. Its whole sign-off on T25 ends `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants`; every check passes but mutants, at 25 of 30 caught against 26 needed. The whole sign-off on T24 ended `SIGNOFF FAIL hank_pdc (not signed off): 27 passed; failed: slack; open: mutants`, where slack failed on that one endpoint (`runs/top_route.rst`, Runs T24 and T25).
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.1 ps setup at SS, +2.9 ps hold at FF, by sign-off; top: +2.42 ps setup at SS, hold -9.27 ps at FF on one endpoint, +1.66 ps at TT and +1.45 ps at SS, by sign-off with the derated partition views (T21 before the derate: +2.4 ps and +1.0 ps); flat: -4.5 ps setup at SS and -4.9 ps hold at FF, on the links' input paths but one (`scripts/flat_timing.py`) | R10, T24 | met in the partition; open at the top |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.1 ps setup at SS, +2.9 ps hold at FF, by sign-off; top: +3.04 ps setup at SS and +0.105 ps hold at worst by sign-off, +0.11 ps at FF, +2.15 ps at TT and +1.46 ps at SS by the closure stage, with the derated partition views (T24: hold -9.27 ps at FF; T21 before the derate: +2.4 ps and +1.0 ps); flat: -10.9 ps setup at SS and -4.9 ps hold at FF, worst on the links' input paths (T25; `scripts/flat_timing.py`) | R10, T25 | met by sign-off at both levels; open flat |
 | Partition size, planned 24,000 cells (limit 48,000) | 27,555 cells after synthesis | R9 | 15% over plan, within limit |
 | Top's own size, planned 14,000 cells (ceiling 28,000) | 25,945 cells after synthesis | T12 | under the ceiling, 1.85 times the plan |
 | Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2) | R9 | met |
@@ -37,17 +37,17 @@ Figures are from runs R10 (partition, flow of 164697c) and T24 (top: T16's ECO r
 
 RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None changes what is seen at the ports, and the bench, coverage and gate simulation pass at both levels. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
-Done: the partition, signed off on runs R9 and R10 (R10 on the current partition flow); the top routed to GDS on R10 (T14 and T16 to T24), with a whole sign-off run on T14, T16 to T21 and T24 and the slack check alone on T22 and T23, its slack met by sign-off on T21 under the SDC before the view derate and missed by 9.27 ps of hold at FF on T24 under the current one, the slew limit met since T19 by a repeater step in the closure stage; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 4 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
+Done: the partition, signed off on runs R9 and R10 (R10 on the current partition flow); the top routed to GDS on R10 (T14 and T16 to T25), with a whole sign-off run on T14, T16 to T21 and T24, and the slack check alone on T22, T23 and T25, its slack met by sign-off on T21 under the SDC before the view derate and on T25 under the current one, the slew limit met since T19 by a repeater step in the closure stage; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 4 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- The top's hold at FF (T24, sign-off): -9.27 ps in func and shift on `g_statistics[3]`'s `rho_re_q[12]`, fed straight from partition 3's `stat_rho_re[12]`. On T23 that net ran a 25 fF detour with 35 ps of wire delay and had 15.3 ps of hold; the eighth round's route rerouted it to 13 fF, though the round did not touch it. Rounds 6 and 7 ended the same way on other nets from partition 3 (T22 -11.68 ps, T23 -5.77 ps). The last round's hold guard (b4c3bc3) judges slack alone, so it missed this net; a guard that counts such a net's wire delay as unsure has not been written.
-- Flat timing across the hierarchy (T24 with R10, `scripts/flat_timing.py`): setup -4.5 ps at SS on 45 endpoints and hold -4.9 ps at FF on 127, which sign-off times at +2.42 ps and passes. All but one are on the links' input paths: sign-off counts port budgets from the mean arrival of the registers that it sees, and flat those include the partitions' 18,632, whose mean sits 15.5 ps after the top's at SS and 9.1 ps before it at FF (T21), so flat budgets start 11 ps later at SS and 6.5 ps earlier at FF. No delay at the partitions' clock pins serves both corners. The other is the net that sign-off fails on. The partition-launched hold misses that the views hid (T21: 60 endpoints, to -8.5 ps) are gone since the top's SDC derates the views' early delays.
+- The top's hold at FF passes by sign-off on T25 with +0.105 ps at worst, after the ninth closure round. Rounds 6 to 8 each ended on an untouched net from partition 3 to a statistics register that the round's route rerouted off a detour (T22 -11.68 ps, T23 -5.77 ps, T24 -9.27 ps); the ninth round's guard counts those nets' wire delay as unsure and buffered 265 endpoints with 478 `BUFx2`. Little margin is left: 7 endpoints are under 1.0 ps at FF.
+- Flat timing across the hierarchy (`scripts/flat_timing.py`): on T25 with R10, setup -10.9 ps at SS on 140 endpoints and hold -4.9 ps at FF on 128, the worst of each on a link's input pin register, which sign-off passes; on T24, setup -4.5 ps on 45 and hold -4.9 ps on 127. On T24, 126 of the 127 hold endpoints were on the links' input paths (T25's were not sorted): sign-off counts port budgets from the mean arrival of the registers that it sees, and flat those include the partitions' 18,632, whose mean sits 15.5 ps after the top's at SS and 9.1 ps before it at FF (T21), so flat budgets start 11 ps later at SS and 6.5 ps earlier at FF. No delay at the partitions' clock pins serves both corners. The other was the net that sign-off failed on. The partition-launched hold misses that the views hid (T21: 60 endpoints, to -8.5 ps) are gone since the top's SDC derates the views' early delays.
 - The top's gated-branch balance leaves three gates late in its last rounds (worst 27.3 ps off the mean at SS on T16's tree).
 - The top's incremental detailed routes run their first iterations over the whole top: about 75 minutes each on eight threads in the closure stage (T17's first round took 9,969 s with two of them), and the ECO's route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed (three tries each on T13, T14 and T16).
 - The partition's ECO (`flow/eco.sh`) now runs the guides and open-net steps of the top's ECO (372c8cb). R11, `make views LEVEL=hank_channel` with the flow of bb737b2 in a copy of R10's folder, ran the ECO, final and views stages again (3,218 s for the ECO, beside a top run) and wrote R10's databases, netlist, GDS, LEF and Liberty views byte for byte (`cmp`; the ECO's SPEF differs in its date line and the hand-off SDC in the order of two derate lines).
 - `make signoff` from a clean checkout has not run to the end: its runs take longer than one working session (the partition about 1.8 hours, the top's ECO and five closure rounds alone about 10 hours). One was started on 98b8bf1 in a clean clone with an empty build folder: its partition build passed (10,647 s, on a busy machine), and its synthesized netlist, placed, clock-tree, routed and ECO databases, final netlist and GDS, LEF and SS and FF Liberty views are byte for byte those of R10 (`cmp`), and the top's synthesized netlist, floorplan, grid, placed, clock-tree and routed databases byte for byte those of T14 and T16 (`cmp`; the routed SPEF differs only in its date line); its ECO was ended by the stop of that session. Sign-off and the own scripts were run one by one on R10 and on T14 and T16 to T21. Since 84409cd the closure stage keeps a copy of each whole round with make's stage hash, so that make run again after a session's end goes on at the next round; this was tried with a stand-in for OpenROAD, not yet on a real run.
-- T17 to T24 were run by hand (the closure script from a given round, then the final and views stages, with the environment that make exports) in copies of T16's folder, because T16's stamps predate the refactored tree script; the tree stage of the current script, run alone from T14's placement, wrote T16's `5_cts.odb` byte for byte. Each round ran the closure script of its own commit (d029245, a4981ae, 98d8957, 26d5248, 05fdd3c, bb737b2, d63202a, b4c3bc3), and T20's swaps after its route were run again by hand after a stop, so no run has yet made all the rounds with one script, and `make closure` from T16's ECO result would not give T24's database byte for byte; the default is still five rounds, and T24 has eight.
+- T17 to T25 were run by hand (the closure script from a given round, then the final and views stages, with the environment that make exports) in copies of T16's folder, because T16's stamps predate the refactored tree script; the tree stage of the current script, run alone from T14's placement, wrote T16's `5_cts.odb` byte for byte. Each round ran the closure script of its own commit (d029245, a4981ae, 98d8957, 26d5248, 05fdd3c, bb737b2, d63202a, b4c3bc3, fb49e5b), and T20's swaps after its route were run again by hand after a stop, so no run has yet made all the rounds with one script, and `make closure` from T16's ECO result would not give T25's database byte for byte; the default is still five rounds, and T25 has nine.
 - Mutants at the top: 25 of 30 caught (26 needed). Each of the five survivors was read against the RTL, simulated over all twelve runs with every output port recorded, and simulated again under 36 runs of stimulus aimed at it, and none changed a port (`tb/README.rst`, Surviving mutants), so no bench run can catch them.
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
