@@ -118,8 +118,8 @@ and their databases, netlist, GDS, LEF and Liberty views are byte for byte R10's
 (b4c3bc3), whose last-round hold guard buffered 270 more endpoints of paths from the
 partitions, run the same way; its figures are sign-off's, from a whole run
 (``top_route.rst``, Run T24). T25 is T24's with the ninth round (fb49e5b), whose guard counts a
-partition output net's wire delay as unsure, run the same way; its figures are from
-sign-off's slack check alone (``top_route.rst``, Run T25). ``make signoff`` in a clean clone of 98b8bf1,
+partition output net's wire delay as unsure, run the same way; its figures are sign-off's,
+from a whole run (``top_route.rst``, Run T25). ``make signoff`` in a clean clone of 98b8bf1,
 with an empty build folder, rebuilt the partition byte for byte as R10 (``cmp`` of the
 synthesized netlist, the placed, clock-tree, routed and ECO databases, the final netlist
 and GDS, the LEF and the SS and FF Liberty views), and then the top's synthesized netlist,
