@@ -99,7 +99,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract cts route eco closure final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios signoff-scripts picture
+.PHONY: all synth floorplan pdn global_place place abstract cts route eco closure final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios mutant-proofs signoff-scripts picture
 
 all: place
 
@@ -233,6 +233,10 @@ clock-slew:
 	@mkdir -p $(REPORTS)
 	set -o pipefail; DATABASE=$(BUILD)/$(STAGE).odb $(OPENROAD) scripts/clock_slew.tcl | tee $(REPORTS)/clock_slew.txt
 
+# Own proofs that surviving mutants of the top change no output (scripts/mutant_proofs.py)
+mutant-proofs:
+	python3 scripts/mutant_proofs.py
+
 power-ratios:
 	@mkdir -p $(REPORTS)
 	set -o pipefail; python3 scripts/power_ratios.py | tee $(REPORTS)/power_ratios.txt
@@ -289,4 +293,5 @@ signoff:
 	$(call signoff_step,clock_slew_top,spef=$(call newest_spef,hank_pdc); \
 	  DATABASE=build/hank_pdc/final.odb SPEF_SS=$$spef SPEF_FF=$$spef $(OPENROAD) scripts/clock_slew.tcl)
 	$(call signoff_step,power_ratios,python3 scripts/power_ratios.py)
+	$(call signoff_step,mutant_proofs,python3 scripts/mutant_proofs.py --work $(SIGNOFF_LOGS)/mutant_proofs)
 	@echo "summary in $(SIGNOFF_LOGS)/summary.txt"; ! grep -q FAILED $(SIGNOFF_LOGS)/summary.txt

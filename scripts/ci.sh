@@ -28,6 +28,7 @@ step model python3 -m pytest -q tests
 # Sources and bench
 step channel_sources signoff run signoff/hank_channel.toml --only lock,design,bench,coverage,mutants -j 12 --out "$out/hank_channel"
 step top_sources signoff run signoff/hank_pdc.toml --only lock,design,bench,coverage,mutants -j 12 --out "$out/hank_pdc"
+step mutant_proofs python3 scripts/mutant_proofs.py --work "$out/mutant_proofs"
 
 # Partition through global placement
 step channel_place make place-ci
