@@ -44,6 +44,11 @@ export ECO_SLEW_REPEATERS="${ECO_SLEW_REPEATERS:-1}"
 # to this many ps of hold at FF, not counting their block output net's wire delay
 # (flow/eco.tcl, ECO_HOLD_GUARD).
 last_hold_guard="${CLOSURE_LAST_HOLD_GUARD:-15}"
+# In the last round, paths launched by a partition also get setup swaps up to this many ps
+# of setup at SS: flat timing of T25 read 6.9 ps less than sign-off on one such path,
+# because the partition's view is written from the partition alone (flow/eco.tcl,
+# ECO_SETUP_GUARD).
+last_setup_guard="${CLOSURE_LAST_SETUP_GUARD:-12}"
 report="$OUT_DIR/reports/$ECO_NAME.rpt"
 rounds="${CLOSURE_ROUNDS:-5}"
 first="${CLOSURE_START:-1}"
@@ -107,6 +112,7 @@ source flow/eco_route.sh
 for round in $(seq "$first" "$rounds"); do
   export ECO_INSERT_SETUP_MARGIN=$([ "$round" -eq "$rounds" ] && echo "$last_insert_setup_margin" || echo "$insert_setup_margin")
   export ECO_HOLD_GUARD=$([ "$round" -eq "$rounds" ] && echo "$last_hold_guard" || echo "")
+  export ECO_SETUP_GUARD=$([ "$round" -eq "$rounds" ] && echo "$last_setup_guard" || echo "")
   previous=$([ "$round" -eq 1 ] && echo 6_eco || echo "$ECO_NAME")
   echo "== closure round $round: input taps and router markers" >> "$report"
   ECO_PREVIOUS="$previous" ECO_TOP_STEP=closure_edits "${openroad_cmd[@]}" flow/eco_top.tcl

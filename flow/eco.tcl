@@ -35,6 +35,13 @@ source flow/corners.tcl
 set step $::env(ECO_STEP)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 1.0}]
+# With ECO_SETUP_GUARD=G, endpoints of paths launched by a hardened block also get setup
+# swaps up to G ps of setup slack at SS, not just the margin. The partition's timing view
+# is written from the partition alone, and flat timing of T25 read 6.9 ps less setup
+# than sign-off on the path from partition 0's stat_drop to a statistics counter: 4.1 ps
+# at the partition's output and the rest in the top's first gates, which the slower edge
+# reached (sign-off +3.4 ps, flat -3.5 ps).
+set setup_guard [expr {[info exists ::env(ECO_SETUP_GUARD)] && $::env(ECO_SETUP_GUARD) ne "" ? $::env(ECO_SETUP_GUARD) : ""}]
 # A cell made slower for hold keeps this much setup slack at SS
 set hold_swap_setup_margin [expr {[info exists ::env(ECO_HOLD_SWAP_SETUP_MARGIN)] ? $::env(ECO_HOLD_SWAP_SETUP_MARGIN) : 15.0}]
 # ECO_NAME names the database and the files of a round: 6_eco for the ECO stage, another
@@ -646,6 +653,17 @@ switch $step {
     set spent [dict create]
     for {set pass 0} {$pass < 20} {incr pass} {
       set ends [failing_ends max $setup_margin]
+      if {$setup_guard ne "" && $setup_guard > $setup_margin} {
+        set listed {}
+        foreach end $ends {
+          dict set listed [lindex $end 0] 1
+        }
+        foreach end [failing_ends max $setup_guard 1] {
+          if {![dict exists $listed [lindex $end 0]]} {
+            lappend ends $end
+          }
+        }
+      }
       set progress 0
       foreach end $ends {
         lassign $end endpoint slack cells
@@ -683,7 +701,8 @@ switch $step {
       }
     }
     set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    append_line $report [format "SS: %d setup swaps, worst setup %.2f -> %.2f ps" $swaps $before $after]
+    append_line $report [format "SS: %d setup swaps, worst setup %.2f -> %.2f ps%s" $swaps $before $after \
+      [expr {$setup_guard ne "" ? " (paths from hardened blocks guarded to $setup_guard ps)" : ""}]]
 
     # Hold: for each endpoint of the FF list, the first cell from its end that can be made
     # slower and keep its setup margin at SS
