@@ -24,30 +24,15 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import hank_netlist as nl  # noqa: E402
 
-# The part around register_readout: the AXI4-Lite register file on clk_cfg, which is the
-# only reader of core_read_data, and the readout on clk_core. Every input of the part is
-# free, both resets included.
-REGISTERS_SCOPE = """
-module scope_{copy} (
-  input rst_cfg_n, input rst_core_n,
-  input [11:0] s_axil_awaddr, input [2:0] s_axil_awprot, input s_axil_awvalid, output s_axil_awready,
+# The AXI4-Lite register file as both parts below hold it: its ports at the part's
+# boundary, and its instance
+AXIL_PORTS = """  input [11:0] s_axil_awaddr, input [2:0] s_axil_awprot, input s_axil_awvalid, output s_axil_awready,
   input [31:0] s_axil_wdata, input [3:0] s_axil_wstrb, input s_axil_wvalid, output s_axil_wready,
   output [1:0] s_axil_bresp, output s_axil_bvalid, input s_axil_bready,
   input [11:0] s_axil_araddr, input [2:0] s_axil_arprot, input s_axil_arvalid, output s_axil_arready,
   output [31:0] s_axil_rdata, output [1:0] s_axil_rresp, output s_axil_rvalid, input s_axil_rready,
-  output [3:0] control_enable, output [3:0] step_shift, output [3:0] smooth_shift,
-  output [8:0] noise_first, output [8:0] noise_last, output [23:0] flush_timeout,
-  output [3:0] flush_toggle, output [3:0] abort_toggle,
-  output [2:0] channel_read_offset, input [127:0] channel_read_data,
-  input [11:0] state, input [3:0] idle, input [3:0] length_error, output [3:0] length_error_set
-);
-  wire clk_core;
-  wire clk_cfg;
-  wire read_request;
-  wire [9:0] read_address;
-  wire [31:0] core_read_data;
-  proof_clocks u_clocks (.clk_core(clk_core), .clk_cfg(clk_cfg));
-  {axil_registers} u_registers (.clk(clk_cfg), .reset_n(rst_cfg_n), .core_reset_n(rst_core_n),
+"""
+AXIL_INSTANCE = """  {axil_registers} u_registers (.clk(clk_cfg), .reset_n(rst_cfg_n), .core_reset_n(rst_core_n),
     .s_axil_awaddr(s_axil_awaddr), .s_axil_awprot(s_axil_awprot), .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready), .s_axil_wdata(s_axil_wdata), .s_axil_wstrb(s_axil_wstrb),
     .s_axil_wvalid(s_axil_wvalid), .s_axil_wready(s_axil_wready), .s_axil_bresp(s_axil_bresp),
@@ -59,7 +44,27 @@ module scope_{copy} (
     .flush_timeout(flush_timeout), .flush_toggle(flush_toggle), .abort_toggle(abort_toggle),
     .length_error_set(length_error_set), .read_request(read_request), .read_address(read_address),
     .core_read_data(core_read_data));
-  {register_readout} u_register_readout (.clk(clk_core), .core_reset_n(rst_core_n),
+"""
+
+# The part around register_readout: the AXI4-Lite register file on clk_cfg, which is the
+# only reader of core_read_data, and the readout on clk_core. Every input of the part is
+# free, both resets included.
+REGISTERS_SCOPE = """
+module scope_{copy} (
+  input rst_cfg_n, input rst_core_n,
+{axil_ports}  output [3:0] control_enable, output [3:0] step_shift, output [3:0] smooth_shift,
+  output [8:0] noise_first, output [8:0] noise_last, output [23:0] flush_timeout,
+  output [3:0] flush_toggle, output [3:0] abort_toggle,
+  output [2:0] channel_read_offset, input [127:0] channel_read_data,
+  input [11:0] state, input [3:0] idle, input [3:0] length_error, output [3:0] length_error_set
+);
+  wire clk_core;
+  wire clk_cfg;
+  wire read_request;
+  wire [9:0] read_address;
+  wire [31:0] core_read_data;
+  proof_clocks u_clocks (.clk_core(clk_core), .clk_cfg(clk_cfg));
+{axil_instance}  {register_readout} u_register_readout (.clk(clk_core), .core_reset_n(rst_core_n),
     .read_request(read_request), .read_address(read_address), .core_read_data(core_read_data),
     .channel_read_offset(channel_read_offset), .channel_read_data(channel_read_data), .state(state),
     .idle(idle), .length_error(length_error), .length_error_set(length_error_set));
@@ -73,12 +78,7 @@ endmodule
 CONFIG_SCOPE = """
 module scope_{copy} (
   input rst_cfg_n, input rst_core_n,
-  input [11:0] s_axil_awaddr, input [2:0] s_axil_awprot, input s_axil_awvalid, output s_axil_awready,
-  input [31:0] s_axil_wdata, input [3:0] s_axil_wstrb, input s_axil_wvalid, output s_axil_wready,
-  output [1:0] s_axil_bresp, output s_axil_bvalid, input s_axil_bready,
-  input [11:0] s_axil_araddr, input [2:0] s_axil_arprot, input s_axil_arvalid, output s_axil_arready,
-  output [31:0] s_axil_rdata, output [1:0] s_axil_rresp, output s_axil_rvalid, input s_axil_rready,
-  input [3:0] length_error_set, output read_request, output [9:0] read_address, input [31:0] core_read_data,
+{axil_ports}  input [3:0] length_error_set, output read_request, output [9:0] read_address, input [31:0] core_read_data,
   output [3:0] core_enable, output [3:0] core_step_shift, output [3:0] core_smooth_shift,
   output [8:0] core_noise_first, output [8:0] core_noise_last, output [23:0] core_flush_timeout,
   output [3:0] command_flush, output [3:0] command_abort
@@ -95,19 +95,7 @@ module scope_{copy} (
   wire [3:0] abort_toggle;
   proof_clocks u_clocks (.clk_core(clk_core), .clk_cfg(clk_cfg));
   core_reset_length u_core_reset_length (.clk_core(clk_core), .rst_core_n(rst_core_n));
-  {axil_registers} u_registers (.clk(clk_cfg), .reset_n(rst_cfg_n), .core_reset_n(rst_core_n),
-    .s_axil_awaddr(s_axil_awaddr), .s_axil_awprot(s_axil_awprot), .s_axil_awvalid(s_axil_awvalid),
-    .s_axil_awready(s_axil_awready), .s_axil_wdata(s_axil_wdata), .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_wvalid(s_axil_wvalid), .s_axil_wready(s_axil_wready), .s_axil_bresp(s_axil_bresp),
-    .s_axil_bvalid(s_axil_bvalid), .s_axil_bready(s_axil_bready), .s_axil_araddr(s_axil_araddr),
-    .s_axil_arprot(s_axil_arprot), .s_axil_arvalid(s_axil_arvalid), .s_axil_arready(s_axil_arready),
-    .s_axil_rdata(s_axil_rdata), .s_axil_rresp(s_axil_rresp), .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(s_axil_rready), .control_enable(control_enable), .step_shift(step_shift),
-    .smooth_shift(smooth_shift), .noise_first(noise_first), .noise_last(noise_last),
-    .flush_timeout(flush_timeout), .flush_toggle(flush_toggle), .abort_toggle(abort_toggle),
-    .length_error_set(length_error_set), .read_request(read_request), .read_address(read_address),
-    .core_read_data(core_read_data));
-  {config_transfer} u_config_transfer (.clk(clk_core), .core_reset_n(rst_core_n), .cfg_reset_n(rst_cfg_n),
+{axil_instance}  {config_transfer} u_config_transfer (.clk(clk_core), .core_reset_n(rst_core_n), .cfg_reset_n(rst_cfg_n),
     .control_enable(control_enable), .step_shift(step_shift), .smooth_shift(smooth_shift),
     .noise_first(noise_first), .noise_last(noise_last), .flush_timeout(flush_timeout),
     .flush_toggle(flush_toggle), .abort_toggle(abort_toggle), .core_enable(core_enable),
@@ -199,10 +187,11 @@ def prove(mutant, work, timeout):
     work.mkdir(parents=True, exist_ok=True)
     scope = SCOPES[mutant["scope"]]
     copy = mutated_copy(mutant, work)
+    text = scope["text"].replace("{axil_ports}", AXIL_PORTS).replace("{axil_instance}", AXIL_INSTANCE)
     names = {module: module for module in scope["modules"]}
-    gold = scope["text"].format(copy="gold", **names)
+    gold = text.format(copy="gold", **names)
     names[mutant["module"]] = f"{mutant['module']}_mutant"
-    gate = scope["text"].format(copy="gate", **names)
+    gate = text.format(copy="gate", **names)
     (work / "scope.v").write_text(f"// Written by scripts/mutant_proofs.py\n{CLOCKS}{RESET_LENGTH}{gold}{gate}")
     sources = [nl.ROOT / "rtl" / f"{module}.sv" for module in scope["modules"]] + [copy]
     for path in sources:
