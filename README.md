@@ -25,8 +25,8 @@ Figures are from runs R10 (partition, flow of 164697c) and T26 (top: T16's ECO r
 | Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T26 with R10 | met |
 | Clock-path slew at most 85 ps | partition 76.4 ps at SS; top 71.1 ps at SS, 69.0 ps at FF (T14: 89.9 ps at SS, where the clock tree now sizes up the clock gate) | `scripts/clock_slew.tcl` on R10 and T26 | met |
 | No control output unknown after reset | none, RTL and the final netlists of T26 with R10 | `scripts/reset_xcheck.py` | met |
-| No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` on T24 and R10 | met in gate simulation |
-| Idle standard-cell power at most 15% of full load | 11.2% (68.6 mW full load, 7.7 mW idle) | `scripts/power_ratios.py` on the final netlists of T24 and R10 with their SPEF (as on T17 and T19 to T21) | met |
+| No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` on T26 and R10 | met in gate simulation |
+| Idle standard-cell power at most 15% of full load | 11.2% (68.7 mW full load, 7.7 mW idle) | `scripts/power_ratios.py` on the final netlists of T26 and R10 with their SPEF (as on T17, T19 to T21, T24 and T25) | met |
 | One channel at most 40% of full load | 39.7% (27.2 mW) | as above | met, with little margin |
 | Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R10 and T14 (T16 to T21, T24 and T26 pass too) | met |
 | DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 321,479 markers in 17 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R10 and T14 (T16 to T21, T24 and T26 pass both too) | met as sign-off draws it |
