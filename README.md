@@ -42,7 +42,7 @@ Done: the partition, signed off on runs R9 and R10 (R10 on the current partition
 Open, each listed in `signoff/pending` where sign-off judges it:
 
 - The top's hold at FF passes by sign-off on T25 and T26 with +0.105 ps at worst, after the ninth closure round. Rounds 6 to 8 each ended on an untouched net from partition 3 to a statistics register that the round's route rerouted off a detour (T22 -11.68 ps, T23 -5.77 ps, T24 -9.27 ps); the ninth round's guard counts those nets' wire delay as unsure and buffered 265 endpoints with 478 `BUFx2`. Little margin is left: 7 endpoints are under 1.0 ps at FF.
-- Flat timing across the hierarchy (`scripts/flat_timing.py`): on T26 with R10, setup -10.9 ps at SS on 138 endpoints and hold -4.9 ps at FF on 128, every one a link's input pin register on a path from its `s_axis_in*` port, which sign-off passes (+4.0 ps of setup at SS). Sign-off counts port budgets from the mean arrival of the registers that it sees, and flat those include the partitions' 18,632, whose mean sits 15.2 ps after the top's at SS and 9.2 ps before it at FF, so flat budgets start about 11 ps later at SS and 6.6 ps earlier at FF. No delay at the partitions' clock pins serves both corners. The partition-launched misses are gone: the hold misses that the views hid (T21: 60 endpoints, to -8.5 ps) since the top's SDC derates the views' early delays, and the two setup misses of T25 (-3.5 ps, partition 0's `stat_drop`) since the closure's setup guard (T26).
+- Flat timing across the hierarchy (`scripts/flat_timing.py`): on T26 with R10, setup -10.9 ps at SS on 138 endpoints and hold -4.9 ps at FF on 128, every one a link's input pin register on a path from its `s_axis_in*` port, which sign-off passes (+4.0 ps of setup at SS). Sign-off counts port budgets from the mean arrival of the registers that it sees, and flat those include the partitions' 18,632, whose mean sits 15.2 ps after the top's at SS and 9.2 ps before it at FF, so flat budgets start about 11 ps later at SS and 6.6 ps earlier at FF. No delay at the partitions' clock pins serves both corners; wider input windows, with RVT hold stages replaced by SLVT chains of the same FF delay, might serve, and were not tried (`runs/top_route.rst`, Run T26). The partition-launched misses are gone: the hold misses that the views hid (T21: 60 endpoints, to -8.5 ps) since the top's SDC derates the views' early delays, and the two setup misses of T25 (-3.5 ps, partition 0's `stat_drop`) since the closure's setup guard (T26).
 - The top's gated-branch balance leaves three gates late in its last rounds (worst 27.3 ps off the mean at SS on T16's tree).
 - The top's incremental detailed routes run their first iterations over the whole top: about 75 minutes each on eight threads in the closure stage (T17's first round took 9,969 s with two of them), and the ECO's route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed (three tries each on T13, T14 and T16).
 - The partition's ECO (`flow/eco.sh`) now runs the guides and open-net steps of the top's ECO (372c8cb). R11, `make views LEVEL=hank_channel` with the flow of bb737b2 in a copy of R10's folder, ran the ECO, final and views stages again (3,218 s for the ECO, beside a top run) and wrote R10's databases, netlist, GDS, LEF and Liberty views byte for byte (`cmp`; the ECO's SPEF differs in its date line and the hand-off SDC in the order of two derate lines).
