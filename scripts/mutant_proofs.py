@@ -2,7 +2,7 @@
 """Equivalence proofs for surviving mutants of hank_pdc whose effect never reaches an output.
 
 Sign-off's mutant check replaces a mutant that a proof shows to change no output, but on
-the whole top its proof is stopped by a fixed CPU limit before it reads the design. This
+the whole top each survivor's proof ends at a fixed CPU limit of 20 s with an empty log. This
 check proves such a mutant on the smallest part of the RTL that holds every reader of the
 mutated signal: a copy of the part with the mutant is compared with the part as written,
 and every output of the part must be equal in every cycle, under any input sequence, from
