@@ -99,7 +99,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract cts route eco closure final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios mutant-proofs signoff-scripts picture
+.PHONY: all synth floorplan pdn global_place place abstract cts route eco closure windows final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios mutant-proofs signoff-scripts picture
 
 all: place
 
@@ -187,8 +187,15 @@ ifeq ($(LEVEL),hank_pdc)
 closure: eco
 	$(call run_stage,closure,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/closure_top.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/eco,$(BUILD)/6_closure.odb,\
 	  bash flow/closure_top.sh)
-FINAL_AFTER := closure
-FINAL_INPUT := 6_closure
+
+# The links' input windows on the closure's result (flow/windows.sh): flat timing counts
+# their port budgets from the partitions' registers too, about 15 ps later at SS and 6.6 ps
+# earlier at FF than sign-off at the top alone
+windows: closure
+	$(call run_stage,windows,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/windows.sh flow/windows.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/closure,$(BUILD)/6_windows.odb,\
+	  bash flow/windows.sh)
+FINAL_AFTER := windows
+FINAL_INPUT := 6_windows
 else
 FINAL_AFTER := eco
 FINAL_INPUT := 6_eco
@@ -266,7 +273,7 @@ clean-level:
 # and the target fails at the end if any did.
 SIGNOFF_LOGS := build/signoff/scripts
 # The views stage extracts the final database. Until it has run, the last routing extraction stands in.
-newest_spef = $$(ls -t build/$(1)/abstract/$(1).spef build/$(1)/6_closure.spef build/$(1)/6_eco.spef build/$(1)/6_route.spef 2>/dev/null | head -1)
+newest_spef = $$(ls -t build/$(1)/abstract/$(1).spef build/$(1)/6_windows.spef build/$(1)/6_closure.spef build/$(1)/6_eco.spef build/$(1)/6_route.spef 2>/dev/null | head -1)
 
 define signoff_step
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \

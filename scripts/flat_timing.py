@@ -20,7 +20,7 @@ MODES = {"func": ["constraints/hank_pdc_func.sdc", "constraints/hank_pdc.sdc"],
 SESSION = Path(__file__).resolve().with_name("flat_timing.tcl")
 # The views stage extracts the final database. The routing and ECO extractions come before
 # fill and the renaming of nets, and stand in until the views exist.
-SPEF_STAGES = ("abstract/{level}.spef", "6_closure.spef", "6_eco.spef", "6_route.spef")
+SPEF_STAGES = ("abstract/{level}.spef", "6_windows.spef", "6_closure.spef", "6_eco.spef", "6_route.spef")
 # A driver that no SPEF covers is timed without wires. Input ports that drive nothing get
 # no SPEF net (17 in the placed top), so a few are allowed.
 MAX_UNANNOTATED = 20
@@ -215,7 +215,7 @@ def main():
     parser.add_argument("--partition", default=str(build / PARTITION / "final.v"),
                         help="partition netlist (default: %(default)s)")
     parser.add_argument("--top-spef", help="top parasitics (default: the newest of abstract/hank_pdc.spef, "
-                        "6_closure.spef, 6_eco.spef and 6_route.spef beside the top netlist)")
+                        "6_windows.spef, 6_closure.spef, 6_eco.spef and 6_route.spef beside the top netlist)")
     parser.add_argument("--partition-spef", help="partition parasitics (default: as for the top)")
     parser.add_argument("--corners", default=",".join(CORNERS), help="corners to run (default: %(default)s)")
     parser.add_argument("--modes", default=",".join(MODES), help="modes to run (default: %(default)s)")

@@ -30,7 +30,7 @@ SUPPLIES = ("VDD", "VSS")
 IR_CHANNEL = 0
 
 # The views stage extracts the final database; the routing and ECO stages extract before fill and renaming
-SPEF_STAGES = ("abstract/{level}.spef", "6_closure.spef", "6_eco.spef", "6_route.spef")
+SPEF_STAGES = ("abstract/{level}.spef", "6_windows.spef", "6_closure.spef", "6_eco.spef", "6_route.spef")
 
 # The platform gives M8 and M9 no resistance, which stops analyze_power_grid (PSM-0021), so
 # the top takes the values of the extraction rules

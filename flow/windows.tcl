@@ -1,0 +1,380 @@
+# Input windows of the top's link ports, widened for flat timing, on the closure's result
+#
+# Sign-off counts the port budgets from the mean clock arrival of the registers that it
+# sees, the top's own at the top. Flat, the partitions' registers count too, and their
+# mean sits after the top's at SS and before it at FF, so that flat timing of T26 read
+# the links' input paths 14.9 ps worse in setup at SS and 6.6 ps worse in hold at FF than
+# sign-off did, on every one of them (runs/top_route.rst, Run T26). No shift of the
+# capture clock serves both. A faster flavour does: a BUFx2 from R to SL gains about
+# 10 ps at SS and loses about 3 at FF, and the hold that the swaps take comes back by
+# SL-first hold chains, which cost the least setup for their hold.
+#
+# For each register on a path from WINDOW_PORTS, in func mode and one corner a session as
+# sign-off times it:
+#   ff     FF: the endpoint's hold slack, to ${eco_name}_windows_ff.txt
+#   ss     SS: the endpoints' setup slack, for the report
+#   trim   SS, after a route: hold buffers out of window paths short of setup with hold
+#          to spare at FF
+#   balance  SS, after a route: swaps between setup at SS and hold at FF and SS
+#   swaps  SS: R and L cells on its worst setup path go to SL, largest gain first, until
+#          the endpoint keeps WINDOW_SETUP ps of setup at SS after the hold chain that
+#          it will need for WINDOW_HOLD ps of hold at FF, each swap's hold cost taken as
+#          ECO_SWAP_FF_RATIO of its gain. Endpoints left under WINDOW_HOLD join the hold
+#          list, marked window, for flow/eco.tcl's insert step.
+# flow/windows.sh runs the steps, the insert, the route and the swaps after it.
+
+# The procedures and settings of flow/eco.tcl, read as flow/eco_top.tcl reads them
+set ::env(ECO_STEP) none
+if {![catch {source flow/eco.tcl} message] || ![string match "ECO_STEP must be *" $message]} {
+  error "flow/eco.tcl did not load as expected: $message"
+}
+
+set step $::env(WINDOW_STEP)
+set ports [expr {[info exists ::env(WINDOW_PORTS)] ? $::env(WINDOW_PORTS) : "s_axis_in*_tdata* s_axis_in*_tvalid s_axis_in*_tlast"}]
+set setup_target [expr {[info exists ::env(WINDOW_SETUP)] ? $::env(WINDOW_SETUP) : 18.0}]
+set hold_target [expr {[info exists ::env(WINDOW_HOLD)] ? $::env(WINDOW_HOLD) : 9.0}]
+set ff_ratio [expr {$swap_ff_ratio ne "" ? $swap_ff_ratio : 0.3}]
+set ff_file $out/${eco_name}_windows_ff.txt
+# After the route: FF hold that a balance swap must leave (flat timing reads 6.6 ps less),
+# and hold at SS for every swap
+set hold_keep [expr {[info exists ::env(WINDOW_HOLD_KEEP)] ? $::env(WINDOW_HOLD_KEEP) : 8.0}]
+set ss_hold_margin [expr {[info exists ::env(WINDOW_SS_HOLD)] ? $::env(WINDOW_SS_HOLD) : 1.0}]
+# Setup at SS that a cell made slower for hold at SS leaves
+set ss_hold_setup_keep 2.0
+
+# One corner, the closure's extraction, and the func mode's constraints in sign-off's
+# order (the parasitics before the SDC, whose budgets then count from the same register)
+proc load_func_corner {corner} {
+  read_db $::database
+  read_corner_libraries [list $corner]
+  set ::clock_tree_built 1
+  source $::platform/setRC.tcl
+  read_spef -corner $corner $::out/$::eco_name.spef
+  read_sdc $::env(FUNC_SDC_FILE)
+  read_sdc $::env(SDC_FILE)
+}
+
+# The worst path to each register that the window ports reach: {endpoint slack {cell ...}
+# {input pin ...}}, cells and pins from the endpoint back, ports left out
+proc window_ends {side} {
+  set found {}
+  set paths [find_timing_paths -from [get_ports $::ports] -path_delay $side \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach end $paths {
+    set cells {}
+    set inputs {}
+    foreach pin [lrange [[$end path] pins] 1 end-1] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells [get_full_name [$pin instance]]
+      } else {
+        lappend inputs [get_full_name $pin]
+      }
+    }
+    lappend found [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] $cells $inputs]
+  }
+  return $found
+}
+
+proc hold_at_ss {pin} {
+  set slack [get_property [get_pins $pin] slack_min]
+  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
+proc setup_at {pin} {
+  set slack [get_property [get_pins $pin] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
+# The window endpoints' count and worst slack, and how many are under the target
+proc report_window_ends {corner side ends target} {
+  set under 0
+  set worst 1e6
+  foreach end $ends {
+    set worst [expr {min($worst, [lindex $end 1])}]
+    if {[lindex $end 1] < $target} {
+      incr under
+    }
+  }
+  append_line $::report [format "%s: %d window endpoints, %d under %.1f ps of %s, worst %.2f ps" \
+    $corner [llength $ends] $under $target $side $worst]
+}
+
+# Hold slack at FF by window endpoint, from the ff step's file
+proc read_ff_holds {} {
+  set found [dict create]
+  set handle [open $::ff_file]
+  while {[gets $handle line] >= 0} {
+    dict set found [lindex $line 0] [lindex $line 1]
+  }
+  close $handle
+  return $found
+}
+
+# The SS delay of the hold chain that the insert step would give a hold miss (flow/eco.tcl,
+# hold_chain, with the insert step's margin)
+proc chain_cost {hold} {
+  if {$hold >= $::hold_target} {
+    return 0.0
+  }
+  set cost 0.0
+  foreach master [hold_chain [expr {$::hold_target + $::insert_margin - $hold}]] {
+    set cost [expr {$cost + [lindex [dict get $::flavour_delays $master] 1]}]
+  }
+  return $cost
+}
+
+switch $step {
+  ff {
+    load_func_corner ff
+    set handle [open $ff_file w]
+    set ends [window_ends min]
+    foreach end $ends {
+      puts $handle [lrange $end 0 1]
+    }
+    close $handle
+    report_window_ends FF hold $ends $hold_target
+  }
+  ss {
+    load_func_corner ss
+    report_window_ends SS setup [window_ends max] $setup_target
+  }
+  swaps {
+    load_func_corner ss
+    set hold_at [read_ff_holds]
+    # FF hold that earlier swaps took from cells that several endpoints share
+    set cell_loss [dict create]
+    set swapped 0
+    set listed {}
+    set short 0
+    foreach end [lsort -real -index 1 [window_ends max]] {
+      lassign $end endpoint setup cells inputs
+      if {![dict exists $hold_at $endpoint]} {
+        error "window endpoint $endpoint has no hold slack at FF"
+      }
+      set hold [dict get $hold_at $endpoint]
+      foreach cell $cells {
+        if {[dict exists $cell_loss $cell]} {
+          set hold [expr {$hold - [dict get $cell_loss $cell]}]
+        }
+      }
+      set before [list $setup $hold]
+      # Swaps by gain at SS, each kept while the window still needs setup
+      set candidates {}
+      foreach cell $cells {
+        set master [get_property [get_cells $cell] ref_name]
+        if {[regexp {_ASAP7_75t_(R|L)$} $master]} {
+          set sl [regsub {_(R|L)$} $master _SL]
+          if {[llength [get_lib_cells -quiet $sl]]} {
+            lappend candidates [list $cell $master $sl]
+          }
+        }
+      }
+      set gains {}
+      foreach candidate $candidates {
+        lassign $candidate cell master sl
+        set was [setup_at $endpoint]
+        replace_cell [get_cells $cell] [get_lib_cells $sl]
+        lappend gains [list $cell $master $sl [expr {[setup_at $endpoint] - $was}]]
+        replace_cell [get_cells $cell] [get_lib_cells $master]
+      }
+      set count 0
+      foreach gain [lsort -real -decreasing -index 3 $gains] {
+        set setup [setup_at $endpoint]
+        if {$setup - [chain_cost $hold] >= $setup_target} {
+          break
+        }
+        lassign $gain cell master sl
+        replace_cell [get_cells $cell] [get_lib_cells $sl]
+        set won [expr {[setup_at $endpoint] - $setup}]
+        if {$won <= 0.05} {
+          replace_cell [get_cells $cell] [get_lib_cells $master]
+          continue
+        }
+        set loss [expr {$ff_ratio * $won}]
+        set hold [expr {$hold - $loss}]
+        dict set cell_loss $cell $loss
+        incr count
+        incr swapped
+      }
+      set setup [setup_at $endpoint]
+      if {$setup - [chain_cost $hold] < $setup_target} {
+        incr short
+      }
+      if {$hold < $hold_target} {
+        lappend listed [list $endpoint $hold $cells $inputs window]
+      }
+      if {$count || $hold < $hold_target} {
+        append_line $report [format "window %s: setup %.2f -> %.2f ps at SS, hold %.2f -> %.2f ps at FF (estimated), %d swaps, chain cost %.1f ps" \
+          $endpoint [lindex $before 0] $setup [lindex $before 1] $hold $count [chain_cost $hold]]
+      }
+    }
+    # The window entries are the hold list of flow/eco.tcl's insert step
+    set handle [open $hold_list w]
+    foreach entry $listed {
+      puts $handle $entry
+    }
+    close $handle
+    append_line $report [format "SS: %d window swaps to SL, %d endpoints listed for hold chains, %d short of %.1f ps of setup after their chain" \
+      $swapped [llength $listed] $short $setup_target]
+    write_db $database
+  }
+  trim {
+    # After the route: hold buffers on window paths that are short of setup at SS and have
+    # hold to spare at FF come out again, one at a time from the endpoint back, while the
+    # estimated FF hold keeps WINDOW_HOLD after the buffer's delay and TRIM_WIRE_FF ps for
+    # the wire that the merged net may lose (T28: link 2's chains took up to 35 ps of
+    # setup in the route, and left 25 ps of hold at FF). The merged nets are routed again.
+    load_func_corner ss
+    set hold_at [read_ff_holds]
+    set wire_ff [expr {[info exists ::env(TRIM_WIRE_FF)] ? $::env(TRIM_WIRE_FF) : 5.0}]
+    set block [ord::get_db_block]
+    start_incremental_route
+    set touched {}
+    set removed 0
+    foreach end [lsort -real -index 1 [window_ends max]] {
+      lassign $end endpoint setup cells
+      if {$setup >= $setup_target} {
+        continue
+      }
+      set hold [dict get $hold_at $endpoint]
+      set before [list $setup $hold]
+      set count 0
+      foreach cell $cells {
+        if {[setup_at $endpoint] >= $setup_target} {
+          break
+        }
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL" || ![regexp {^(eco_)?hold} $cell]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![dict exists $flavour_delays $master]} {
+          continue
+        }
+        set cost [expr {[lindex [dict get $flavour_delays $master] 0] + $wire_ff}]
+        if {$hold - $cost < $hold_target} {
+          continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [[$iterm getNet] getName]
+          }
+        }
+        set found [get_cells -quiet $cell]
+        if {[llength $found] != 1} {
+          error "hold buffer $cell not found for removal"
+        }
+        remove_buffers $found
+        foreach name $nets {
+          set net [$block findNet $name]
+          if {$net ne "NULL"} {
+            lappend touched $net
+          }
+        }
+        set hold [expr {$hold - $cost}]
+        incr count
+        incr removed
+      }
+      if {$count} {
+        append_line $report [format "trim %s: %d hold buffers out, setup %.2f -> %.2f ps at SS (before the route), hold %.2f -> %.2f ps at FF (estimated)" \
+          $endpoint $count [lindex $before 0] [setup_at $endpoint] [lindex $before 1] $hold]
+      }
+    }
+    append_line $report "SS: $removed hold buffers taken out of window paths"
+    if {[llength $touched]} {
+      prepare_route [lsort -unique $touched]
+    }
+  }
+  balance {
+    # After the route, on its extraction: the new nets' wires took setup at SS and gave
+    # hold at FF (T28: up to 35 ps on link 2's chains). Setup swaps to SL where the
+    # estimated FF hold keeps WINDOW_HOLD_KEEP, then the endpoint register to a faster
+    # flavour; and paths under WINDOW_SS_HOLD of hold at SS, which the windows' swaps can
+    # leave there since the input pin registers are clocked after the mean at SS, get a
+    # cell made slower. Swaps only: no wire changes.
+    load_func_corner ss
+    set hold_at [read_ff_holds]
+    set output_hold_at [read_hold_slacks 0]
+    set swapped 0
+    set slowed 0
+    foreach end [lsort -real -index 1 [window_ends max]] {
+      lassign $end endpoint - cells
+      set hold [dict get $hold_at $endpoint]
+      set before [list [setup_at $endpoint] [hold_at_ss $endpoint] $hold]
+      # SS hold: cells from the port on made slower, while setup keeps the margin
+      foreach cell [lreverse $cells] {
+        if {[hold_at_ss $endpoint] >= $ss_hold_margin} {
+          break
+        }
+        set master [get_property [get_cells $cell] ref_name]
+        set slower [neighbour_master $master -1]
+        if {$slower eq ""} {
+          continue
+        }
+        replace_cell [get_cells $cell] [get_lib_cells $slower]
+        if {[setup_at $endpoint] < $ss_hold_setup_keep} {
+          replace_cell [get_cells $cell] [get_lib_cells $master]
+          continue
+        }
+        incr slowed
+      }
+      # Setup: faster flavours by gain, each kept where FF hold stays above the keep line
+      while {[setup_at $endpoint] < $setup_target} {
+        set best ""
+        set best_gain 0.05
+        foreach cell $cells {
+          set master [get_property [get_cells $cell] ref_name]
+          set faster [neighbour_master $master 1]
+          if {$faster eq ""} {
+            continue
+          }
+          set was [setup_at $endpoint]
+          replace_cell [get_cells $cell] [get_lib_cells $faster]
+          set gain [expr {[setup_at $endpoint] - $was}]
+          if {$gain > $best_gain && $hold - $ff_ratio * $gain >= $hold_keep && [hold_at_ss $endpoint] >= $ss_hold_margin} {
+            set best [list $cell $faster $gain]
+            set best_gain $gain
+          }
+          replace_cell [get_cells $cell] [get_lib_cells $master]
+        }
+        if {$best eq ""} {
+          break
+        }
+        lassign $best cell faster gain
+        replace_cell [get_cells $cell] [get_lib_cells $faster]
+        set hold [expr {$hold - $ff_ratio * $gain}]
+        incr swapped
+      }
+      # The endpoint register: its setup time falls, its hold time barely moves
+      set register [[get_pins $endpoint] instance]
+      while {[setup_at $endpoint] < $setup_target} {
+        set master [get_property $register ref_name]
+        set faster [neighbour_master $master 1]
+        if {$faster eq ""} {
+          break
+        }
+        set was [setup_at $endpoint]
+        replace_cell $register [get_lib_cells $faster]
+        if {[setup_at $endpoint] <= $was + 0.05 || [hold_at_ss $endpoint] < $ss_hold_margin || ![register_swap_allowed $register $output_hold_at]} {
+          replace_cell $register [get_lib_cells $master]
+          break
+        }
+        incr swapped
+      }
+      set after [list [setup_at $endpoint] [hold_at_ss $endpoint] $hold]
+      if {$after ne $before} {
+        append_line $report [format "balance %s: setup %.2f -> %.2f ps at SS, hold %.2f -> %.2f ps at SS and %.2f -> %.2f ps at FF (estimated)" \
+          $endpoint [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] [lindex $before 2] [lindex $after 2]]
+      }
+    }
+    append_line $report [format "SS: %d balance swaps to faster flavours, %d to slower ones for hold at SS" $swapped $slowed]
+    write_db $database
+  }
+  default {
+    error "unknown WINDOW_STEP $step"
+  }
+}
