@@ -41,6 +41,10 @@ set hold_keep [expr {[info exists ::env(WINDOW_HOLD_KEEP)] ? $::env(WINDOW_HOLD_
 set ss_hold_margin [expr {[info exists ::env(WINDOW_SS_HOLD)] ? $::env(WINDOW_SS_HOLD) : 1.0}]
 # Setup at SS that a cell made slower for hold at SS leaves
 set ss_hold_setup_keep 2.0
+# FF hold that a cell made slower gives, as a share of the setup that it takes at SS: a
+# BUFx2 from SL to L gives 1.0 ps at FF for 3.7 ps at SS and from L to R 1.9 for 6.7 ps
+# (flow/eco.tcl, flavour_delays), so 0.25
+set slow_ratio [expr {[info exists ::env(WINDOW_SLOW_RATIO)] ? $::env(WINDOW_SLOW_RATIO) : 0.25}]
 
 # One corner, the closure's extraction, and the func mode's constraints in sign-off's
 # order (the parasitics before the SDC, whose budgets then count from the same register)
@@ -291,11 +295,13 @@ switch $step {
   }
   balance {
     # After the route, on its extraction: the new nets' wires took setup at SS and gave
-    # hold at FF (T28: up to 35 ps on link 2's chains). Setup swaps to SL where the
-    # estimated FF hold keeps WINDOW_HOLD_KEEP, then the endpoint register to a faster
-    # flavour; and paths under WINDOW_SS_HOLD of hold at SS, which the windows' swaps can
-    # leave there since the input pin registers are clocked after the mean at SS, get a
-    # cell made slower. Swaps only: no wire changes.
+    # hold at FF (T28: up to 35 ps on link 2's chains). Paths under WINDOW_SS_HOLD of hold
+    # at SS, which the windows' swaps can leave there since the input pin registers are
+    # clocked after the mean at SS, get a cell made slower; setup swaps to faster
+    # flavours follow where the estimated FF hold keeps WINDOW_HOLD_KEEP, then the
+    # endpoint register; and paths under WINDOW_HOLD_KEEP at FF get cells made slower
+    # where setup keeps WINDOW_SETUP (T30: five endpoints with 4.2 to 6.5 ps of hold at FF
+    # had 32 to 34 ps of setup). Swaps only: no wire changes.
     load_func_corner ss
     set hold_at [read_ff_holds]
     set output_hold_at [read_hold_slacks 0]
@@ -349,6 +355,32 @@ switch $step {
         set hold [expr {$hold - $ff_ratio * $gain}]
         incr swapped
       }
+      # FF hold: cells from the port on made slower where setup keeps the target, each
+      # taken to give WINDOW_SLOW_RATIO of its SS cost in hold at FF
+      set progress 1
+      while {$hold < $hold_keep && $progress} {
+        set progress 0
+        foreach cell [lreverse $cells] {
+          if {$hold >= $hold_keep} {
+            break
+          }
+          set master [get_property [get_cells $cell] ref_name]
+          set slower [neighbour_master $master -1]
+          if {$slower eq ""} {
+            continue
+          }
+          set was [setup_at $endpoint]
+          replace_cell [get_cells $cell] [get_lib_cells $slower]
+          set cost [expr {$was - [setup_at $endpoint]}]
+          if {[setup_at $endpoint] < $setup_target || $cost <= 0.05} {
+            replace_cell [get_cells $cell] [get_lib_cells $master]
+            continue
+          }
+          set hold [expr {$hold + $slow_ratio * $cost}]
+          set progress 1
+          incr slowed
+        }
+      }
       # The endpoint register: its setup time falls, its hold time barely moves
       set register [[get_pins $endpoint] instance]
       while {[setup_at $endpoint] < $setup_target} {
@@ -371,7 +403,7 @@ switch $step {
           $endpoint [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] [lindex $before 2] [lindex $after 2]]
       }
     }
-    append_line $report [format "SS: %d balance swaps to faster flavours, %d to slower ones for hold at SS" $swapped $slowed]
+    append_line $report [format "SS: %d balance swaps to faster flavours, %d to slower ones for hold at SS and FF" $swapped $slowed]
     write_db $database
   }
   default {
