@@ -3,9 +3,11 @@
 # widens the input windows of the links' port paths for flat timing, flow/eco.tcl's
 # insert step puts in the hold chains that it lists, and the changes are routed. After
 # the route, hold buffers that the route made too slow come out (a second route), and
-# swaps balance setup at SS against hold at FF and SS. Writes 6_windows.odb,
-# 6_windows.spef and reports/6_windows.rpt, and leaves the closure's result in place.
-# WINDOW_START=trim starts at the balance and trim on the 6_windows.odb that is there.
+# swaps balance setup at SS against hold at FF and SS. Last, the endpoint registers of
+# windows still short go to SL, their output paths get hold chains, and a third route and
+# the balance follow. Writes 6_windows.odb, 6_windows.spef and reports/6_windows.rpt, and
+# leaves the closure's result in place. WINDOW_START=trim starts at the balance and trim,
+# and WINDOW_START=registers at the registers, on the 6_windows.odb that is there.
 set -euo pipefail
 openroad_cmd=(openroad -no_init -no_splash -threads "${THREADS:-8}" -exit)
 export ECO_NAME=6_windows
@@ -16,6 +18,7 @@ mkdir -p "$OUT_DIR/reports"
 # SS and 6.6 ps worse in hold at FF, and a route after the changes moves slack by a few ps
 export WINDOW_SETUP="${WINDOW_SETUP:-18}"
 export WINDOW_HOLD="${WINDOW_HOLD:-9}"
+export WINDOW_OUTPUT_HOLD="${WINDOW_OUTPUT_HOLD:-4}"
 # As in the closure's rounds (flow/closure_top.sh)
 export ECO_SWAP_FF_RATIO="${ECO_SWAP_FF_RATIO:-0.3}"
 export ECO_SETUP_SWAP_HOLD_MARGIN="${ECO_SETUP_SWAP_HOLD_MARGIN:-2}"
@@ -25,7 +28,12 @@ export ECO_INSERT_MARGIN="${ECO_INSERT_MARGIN:-1}"
 # route_changes: detailed route after an edit, tried again on DRT-1231
 source flow/eco_route.sh
 
-if [ "${WINDOW_START:-}" != trim ]; then
+start="${WINDOW_START:-}"
+case "$start" in
+  ""|trim|registers) ;;
+  *) echo "windows: WINDOW_START must be empty, trim or registers" >&2; exit 1 ;;
+esac
+if [ -z "$start" ]; then
   rm -f "$report" "$OUT_DIR/${ECO_NAME}"_* "$OUT_DIR/$ECO_NAME.spef" "$OUT_DIR/reports/${ECO_NAME}"_*
   cp "$OUT_DIR/6_closure.odb" "$OUT_DIR/$ECO_NAME.odb"
   cp "$OUT_DIR/6_closure.spef" "$OUT_DIR/$ECO_NAME.spef"
@@ -52,9 +60,39 @@ if [ "${WINDOW_START:-}" != trim ]; then
   ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
 fi
 
-echo "== windows: balance and trim" >> "$report"
+if [ "$start" != registers ]; then
+  echo "== windows: balance and trim" >> "$report"
+  WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
+  WINDOW_STEP=balance "${openroad_cmd[@]}" flow/windows.tcl
+  WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
+  WINDOW_STEP=trim "${openroad_cmd[@]}" flow/windows.tcl
+  ECO_TOP_STEP=guides "${openroad_cmd[@]}" flow/eco_top.tcl
+  if [ -e "$OUT_DIR/${ECO_NAME}_unrouted" ]; then
+    route_changes
+  fi
+
+  echo "== windows: swaps after the trim" >> "$report"
+  ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
+  ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
+  WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
+  WINDOW_STEP=balance "${openroad_cmd[@]}" flow/windows.tcl
+fi
+
+# Endpoint registers: T31's flat timing still missed setup at SS on 12 window paths that
+# had only SL cells and 16 to 21 ps of hold at FF, and hold at FF on 2 whose setup
+# allowed no slower cell. An SL register gains both; its output paths take the hold,
+# beside the endpoints that the last route left under ECO_HOLD_MARGIN at FF.
+echo "== windows: endpoint registers" >> "$report"
 WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
-WINDOW_STEP=balance "${openroad_cmd[@]}" flow/windows.tcl
+WINDOW_STEP=ss "${openroad_cmd[@]}" flow/windows.tcl
+ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
+WINDOW_STEP=registers "${openroad_cmd[@]}" flow/windows.tcl
+WINDOW_STEP=outputs "${openroad_cmd[@]}" flow/windows.tcl
+if [ -s "$OUT_DIR/${ECO_NAME}_holds.txt" ]; then
+  ECO_HOLD_MARGIN="$WINDOW_OUTPUT_HOLD" ECO_INSERT_SETUP_MARGIN="$WINDOW_SETUP" ECO_INSERT_POINT=margin \
+    ECO_STEP=insert "${openroad_cmd[@]}" flow/eco.tcl
+fi
+# and the trim once more, for windows that the registers left short of setup
 WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
 WINDOW_STEP=trim "${openroad_cmd[@]}" flow/windows.tcl
 ECO_TOP_STEP=guides "${openroad_cmd[@]}" flow/eco_top.tcl
@@ -62,7 +100,7 @@ if [ -e "$OUT_DIR/${ECO_NAME}_unrouted" ]; then
   route_changes
 fi
 
-echo "== windows: swaps after the trim" >> "$report"
+echo "== windows: swaps after the registers" >> "$report"
 ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
 ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
 WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl

@@ -12,7 +12,7 @@
 # For each register on a path from WINDOW_PORTS, in func mode and one corner a session as
 # sign-off times it:
 #   ff     FF: the endpoint's hold slack, to ${eco_name}_windows_ff.txt
-#   ss     SS: the endpoints' setup slack, for the report
+#   ss     SS: the endpoints' setup slack, to ${eco_name}_windows_ss.txt and the report
 #   trim   SS, after a route: hold buffers out of window paths short of setup with hold
 #          to spare at FF
 #   balance  SS, after a route: swaps between setup at SS and hold at FF and SS
@@ -21,6 +21,10 @@
 #          it will need for WINDOW_HOLD ps of hold at FF, each swap's hold cost taken as
 #          ECO_SWAP_FF_RATIO of its gain. Endpoints left under WINDOW_HOLD join the hold
 #          list, marked window, for flow/eco.tcl's insert step.
+#   registers  FF, after the balance: endpoint registers of windows short of setup or
+#          hold go to SL, where their hold at FF does not fall
+#   outputs  FF with scan_en free, as flow/eco.tcl's holds step: the hold paths from
+#          those registers under WINDOW_OUTPUT_HOLD become the hold list
 # flow/windows.sh runs the steps, the insert, the route and the swaps after it.
 
 # The procedures and settings of flow/eco.tcl, read as flow/eco_top.tcl reads them
@@ -35,6 +39,11 @@ set setup_target [expr {[info exists ::env(WINDOW_SETUP)] ? $::env(WINDOW_SETUP)
 set hold_target [expr {[info exists ::env(WINDOW_HOLD)] ? $::env(WINDOW_HOLD) : 9.0}]
 set ff_ratio [expr {$swap_ff_ratio ne "" ? $swap_ff_ratio : 0.3}]
 set ff_file $out/${eco_name}_windows_ff.txt
+set ss_file $out/${eco_name}_windows_ss.txt
+set register_file $out/${eco_name}_windows_registers.txt
+# Hold at FF that the swapped registers' output paths get chains for (their setup at SS
+# is over 600 ps on T31)
+set output_hold [expr {[info exists ::env(WINDOW_OUTPUT_HOLD)] ? $::env(WINDOW_OUTPUT_HOLD) : 4.0}]
 # After the route: FF hold that a balance swap must leave (flat timing reads 6.6 ps less),
 # and hold at SS for every swap
 set hold_keep [expr {[info exists ::env(WINDOW_HOLD_KEEP)] ? $::env(WINDOW_HOLD_KEEP) : 8.0}]
@@ -106,10 +115,10 @@ proc report_window_ends {corner side ends target} {
     $corner [llength $ends] $under $target $side $worst]
 }
 
-# Hold slack at FF by window endpoint, from the ff step's file
-proc read_ff_holds {} {
+# Slack by window endpoint, from the ff step's file (hold at FF) or the ss step's (setup)
+proc read_window_slacks {{file ""}} {
   set found [dict create]
-  set handle [open $::ff_file]
+  set handle [open [expr {$file eq "" ? $::ff_file : $file}]]
   while {[gets $handle line] >= 0} {
     dict set found [lindex $line 0] [lindex $line 1]
   }
@@ -143,11 +152,129 @@ switch $step {
   }
   ss {
     load_func_corner ss
-    report_window_ends SS setup [window_ends max] $setup_target
+    set handle [open $ss_file w]
+    set ends [window_ends max]
+    foreach end $ends {
+      puts $handle [lrange $end 0 1]
+    }
+    close $handle
+    report_window_ends SS setup $ends $setup_target
+  }
+  registers {
+    # The endpoint register of a window short of setup at SS or of hold at FF goes to SL:
+    # its setup time falls and its hold time does not rise. On T31, from R to SL setup at
+    # SS rose by 8 to 12 ps and hold at FF by 0.0 to 0.1 ps; from L to SL 2.7 to 4.5 ps
+    # and 1.4 to 2.3 ps (from R to L hold fell by 1.0 to 1.4 ps, so L is skipped). The
+    # faster launch takes 8 to 15 ps of hold at FF from the register's output paths,
+    # which the outputs step lists for chains. A swap is kept where the endpoint's hold
+    # at FF stays above the lesser of WINDOW_HOLD and its hold before, less 0.2 ps.
+    load_func_corner ff
+    set setup_at_ss [read_window_slacks $ss_file]
+    set swapped {}
+    foreach end [window_ends min] {
+      lassign $end endpoint hold
+      if {![dict exists $setup_at_ss $endpoint]} {
+        error "window endpoint $endpoint has no setup slack at SS"
+      }
+      set setup [dict get $setup_at_ss $endpoint]
+      if {$setup >= $setup_target && $hold >= $hold_target} {
+        continue
+      }
+      set register [[get_pins $endpoint] instance]
+      set master [get_property $register ref_name]
+      set found [flavour $master]
+      if {![llength $found] || [lindex $found 1] eq "SL"} {
+        continue
+      }
+      set sl [lindex $found 0]SL
+      if {![llength [get_lib_cells -quiet $sl]]} {
+        continue
+      }
+      replace_cell $register [get_lib_cells $sl]
+      set after [get_property [get_pins $endpoint] slack_min]
+      if {![string is double -strict $after] || $after < min($hold, $hold_target) - 0.2} {
+        replace_cell $register [get_lib_cells $master]
+        append_line $report [format "register %s: %s kept, hold %.2f -> %.2f ps at FF as SL" $endpoint $master $hold $after]
+        continue
+      }
+      lappend swapped [get_full_name $register]
+      append_line $report [format "register %s: %s -> %s, setup %.2f ps at SS before, hold %.2f -> %.2f ps at FF" \
+        $endpoint $master $sl $setup $hold $after]
+    }
+    set handle [open $register_file w]
+    foreach name $swapped {
+      puts $handle $name
+    }
+    close $handle
+    append_line $report "FF: [llength $swapped] window endpoint registers to SL"
+    write_db $database
+  }
+  outputs {
+    # Hold paths at FF from the swapped registers, with scan_en free as the holds step
+    # reads them, so that shift paths count: {endpoint slack {cell ...} {pin ...}} as
+    # flow/eco.tcl's failing_ends writes them, for its insert step. They join the hold
+    # list that the holds step wrote before the swaps (endpoints under ECO_HOLD_MARGIN),
+    # an endpoint on both taking this step's path: T32 kept four scan inputs between
+    # 0.27 and 0.98 ps of hold at FF, reached by a wire alone, where no swap can help.
+    load_corner ff
+    set earlier [dict create]
+    if {[file exists $hold_list]} {
+      set handle [open $hold_list]
+      foreach line [split [string trim [read $handle]] "\n"] {
+        if {$line ne ""} {
+          dict set earlier [lindex $line 0] $line
+        }
+      }
+      close $handle
+    }
+    set handle [open $register_file]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    set listed {}
+    set ports 0
+    if {[llength $names]} {
+      set paths [find_timing_paths -from [get_cells $names] -path_delay min \
+        -group_path_count 10000 -endpoint_path_count 1 -slack_max $output_hold]
+      foreach end $paths {
+        if {[[[$end vertex] pin] is_top_level_port]} {
+          incr ports
+          continue
+        }
+        set cells {}
+        set inputs {}
+        foreach pin [lrange [[$end path] pins] 1 end-1] {
+          set net [[sta::sta_to_db_pin $pin] getNet]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+          }
+          if {[get_property $pin direction] eq "output"} {
+            lappend cells [get_full_name [$pin instance]]
+          } elseif {[get_property $pin direction] eq "input"} {
+            lappend inputs [get_full_name $pin]
+          }
+        }
+        set entry [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] $cells $inputs]
+        lappend listed $entry
+        append_line $report [format "output %s: hold %.2f ps at FF" {*}[lrange $entry 0 1]]
+      }
+    }
+    if {$ports} {
+      error "$ports hold paths from swapped registers end at a port, which the insert step cannot buffer"
+    }
+    foreach entry $listed {
+      dict unset earlier [lindex $entry 0]
+    }
+    set handle [open $hold_list w]
+    foreach entry [concat $listed [dict values $earlier]] {
+      puts $handle $entry
+    }
+    close $handle
+    append_line $report [format "FF: %d output paths of %d swapped registers under %.1f ps of hold and %d more endpoints from the holds step, listed for chains" \
+      [llength $listed] [llength $names] $output_hold [dict size $earlier]]
   }
   swaps {
     load_func_corner ss
-    set hold_at [read_ff_holds]
+    set hold_at [read_window_slacks]
     # FF hold that earlier swaps took from cells that several endpoints share
     set cell_loss [dict create]
     set swapped 0
@@ -228,11 +355,15 @@ switch $step {
   trim {
     # After the route: hold buffers on window paths that are short of setup at SS and have
     # hold to spare at FF come out again, one at a time from the endpoint back, while the
-    # estimated FF hold keeps WINDOW_HOLD after the buffer's delay and TRIM_WIRE_FF ps for
-    # the wire that the merged net may lose (T28: link 2's chains took up to 35 ps of
+    # estimated FF hold keeps WINDOW_HOLD_KEEP after the buffer's delay and TRIM_WIRE_FF ps
+    # for the wire that the merged net may lose (T28: link 2's chains took up to 35 ps of
     # setup in the route, and left 25 ps of hold at FF). The merged nets are routed again.
+    # The keep line is the balance's, which follows the route and makes cells slower on a
+    # path under it while setup keeps WINDOW_SETUP; a trimmed path has gained 16 ps or
+    # more at SS for that (T32: link 1's pin_data_q[14], 13.5 ps of setup at SS and 21.5
+    # ps of hold at FF, was left by the WINDOW_HOLD line).
     load_func_corner ss
-    set hold_at [read_ff_holds]
+    set hold_at [read_window_slacks]
     set wire_ff [expr {[info exists ::env(TRIM_WIRE_FF)] ? $::env(TRIM_WIRE_FF) : 5.0}]
     set block [ord::get_db_block]
     start_incremental_route
@@ -259,7 +390,7 @@ switch $step {
           continue
         }
         set cost [expr {[lindex [dict get $flavour_delays $master] 0] + $wire_ff}]
-        if {$hold - $cost < $hold_target} {
+        if {$hold - $cost < $hold_keep} {
           continue
         }
         set nets {}
@@ -303,7 +434,7 @@ switch $step {
     # where setup keeps WINDOW_SETUP (T30: five endpoints with 4.2 to 6.5 ps of hold at FF
     # had 32 to 34 ps of setup). Swaps only: no wire changes.
     load_func_corner ss
-    set hold_at [read_ff_holds]
+    set hold_at [read_window_slacks]
     set output_hold_at [read_hold_slacks 0]
     set swapped 0
     set slowed 0
