@@ -87,14 +87,15 @@ WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
 WINDOW_STEP=ss "${openroad_cmd[@]}" flow/windows.tcl
 ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
 WINDOW_STEP=registers "${openroad_cmd[@]}" flow/windows.tcl
+# The trim once more, for windows that the registers left short of setup, before the
+# insert, so that one route serves both
+WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
+WINDOW_STEP=trim "${openroad_cmd[@]}" flow/windows.tcl
 WINDOW_STEP=outputs "${openroad_cmd[@]}" flow/windows.tcl
 if [ -s "$OUT_DIR/${ECO_NAME}_holds.txt" ]; then
   ECO_HOLD_MARGIN="$WINDOW_OUTPUT_HOLD" ECO_INSERT_SETUP_MARGIN="$WINDOW_SETUP" ECO_INSERT_POINT=margin \
     ECO_STEP=insert "${openroad_cmd[@]}" flow/eco.tcl
 fi
-# and the trim once more, for windows that the registers left short of setup
-WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
-WINDOW_STEP=trim "${openroad_cmd[@]}" flow/windows.tcl
 ECO_TOP_STEP=guides "${openroad_cmd[@]}" flow/eco_top.tcl
 if [ -e "$OUT_DIR/${ECO_NAME}_unrouted" ]; then
   route_changes

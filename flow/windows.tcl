@@ -162,10 +162,10 @@ switch $step {
   }
   registers {
     # The endpoint register of a window short of setup at SS or of hold at FF goes to SL:
-    # its setup time falls and its hold time does not rise. On T31, from R to SL setup at
-    # SS rose by 8 to 12 ps and hold at FF by 0.0 to 0.1 ps; from L to SL 2.7 to 4.5 ps
-    # and 1.4 to 2.3 ps (from R to L hold fell by 1.0 to 1.4 ps, so L is skipped). The
-    # faster launch takes 8 to 15 ps of hold at FF from the register's output paths,
+    # its setup time falls and its hold time does not rise. On six of T31's, from R to SL
+    # setup at SS rose by 8 to 12 ps and hold at FF by 0.0 to 0.1 ps; from L to SL 2.7 to
+    # 4.5 ps and 1.4 to 2.3 ps (from R to L hold fell by 1.0 to 1.4 ps, so L is skipped).
+    # The faster launch takes 5 to 15 ps of hold at FF from the register's output paths,
     # which the outputs step lists for chains. A swap is kept where the endpoint's hold
     # at FF stays above the lesser of WINDOW_HOLD and its hold before, less 0.2 ps.
     load_func_corner ff
@@ -214,8 +214,9 @@ switch $step {
     # reads them, so that shift paths count: {endpoint slack {cell ...} {pin ...}} as
     # flow/eco.tcl's failing_ends writes them, for its insert step. They join the hold
     # list that the holds step wrote before the swaps (endpoints under ECO_HOLD_MARGIN),
-    # an endpoint on both taking this step's path: T32 kept four scan inputs between
-    # 0.27 and 0.98 ps of hold at FF, reached by a wire alone, where no swap can help.
+    # an endpoint on both taking this step's path: T32 kept five endpoints between 0.27
+    # and 1.00 ps of hold at FF (four of them scan inputs) where the repair step found no
+    # cell to make slower.
     load_corner ff
     set earlier [dict create]
     if {[file exists $hold_list]} {
@@ -366,7 +367,11 @@ switch $step {
     set hold_at [read_window_slacks]
     set wire_ff [expr {[info exists ::env(TRIM_WIRE_FF)] ? $::env(TRIM_WIRE_FF) : 5.0}]
     set block [ord::get_db_block]
-    start_incremental_route
+    # The buffers come out without the global router's incremental mode: on T32's
+    # database remove_buffers stopped on GRT-0703 (no segment reaching a pin position)
+    # in that mode, with the merged net's wires and guides taken out first or not. The
+    # merged nets lose their wires and guides here, and the guides step gives them the
+    # gcells around their pins (flow/eco_top.tcl), as chains are local.
     set touched {}
     set removed 0
     foreach end [lsort -real -index 1 [window_ends max]] {
@@ -405,9 +410,8 @@ switch $step {
         }
         remove_buffers $found
         foreach name $nets {
-          set net [$block findNet $name]
-          if {$net ne "NULL"} {
-            lappend touched $net
+          if {[$block findNet $name] ne "NULL"} {
+            lappend touched $name
           }
         }
         set hold [expr {$hold - $cost}]
@@ -421,7 +425,20 @@ switch $step {
     }
     append_line $report "SS: $removed hold buffers taken out of window paths"
     if {[llength $touched]} {
-      prepare_route [lsort -unique $touched]
+      foreach name [lsort -unique $touched] {
+        # A later removal on the same chain can have taken the net out
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+      }
+      write_db $database
+      file delete $out/${eco_name}_reroute.txt
+      close [open $out/${eco_name}_unrouted w]
     }
   }
   balance {
