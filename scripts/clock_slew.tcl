@@ -118,7 +118,8 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x256} {
 # The partition's view of the corner, or else its placed view, which serves both corners
 if {[dict exists $masters hank_channel]} {
   set views $root/build/hank_channel/abstract
-  if {[info exists ::env(PARTITION_VIEWS)]} {
+  # make exports PARTITION_VIEWS empty at the partition's level, which make signoff runs at
+  if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
     set views $::env(PARTITION_VIEWS)
   }
   set names [dict get {SS {slow ss} FF {fast ff}} $corner]
