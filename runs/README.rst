@@ -52,6 +52,8 @@ T26    cd46a49    hank_pdc      closure, GDS    +3.0       0             +0.1   
 T28    (tree)     hank_pdc      windows, GDS    -6.8       -6.8          -1.4    0         0      25,945           ``top_route.rst``
 T30    (tree)     hank_pdc      windows, GDS    +2.7       0             +0.3    0         0      25,945           ``top_route.rst``
 T31    (tree)     hank_pdc      windows, GDS    +2.7       0             +0.3    0         0      25,945           ``top_route.rst``
+T32    (tree)     hank_pdc      windows, GDS    +3.0       0             +0.3    0         0      25,945           ``top_route.rst``
+T33    (tree)     hank_pdc      windows, GDS    +2.6       0             +0.9    0         0      25,945           ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -61,7 +63,7 @@ partitions' views of its day, and T5 is the first with P4's smaller partition.
 
 The pictures ``hank_channel_placed.png`` and ``hank_pdc_placed.png`` come from P4 and T5,
 ``hank_channel_routed.png`` and ``hank_pdc_routed.png`` from the final databases of R10
-and T31, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
+and T33, by ``make picture LEVEL=... STAGE=...`` (``scripts/layout_picture.py``): flops
 are coloured by unit, other cells are grey and the SRAMs and partitions dark grey. T6
 placed the partition of R2 and ran on the tree of 9dd82d1 with the partition's views
 written by that commit's ``views.tcl``. R3's ECO attempts are in ``channel_route.rst``;
@@ -136,7 +138,13 @@ final and views stages, the same way; its figures are sign-off's, from a whole r
 the same way in a worktree of 1e2f18c that held the stage's scripts before they were
 committed: T28, T29 (not a row: its balance alone, no sign-off) and T30 ran the steps
 committed at 8e14e15, and T31 ran the balance of 23174f6 again on T30; their figures
-are sign-off's, from whole runs (``top_route.rst``, Runs T28 to T30).
+are sign-off's, from whole runs (``top_route.rst``, Runs T28 to T30). T32 is T31 with the
+window stage's endpoint-register phase (``WINDOW_START = registers``), run the same way
+in a worktree of 773ba52 holding that phase before it was committed at 92611a4, without
+the holds step's list and the second trim that joined the phase after it; its figures
+are sign-off's, from a whole run (``top_route.rst``, Runs T32 and T33). T33 is T32 with
+that phase again as completed after 92611a4 (the holds step's list and the trim), run
+the same way; its figures are sign-off's, from a whole run.
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
 drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9
