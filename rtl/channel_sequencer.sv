@@ -84,6 +84,8 @@ module channel_sequencer (
   logic       drain_idle;
   logic       start_remaining_flush;
   logic [8:0] remaining_flush_bin;
+  logic [8:0] next_bin;
+  logic       entry_pending;
 
   logic       new_pass1;
   logic       new_pass2;
@@ -105,8 +107,8 @@ module channel_sequencer (
   assign start_command_flush = (state == StateRun) & ~flushing & flush_request & (bin_count == 9'd0)
                              & ~discard_tail & ~(head_valid & head_discard);
   assign issue_bin           = decide & taking_input & ~flushing & head_valid & ~head_discard & ~discard_tail
-                             & ~start_command_flush & ~hold & (bin_count[0] == next_parity);
-  assign issue_flush         = decide & flushing & ~hold & (flush_bin[0] == next_parity);
+                             & ~start_command_flush & ~hold & ~entry_pending & (bin_count[0] == next_parity);
+  assign issue_flush         = decide & flushing & ~hold & ~entry_pending & (flush_bin[0] == next_parity);
 
   assign chirp_start        = issue_bin & (bin_count == 9'd0);
   assign chirp_end_valid    = issue_bin & head_last & (bin_count == 9'd511);
@@ -368,6 +370,19 @@ module channel_sequencer (
   end
 
   assign pipeline_busy = |stage_valid;
+
+  // Read after write-back. A pass 1 token writes its entry back in stage E,
+  // after the read of a token issued up to four slots later. That happens
+  // only after a chirp of four bins or fewer, so a read of an entry whose
+  // write-back is still in stages A to D waits for it.
+  assign next_bin = flushing ? flush_bin : bin_count;
+
+  always_comb begin
+    entry_pending = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      entry_pending |= stage_pass1[k] & (stage_bin[k] == next_bin);
+    end
+  end
 
   assign read_valid   = stage_pass1[0] | pass2_stage[0];
   assign stage_pass2  = pass2_stage[3:1];

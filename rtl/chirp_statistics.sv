@@ -465,7 +465,10 @@ module chirp_statistics (
   assign verdict_drop  = stat_valid & stat_drop;
 
   always_ff @(posedge clk) begin
-    if (verdict_valid) begin
+    if (!reset_n) begin
+      rho_re_q <= 32'd0;
+      rho_im_q <= 32'd0;
+    end else if (verdict_valid) begin
       rho_re_q <= stat_rho_re;
       rho_im_q <= stat_rho_im;
     end
@@ -507,7 +510,11 @@ module chirp_statistics (
 
   // the radius is published with the division results
   always_ff @(posedge clk) begin
-    if (result_valid) begin
+    if (!reset_n) begin
+      radius_q  <= 16'd0;
+      noise_x_q <= 32'd0;
+      noise_y_q <= 32'd0;
+    end else if (result_valid) begin
       radius_q  <= held_radius_q;
       noise_x_q <= result_noise_x;
       noise_y_q <= result_noise_y;

@@ -12,15 +12,20 @@ module sram_256x128 (
 );
 
   logic           enable_q;
+  logic           macro_enable;
   logic           write_q;
   logic [7:0]     address_q;
   logic [127:0] write_data_q;
 
-  // Disabled when the channel is off and during scan shift
+  // Disabled when the channel is off
   always_ff @(posedge clk) begin
-    enable_q <= access & power_on & ~scan_en;
+    enable_q <= access & power_on;
     write_q  <= write;
   end
+
+  // The input flops are scan flops, which load the chain in shift, so the
+  // enable is gated after its flop to keep the macro idle for the whole load
+  assign macro_enable = enable_q & ~scan_en;
 
   always_ff @(posedge clk) begin
     if (access) begin
@@ -53,7 +58,7 @@ module sram_256x128 (
 
   fakeram_256x128 u_macro (
     .clk     (clk),
-    .ce_in   (enable_q),
+    .ce_in   (macro_enable),
     .we_in   (write_q),
     .addr_in (address_q),
     .wd_in   (write_data_q),

@@ -197,8 +197,10 @@ module stream_distribution (
       assign out_hold[c]       = spectrum_hold[c];
     end
 
-    // flush timeout after a chirp end
-    assign timeout_fire = armed_q & (flush_timeout != 24'd0) & (idle_cycles_q == flush_timeout);
+    // Flush timeout after a chirp end. The count is compared as at least and
+    // stops at its top, so a timeout written below the cycles already passed
+    // fires at once.
+    assign timeout_fire = armed_q & (flush_timeout != 24'd0) & (idle_cycles_q >= flush_timeout);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -210,7 +212,7 @@ module stream_distribution (
 
     always_ff @(posedge clk) begin
       if ((pop & head_last[c]) | armed_q) begin
-        idle_cycles_q <= pop ? 24'd1 : idle_cycles_q + 24'd1;
+        idle_cycles_q <= pop ? 24'd1 : idle_cycles_q + 24'(idle_cycles_q != '1);
       end
     end
 

@@ -44,7 +44,9 @@ module stream_ingress (
   logic [1:0]  count_next;
   logic [2:0]  occupancy_worst;
 
-  assign s_tready = tready_q;
+  // The synchronized reset clears the flops only at the next edge, but it
+  // asserts at once, so it also gates the pin to take no beat on that edge
+  assign s_tready = tready_q & reset_n;
 
   // pin stage
   always_ff @(posedge clk) begin
