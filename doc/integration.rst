@@ -74,6 +74,14 @@ the register settings and restarts the enabled channels, and a configuration
 reset alone returns the registers to their reset values, which turns every
 channel off after its buffered data has left.
 
+A synchronized reset gates its domain's handshake outputs (the links'
+``tready``, ``m_axis_out_tvalid`` and the AXI4-Lite readies and valids) as
+soon as it asserts, so no transfer completes on the edge at which the
+registers behind them take the reset. The block is timed for a reset that
+falls within 100 ps of an edge of its own clock, as from a reset controller
+on that clock. A reset that falls later in the cycle can still see one
+transfer complete on the next edge.
+
 
 Physical hand-off
 =================
@@ -102,9 +110,10 @@ Spectra source (range FFT)
 
 * Link c carries the spectra of receive channel c, one bin per beat, 512
   beats per chirp, ``tlast`` on bin 511.
-* ``tready`` is driven from a flop and is valid 580 ps after the clock edge
-  at the pin. The source's ``tdata``, ``tvalid`` and ``tlast`` may arrive up
-  to 580 ps after the edge.
+* ``tready`` comes from a flop, gated by the core reset, and is valid about
+  309 ps after the clock edge at the pin, which leaves the source 580 ps.
+  The source's ``tdata``, ``tvalid`` and ``tlast`` may arrive up to 580 ps
+  after the edge.
 * A channel takes one bin per 4 cycles when sustained. A faster source is
   held by ``tready``. ``tready`` can also be low for a whole flush (2,048
   cycles) and for ``INIT`` (256 cycles) after enabling. A gap in the source

@@ -469,11 +469,12 @@ ignore writes.
 The channel registers of channel c start at 0x100, 0x120, 0x140 and 0x160,
 and offset 0x11C of each is unmapped. N_x and N_y are mean powers per bin in
 units of 2^-30 of full scale, as defined in the specification section "Chirp
-statistics and weights". ``CH_RADIUS``, ``CH_RHO_RE``, ``CH_RHO_IM`` and
-``CH_CHIRPS`` change when the partition reports the end of a chirp, and
+statistics and weights". ``CH_RHO_RE``, ``CH_RHO_IM`` and ``CH_CHIRPS``
+change when the partition reports the end of a chirp, and ``CH_RADIUS``,
 ``CH_NOISE_X``, ``CH_NOISE_Y`` and ``CH_WEIGHTS`` when the divisions of a
 valid chirp finish. A dropped chirp changes only the dropped count.
-``CH_WEIGHTS`` returns to 0x40004000 when the channel is enabled.
+``CH_WEIGHTS`` is 0x40004000 while the channel runs ``INIT``. An enable set
+again during ``DRAIN`` or ``FLUSH`` keeps the weights.
 
 ``STATUS`` and the channel registers are kept in the ``clk_core`` domain. A
 core reset returns them to their reset values and a configuration reset does
@@ -487,13 +488,13 @@ AXI4-Lite transfers
 
 The slave has one write and one read in flight. The write address and the
 write data are accepted independently, in either order or together, and the
-write commits in the cycle in which both are held. ``bvalid`` follows in the
-next cycle, and neither ``awready`` nor ``wready`` is raised again until the
-response has been taken. ``arready`` is high while no read is outstanding,
-and ``rvalid`` follows two ``clk_cfg`` cycles after the address handshake for
-every address. A read of a ``clk_cfg`` register takes its value in the cycle
-of the address handshake. ``STATUS`` and the channel registers are sampled
-in ``clk_core`` during the two cycles that follow.
+write commits in the cycle in which both are held. ``bvalid`` rises on the
+edge of the commit, and neither ``awready`` nor ``wready`` is raised again
+until the response has been taken. ``arready`` is high while no read is
+outstanding, and ``rvalid`` rises on the second ``clk_cfg`` edge after the
+address handshake, for every address. A read of a ``clk_cfg`` register takes
+its value in the cycle of the address handshake. ``STATUS`` and the channel
+registers are sampled in ``clk_core`` during the two cycles that follow.
 
 =================================================  ================================
 Access                                             Outcome
@@ -556,8 +557,13 @@ bins 2k ([31:0]) and 2k + 1 ([63:32]) of one channel, each as
 [15:0] out.re and [31:16] out.im. A spectrum is 256 beats, bins in rising
 order, with ``tlast`` on beat 255. Spectra are never interleaved. Each
 leaves whole, in the order in which the spectra completed inside the block,
-lower channel first when two complete in one cycle. The output keeps
-``tvalid`` and the beat stable until ``tready``.
+lower channel first when two complete in one cycle. A spectrum completes when
+its last bin reaches the reorder. The bins of channels 2 and 3 and the
+combined bins of channels 0 to 2 pass a mid-row register, and each channel
+issues in its own slots, so channels fed in the same cycle need not complete
+in one cycle. Four channels enabled together and flushed by one write leave
+as 3, 0, 1, 2. The output keeps ``tvalid`` and the beat stable until
+``tready``.
 
 Chirp n of a channel leaves as a spectrum only if chirp n was valid. Its
 bins are computed during chirp n + 1, or during a flush, and the spectrum
@@ -643,6 +649,9 @@ and "issued" once at least one of its bins has entered pass 1.
      - The channel returns to ``RUN`` and its link opens again.
    * - enable set during ``FLUSH``
      - The flush completes and the channel returns to ``RUN``.
+   * - enable cleared while a ``FLUSH`` waits for the chirp in progress
+     - The request is dropped, because ``DRAIN`` ends with a flush. If the
+       enable is set again during ``DRAIN``, no flush runs.
    * - enable set while the link is in mid-chirp
      - The link is held until ``RUN``. The rest of that chirp then ends
        early and is dropped with a length error.
@@ -651,23 +660,27 @@ and "issued" once at least one of its bins has entered pass 1.
        channels stay ``OFF`` until ``CONTROL`` is written after the
        configuration reset ends.
    * - core reset alone
-     - No beat accepted or valid, ``clk_cfg`` registers keep their values,
+     - No beat accepted or valid from the assertion on, ``clk_cfg``
+       registers keep their values,
        ``STATUS[12]`` is 1, the statistics registers return to reset values,
        enabled channels run ``INIT`` when it ends.
    * - configuration reset alone
-     - No AXI4-Lite handshake completes, the ``clk_cfg`` registers return to
+     - No AXI4-Lite handshake completes from the assertion on, the
+       ``clk_cfg`` registers return to
        reset values, channels drain, flush and turn off, no command fires.
    * - AXI4-Lite request in the first cycle after the configuration reset
        ends
-     - Waits until ready rises three ``clk_cfg`` edges after ``rst_cfg_n``
-       rises, and then completes normally.
+     - Waits for the ready outputs, which rise on the third ``clk_cfg`` edge
+       after ``rst_cfg_n`` rises. The first handshake completes on the
+       fourth edge.
    * - AXI4-Lite transfer in flight when the configuration reset asserts
      - Abandoned without a response.
    * - stream beat in the first cycle after the core reset ends
      - Not accepted: ``tready`` stays low until an enabled channel has
        finished ``INIT``.
    * - two spectra complete in one cycle
-     - Lower channel leaves first.
+     - Lower channel leaves first. Channels fed in the same cycle can
+       complete in different cycles (see "Output link").
    * - two channels' divisions due together
      - Lower channel first. Results of each channel appear about 168 cycles
        after it is served.

@@ -424,16 +424,29 @@ entries are split over ``u_coef_bank0`` and ``u_coef_bank1``.
    * - 8 (not built)
      - b[0]
      - b[8:1]
-     - any slot
+     - any slot but the two after one in which bin b issued
    * - 10
      - b[0]
      - b[8:1]
-     - bin b issues only in a slot whose number has the parity of b
+     - bin b issues only in a slot whose number has the parity of b, and
+       only while no pass 1 token of bin b is in stages A to D
    * - 14 (not built)
      - b[2]
      - {b[8:3], b[1:0]}
      - bin b issues in slot t only if the bin issued in slot t - 4, whose
-       write-back lands in slot t, belongs to the other bank
+       write-back lands in slot t, belongs to the other bank, and if bin b
+       issued in none of slots t - 4 to t - 1
+
+A read of an entry never overtakes an earlier write-back of that entry, so
+every chirp starts from the entries that the chirp before wrote, dropped
+chirps included. At 10 multipliers a token writes back in c18, in stage E,
+after the read of a token issued up to four slots later. Bin b therefore
+waits while a pass 1 token of bin b is in stages A to D, which compares
+``read_bin`` with the bins of those four stages. In a stream of whole chirps
+an entry is read again 512 slots after its write-back, so only a chirp that
+follows a dropped chirp of four bins or fewer is held, for up to two
+slots. The same rule holds the flush bins, although a flush never reads an
+entry that the chirp before it is still writing.
 
 At 10 multipliers the macros sample reads in phase 0 and write-backs in
 phase 2, and ``INIT`` writes only while nothing is read, so no bank can see a
@@ -492,15 +505,16 @@ chirp (early ``tlast``, missing ``tlast`` or ``ABORT``) produces no
 statistics. The partition reports the end of every chirp with ``stat_valid``
 (in phase 3 of stage C of its last bin or of its discarded ``tlast`` beat),
 with ``stat_drop`` set for a dropped chirp. On a valid report the top takes
-the chirp radius and the rho sums and queues the channel for the divider. On
-a dropped report it discards its sums and keeps all results, and only the
-dropped count changes.
+the rho sums and queues the channel for the divider, and it publishes the
+chirp radius with the division results. On a dropped report it discards its
+sums and keeps all results, and only the dropped count changes.
 
 The divider serves one channel at a time, lowest channel first. A channel
 takes three divisions of 32, 32 and 16 steps at two cycles a step, about 168
-cycles in all (about 40 when the noise window is empty). Four channels that
-end their chirps together are therefore done within about 680 cycles, which
-is a third of the next chirp. These figures are counted from the RTL and have
+cycles in all (about 10 when the noise window is empty, because all three
+divisions are then skipped). Four channels that end their chirps together
+are therefore done within about 680 cycles, which is a third of the next
+chirp. These figures are counted from the RTL and have
 not been measured.
 
 When the weights apply
@@ -511,10 +525,11 @@ The partition latches ``par_weight_x``, ``par_weight_y``,
 parameter set of that chirp's parity, and at the start of each flush. Every
 bin in flight carries its set, so the last bins of one chirp keep their
 parameters after the next chirp has latched its own. The top drives a
-channel's ``par_weight_*`` with the latest results from the divider, and
-returns them to ``WEIGHT_INIT`` when the channel is enabled. A chirp or a flush
-therefore uses the weights of the latest valid chirp whose divisions had
-finished when it latched its set.
+channel's ``par_weight_*`` with the latest results from the divider. They
+are ``WEIGHT_INIT`` while the channel runs ``INIT``, and an enable set again
+during ``DRAIN`` or ``FLUSH`` keeps them. A chirp or a flush therefore uses
+the weights of the latest valid chirp whose divisions had finished when it
+latched its set.
 
 In a stream of chirps sent back to back the divisions of chirp n finish
 during chirp n + 1, so:
@@ -573,10 +588,12 @@ has finished.
 
 A flush also runs from ``RUN`` on the ``FLUSH`` command and when
 ``FLUSH_TIMEOUT`` cycles have passed since the ``tlast`` beat of the last
-chirp was sent to the partition without another beat following. A flush
-requested while a chirp is in progress (at least one of its bins issued)
-waits until that chirp's last bin has been issued, and then combines that
-chirp. A flush requested between chirps runs before the next chirp's bin 0,
+chirp was sent to the partition without another beat following. The cycles
+are compared with the current ``FLUSH_TIMEOUT``, so a value written while a
+chirp waits applies at once, and one at or below the cycles already passed
+starts the flush at once. A flush requested while a chirp is in progress
+(at least one of its bins issued) waits until that chirp's last bin has been
+issued, and then combines that chirp. A flush requested between chirps runs before the next chirp's bin 0,
 even if that bin is already waiting in the FIFO. With nothing buffered the
 channel passes through ``FLUSH`` for a cycle without output. After a flush the
 channel returns to ``RUN``, and its next chirp runs pass 1 alone, like the
@@ -715,7 +732,11 @@ passes through its own ``reset_sync`` (two flops with asynchronous clear,
 bypassed by ``test_mode``), and every other register takes the synchronized
 reset synchronously, because the ASAP7 scan flop has no asynchronous reset.
 The partition receives the synchronized core reset on its ``rst_core_n`` and
-registers it once at its pin. Every clock gate, the root gates included, is
+registers it once at its pin. Each synchronized reset also gates its
+domain's handshake outputs (``s_axis_in*_tready``, ``m_axis_out_tvalid`` and
+the AXI4-Lite readies and valids) from the moment it asserts, because the
+registers behind them take it only at the next edge, and no transfer may
+complete on that edge. Every clock gate, the root gates included, is
 open while its domain's reset is asserted, so a partition that is ``OFF``
 still sees the edges that apply its reset.
 
@@ -785,9 +806,9 @@ pin register can still hold the asserted reset. The partition then leaves
 reset on the first edge after it is enabled, which is harmless because all
 its registers have already taken the reset.
 
-After ``rst_cfg_n`` rises, the first AXI4-Lite handshake can complete three
-``clk_cfg`` edges later (two synchronizer edges and one for the ready
-flops).
+After ``rst_cfg_n`` rises, the AXI4-Lite ready outputs rise on the third
+``clk_cfg`` edge (two synchronizer edges and one for the ready flops), and
+the first handshake completes on the fourth.
 
 
 Floorplan
@@ -878,8 +899,12 @@ All with a minimum of 0, a ``BUFx2_ASAP7_75t_R`` driver and 10 fF load. The
 range FFT drives the spectra links without retiming, which is why a flop sits
 beside each west pin and ``tready`` comes from a flop: 889 - 580 - 27 =
 282 ps remain for the wire from the pin to its flop. The two reset pins are
-bounded to one ``clk_core`` period to their synchronizers. The test pins are
-constant in ``func``.
+bounded to one ``clk_core`` period to their synchronizers. Through the
+synchronizers' clear arcs they are also bounded to the handshake outputs that
+they gate, by their own clock's period less 100 ps and the output delay (209
+ps to ``tready``, 389 ps to ``m_axis_out_tvalid``, 788 ps to the AXI4-Lite
+pins), so that a reset that falls within 100 ps of an edge stops every
+transfer at the next edge. The test pins are constant in ``func``.
 
 Partition ports
 ---------------
