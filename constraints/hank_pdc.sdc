@@ -74,15 +74,13 @@ set resets [get_ports {rst_core_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency -from $resets 888.89
 set_false_path -hold -from $resets
 
-# Each synchronizer's output asserts at once and gates its domain's handshake pins, so the
-# timer must follow the clear arcs. We take a reset to fall within 100 ps of an edge of its
-# clock, as from a reset controller on that clock, and then no transfer completes on the
-# next edge. The output delay comes off these bounds.
-set sta_preset_clear_arcs_enabled 1
+# The reset pins also gate their domain's handshake outputs, and a reset that falls at an
+# edge of its clock must take them low in time for the next edge, so each is bounded by its
+# clock's period. The output delay comes off these bounds.
 set core_handshakes [get_ports {s_axis_in*_tready m_axis_out_tvalid}]
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to $core_handshakes 788.89
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to $core_handshakes 888.89
 set cfg_handshakes [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
-set_max_delay -ignore_clock_latency -from [get_ports rst_cfg_n] -to $cfg_handshakes 1677.78
+set_max_delay -ignore_clock_latency -from [get_ports rst_cfg_n] -to $cfg_handshakes 1777.78
 
 # Scan and test enables are static outside shift, so the whole period is left to their trees
 set test_enables [get_ports {scan_en test_mode}]

@@ -77,3 +77,9 @@ set resets [get_ports {rst_core_n rst_cfg_n}]
 # shift cycles, so we cut hold and bound them like the scan pins
 set_max_delay -ignore_clock_latency -from $resets 3000
 set_false_path -hold -from $resets
+
+# The reset pins also gate the handshake outputs. Driven 3 ns after the tester's edge like
+# the other inputs, they have the rest of the period less the strobe's 3 ns to those pins.
+set gated_outputs [get_ports {s_axis_in*_tready m_axis_out_tvalid s_axil_awready s_axil_wready
+    s_axil_bvalid s_axil_arready s_axil_rvalid}]
+set_max_delay -ignore_clock_latency -from $resets -to $gated_outputs 7000

@@ -74,13 +74,12 @@ the register settings and restarts the enabled channels, and a configuration
 reset alone returns the registers to their reset values, which turns every
 channel off after its buffered data has left.
 
-A synchronized reset gates its domain's handshake outputs (the links'
-``tready``, ``m_axis_out_tvalid`` and the AXI4-Lite readies and valids) as
-soon as it asserts, so no transfer completes on the edge at which the
-registers behind them take the reset. The block is timed for a reset that
-falls within 100 ps of an edge of its own clock, as from a reset controller
-on that clock. A reset that falls later in the cycle can still see one
-transfer complete on the next edge.
+Each reset pin gates its domain's handshake outputs (the links' ``tready``,
+``m_axis_out_tvalid`` and the AXI4-Lite readies and valids) as soon as it
+falls, so no transfer completes on the edge at which the registers behind
+them take the reset. The block is timed for a reset that falls at an edge of
+its own clock, as from a reset controller on that clock. A reset that falls
+later in the cycle can still see one transfer complete on the next edge.
 
 
 Physical hand-off

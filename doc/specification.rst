@@ -732,11 +732,14 @@ passes through its own ``reset_sync`` (two flops with asynchronous clear,
 bypassed by ``test_mode``), and every other register takes the synchronized
 reset synchronously, because the ASAP7 scan flop has no asynchronous reset.
 The partition receives the synchronized core reset on its ``rst_core_n`` and
-registers it once at its pin. Each synchronized reset also gates its
-domain's handshake outputs (``s_axis_in*_tready``, ``m_axis_out_tvalid`` and
-the AXI4-Lite readies and valids) from the moment it asserts, because the
-registers behind them take it only at the next edge, and no transfer may
-complete on that edge. Every clock gate, the root gates included, is
+registers it once at its pin. Each reset pin also gates its domain's
+handshake outputs (``s_axis_in*_tready``, ``m_axis_out_tvalid`` and the
+AXI4-Lite readies and valids) from the moment it falls, because the registers
+behind them take the synchronized reset only at the next edge, and no
+transfer may complete on that edge. The pin serves rather than the
+synchronizer's output, whose clear delay would not fit the links' port
+budget. After the release the outputs follow their registers, which are
+still in reset. Every clock gate, the root gates included, is
 open while its domain's reset is asserted, so a partition that is ``OFF``
 still sees the edges that apply its reset.
 
@@ -899,12 +902,11 @@ All with a minimum of 0, a ``BUFx2_ASAP7_75t_R`` driver and 10 fF load. The
 range FFT drives the spectra links without retiming, which is why a flop sits
 beside each west pin and ``tready`` comes from a flop: 889 - 580 - 27 =
 282 ps remain for the wire from the pin to its flop. The two reset pins are
-bounded to one ``clk_core`` period to their synchronizers. Through the
-synchronizers' clear arcs they are also bounded to the handshake outputs that
-they gate, by their own clock's period less 100 ps and the output delay (209
-ps to ``tready``, 389 ps to ``m_axis_out_tvalid``, 788 ps to the AXI4-Lite
-pins), so that a reset that falls within 100 ps of an edge stops every
-transfer at the next edge. The test pins are constant in ``func``.
+bounded to one ``clk_core`` period to their synchronizers. They are also
+bounded to the handshake outputs that they gate, by their own clock's period
+less the output delay (309 ps to ``tready``, 489 ps to
+``m_axis_out_tvalid``, 888 ps to the AXI4-Lite pins), so that a reset that
+falls at an edge of its clock stops every transfer at the next edge. The test pins are constant in ``func``.
 
 Partition ports
 ---------------

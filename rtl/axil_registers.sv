@@ -66,9 +66,6 @@ module axil_registers (
   localparam logic [9:0] ADDRESS_FLUSH_TIMEOUT = 10'h007;
 
   logic        active_q;
-  logic        active;
-  logic        bvalid_q;
-  logic        rvalid_q;
   logic        core_in_reset_q;
   logic [3:0]  length_error_q;
 
@@ -79,12 +76,6 @@ module axil_registers (
       active_q <= 1'b1;
     end
   end
-
-  // The synchronized reset asserts before the flops take it, so it gates the
-  // readies and valids at the pins to complete no handshake on that edge
-  assign active        = active_q & reset_n;
-  assign s_axil_bvalid = bvalid_q & reset_n;
-  assign s_axil_rvalid = rvalid_q & reset_n;
 
   // core reset seen from clk_cfg
   always_ff @(posedge clk) begin
@@ -108,8 +99,8 @@ module axil_registers (
   logic        write_channel_region;
   logic        write_mapped;
 
-  assign s_axil_awready = active & ~aw_held_q & ~bvalid_q;
-  assign s_axil_wready  = active & ~w_held_q & ~bvalid_q;
+  assign s_axil_awready = active_q & ~aw_held_q & ~s_axil_bvalid;
+  assign s_axil_wready  = active_q & ~w_held_q & ~s_axil_bvalid;
   assign aw_take        = s_axil_awvalid & s_axil_awready;
   assign w_take         = s_axil_wvalid & s_axil_wready;
   assign commit         = (aw_held_q | aw_take) & (w_held_q | w_take);
@@ -146,9 +137,9 @@ module axil_registers (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      bvalid_q <= 1'b0;
+      s_axil_bvalid <= 1'b0;
     end else if (commit | s_axil_bready) begin
-      bvalid_q <= commit;
+      s_axil_bvalid <= commit;
     end
   end
 
@@ -270,7 +261,7 @@ module axil_registers (
   logic        read_mapped;
   logic [31:0] local_value;
 
-  assign s_axil_arready = active & ~read_busy_q;
+  assign s_axil_arready = active_q & ~read_busy_q;
   assign ar_take        = s_axil_arvalid & s_axil_arready;
   assign ar_address     = s_axil_araddr[11:2];
 
@@ -299,7 +290,7 @@ module axil_registers (
         read_phase_q <= 2'd1;
       end else if (read_phase_q != 2'd0) begin
         read_phase_q <= (read_phase_q == 2'd1) ? 2'd2 : 2'd0;
-      end else if (rvalid_q & s_axil_rready) begin
+      end else if (s_axil_rvalid & s_axil_rready) begin
         read_busy_q <= 1'b0;
       end
     end
@@ -337,9 +328,9 @@ module axil_registers (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rvalid_q <= 1'b0;
+      s_axil_rvalid <= 1'b0;
     end else if ((read_phase_q == 2'd2) | s_axil_rready) begin
-      rvalid_q <= read_phase_q == 2'd2;
+      s_axil_rvalid <= read_phase_q == 2'd2;
     end
   end
 

@@ -64,6 +64,12 @@ module hank_pdc (
   // resets
   logic core_reset_n;
   logic cfg_reset_n;
+  logic register_awready;
+  logic register_wready;
+  logic register_bvalid;
+  logic register_arready;
+  logic register_rvalid;
+  logic egress_tvalid;
 
   reset_sync u_core_reset_sync (
     .clk         (clk_core),
@@ -78,6 +84,17 @@ module hank_pdc (
     .test_mode   (test_mode),
     .reset_n_out (cfg_reset_n)
   );
+
+  // The reset pins gate the handshake outputs at once, because the registers
+  // behind them take the synchronized reset only at the next edge. Taken
+  // after a synchronizer, the clear delay would not fit the links' port
+  // budget.
+  assign s_axil_awready    = register_awready & rst_cfg_n;
+  assign s_axil_wready     = register_wready & rst_cfg_n;
+  assign s_axil_bvalid     = register_bvalid & rst_cfg_n;
+  assign s_axil_arready    = register_arready & rst_cfg_n;
+  assign s_axil_rvalid     = register_rvalid & rst_cfg_n;
+  assign m_axis_out_tvalid = egress_tvalid & rst_core_n;
 
   // registers on clk_cfg
   logic [3:0]  control_enable;
@@ -100,21 +117,21 @@ module hank_pdc (
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_awprot    (s_axil_awprot),
     .s_axil_awvalid   (s_axil_awvalid),
-    .s_axil_awready   (s_axil_awready),
+    .s_axil_awready   (register_awready),
     .s_axil_wdata     (s_axil_wdata),
     .s_axil_wstrb     (s_axil_wstrb),
     .s_axil_wvalid    (s_axil_wvalid),
-    .s_axil_wready    (s_axil_wready),
+    .s_axil_wready    (register_wready),
     .s_axil_bresp     (s_axil_bresp),
-    .s_axil_bvalid    (s_axil_bvalid),
+    .s_axil_bvalid    (register_bvalid),
     .s_axil_bready    (s_axil_bready),
     .s_axil_araddr    (s_axil_araddr),
     .s_axil_arprot    (s_axil_arprot),
     .s_axil_arvalid   (s_axil_arvalid),
-    .s_axil_arready   (s_axil_arready),
+    .s_axil_arready   (register_arready),
     .s_axil_rdata     (s_axil_rdata),
     .s_axil_rresp     (s_axil_rresp),
-    .s_axil_rvalid    (s_axil_rvalid),
+    .s_axil_rvalid    (register_rvalid),
     .s_axil_rready    (s_axil_rready),
     .control_enable   (control_enable),
     .step_shift       (step_shift),
@@ -217,10 +234,10 @@ module hank_pdc (
   assign link_tvalid = {s_axis_in3_tvalid, s_axis_in2_tvalid, s_axis_in1_tvalid, s_axis_in0_tvalid};
   assign link_tlast  = {s_axis_in3_tlast, s_axis_in2_tlast, s_axis_in1_tlast, s_axis_in0_tlast};
 
-  assign s_axis_in0_tready = link_tready[0];
-  assign s_axis_in1_tready = link_tready[1];
-  assign s_axis_in2_tready = link_tready[2];
-  assign s_axis_in3_tready = link_tready[3];
+  assign s_axis_in0_tready = link_tready[0] & rst_core_n;
+  assign s_axis_in1_tready = link_tready[1] & rst_core_n;
+  assign s_axis_in2_tready = link_tready[2] & rst_core_n;
+  assign s_axis_in3_tready = link_tready[3] & rst_core_n;
 
   for (genvar c = 0; c < 4; c++) begin : g_link
     stream_ingress u_ingress (
@@ -527,7 +544,7 @@ module hank_pdc (
     .beat_dest  (beat_dest),
     .beat_space (beat_space),
     .m_tdata    (m_axis_out_tdata),
-    .m_tvalid   (m_axis_out_tvalid),
+    .m_tvalid   (egress_tvalid),
     .m_tlast    (m_axis_out_tlast),
     .m_tdest    (m_axis_out_tdest),
     .m_tready   (m_axis_out_tready)

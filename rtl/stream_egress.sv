@@ -24,11 +24,10 @@ module stream_egress (
   logic [1:0]  count_q;
   logic        push;
   logic        pop;
-  logic        tvalid_q;
 
   assign beat_space = count_q != 2'd2;
   assign push       = beat_valid & beat_space;
-  assign pop        = (count_q != 2'd0) & (~tvalid_q | m_tready);
+  assign pop        = (count_q != 2'd0) & (~m_tvalid | m_tready);
 
   // skid buffer
   always_ff @(posedge clk) begin
@@ -67,14 +66,10 @@ module stream_egress (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tvalid_q <= 1'b0;
+      m_tvalid <= 1'b0;
     end else if (pop | m_tready) begin
-      tvalid_q <= pop;
+      m_tvalid <= pop;
     end
   end
-
-  // The synchronized reset asserts before the flops take it, so it gates the
-  // pin to hand over no beat on that edge
-  assign m_tvalid = tvalid_q & reset_n;
 
 endmodule

@@ -44,9 +44,7 @@ module stream_ingress (
   logic [1:0]  count_next;
   logic [2:0]  occupancy_worst;
 
-  // The synchronized reset clears the flops only at the next edge, but it
-  // asserts at once, so it also gates the pin to take no beat on that edge
-  assign s_tready = tready_q & reset_n;
+  assign s_tready = tready_q;
 
   // pin stage
   always_ff @(posedge clk) begin
