@@ -115,12 +115,34 @@ def count_scan_flops(modules, top):
     return count
 
 
-def testbench(top, chains, streams, cycles):
-    """Shift every chain at once: scan_in is set while the clock is low and scan_out is sampled before each edge."""
+def sram_macros(modules, module, prefix="", path="u_dut"):
+    """Every SRAM macro below a module: (name, hierarchical path in the testbench)."""
+    macros = []
+    for instance, (cell, pins) in module.instances.items():
+        name = f"{prefix}{instance}"
+        # The simulation copy renames instances that share a net's name
+        copied = f"{instance}_instance" if instance in module.declared else instance
+        reference = f"{path}.{nl.port_reference(copied)}"
+        if cell in nl.SRAMS:
+            nl.require(pins.get("ce_in"), f"ce_in of {name} is not connected")
+            macros.append((name, reference))
+        elif cell in modules:
+            # A bit-blasted partition sits one level down, under its bus wrapper
+            if cell == PARTITION and nl.split_ports(modules[cell]):
+                reference += ".u_gates"
+            macros += sram_macros(modules, modules[cell], f"{name}.", reference)
+    return macros
+
+
+def testbench(top, chains, streams, cycles, macros):
+    """Shift every chain at once: scan_in is set while the clock is low, and scan_out and
+    the ce_in of every SRAM macro are sampled before each edge."""
     count = len(chains)
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", "  logic clock = 1'b0;",
              f"  logic [{count - 1}:0] scan_in;", f"  wire [{count - 1}:0] scan_out;",
-             f"  logic [{cycles - 1}:0] stream [{count}];", f"  logic [{cycles - 1}:0] sampled [{count}];", ""]
+             f"  logic [{cycles - 1}:0] stream [{count}];", f"  logic [{cycles - 1}:0] sampled [{count}];",
+             f"  logic [{cycles - 1}:0] enabled [{len(macros)}];", f"  logic [{cycles - 1}:0] written [{len(macros)}];",
+             ""]
     directions = {base: direction for base, direction, _, _ in nl.buses(top.ports)}
 
     def signal(base):
@@ -142,11 +164,16 @@ def testbench(top, chains, streams, cycles):
     lines += [f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
               f"      for (int chain = 0; chain < {count}; chain++) scan_in[chain] = stream[chain][cycle];",
               "      #2;",
-              f"      for (int chain = 0; chain < {count}; chain++) sampled[chain][cycle] = scan_out[chain];",
-              "      #3 clock = 1'b1;",
+              f"      for (int chain = 0; chain < {count}; chain++) sampled[chain][cycle] = scan_out[chain];"]
+    for index, (_, path) in enumerate(macros):
+        lines += [f"      enabled[{index}][cycle] = {path}.ce_in;",
+                  f"      written[{index}][cycle] = {path}.ce_in & {path}.we_in;"]
+    lines += ["      #3 clock = 1'b1;",
               "      #5 clock = 1'b0;",
               "    end",
               f"    for (int chain = 0; chain < {count}; chain++) $display(\"SAMPLED %0d %b\", chain, sampled[chain]);",
+              f"    for (int index = 0; index < {len(macros)}; index++)",
+              "      $display(\"ENABLED %0d %b %b\", index, enabled[index], written[index]);",
               "    $display(\"SHIFT DONE\");",
               "    $finish;",
               "  end",
@@ -204,6 +231,8 @@ def main():
                    f"{length} in scan_chains.txt")
     scan_flops = count_scan_flops(modules, top)
     chained = sum(len(flops) for flops, _ in chains)
+    macros = sram_macros(modules, top)
+    nl.require(macros, f"{top.name} holds no SRAM macro ({', '.join(nl.SRAMS)})")
 
     # Patterns: 0011 0101, a random word, then random fill
     generator = random.Random(args.seed)
@@ -215,7 +244,7 @@ def main():
         streams.append(bits)
 
     # Testbench and Verilator run
-    (work / "scan_shift_tb.sv").write_text(testbench(top, chains, streams, cycles))
+    (work / "scan_shift_tb.sv").write_text(testbench(top, chains, streams, cycles, macros))
     stubs = nl.physical_stubs(modules, directions, work / "physical_cells.v")
     command = [nl.tool("verilator"), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--top-module", "scan_shift_tb", "-j", "4",
@@ -232,6 +261,12 @@ def main():
         if match:
             sampled[int(match.group(1))] = match.group(2)[::-1]
     nl.require(sorted(sampled) == list(range(count)), "scan_out samples missing from the simulation log")
+    enables = {}
+    for line in output.splitlines():
+        match = re.fullmatch(r"ENABLED (\d+) ([01xzXZ]+) ([01xzXZ]+)", line.strip())
+        if match:
+            enables[int(match.group(1))] = (match.group(2)[::-1], match.group(3)[::-1])
+    nl.require(sorted(enables) == list(range(len(macros))), "ce_in samples missing from the simulation log")
 
     # Comparison, with the inversion parity of each chain
     failed = 0
@@ -255,14 +290,32 @@ def main():
                     break
         print(f"{index:>5} {length:>7} {'odd' if parity else 'even':>7} {len(seen):>6}  {result}")
 
+    # SRAM enables, which must stay low at every shift edge
+    enabled_macros = 0
+    width = max(len(name) for name, _ in macros)
+    print(f"\nSRAM ce_in at {cycles} shift edges")
+    print(f"{'macro':<{width}} {'enabled':>8} {'writes':>7} {'first':>6}  result")
+    for index, (name, _) in enumerate(macros):
+        enabled, written = enables[index]
+        edges = [cycle + 1 for cycle, bit in enumerate(enabled) if bit != "0"]
+        writes = sum(bit != "0" for bit in written)
+        enabled_macros += bool(edges)
+        print(f"{name:<{width}} {len(edges):>8} {writes:>7} {edges[0] if edges else '-':>6}  "
+              f"{'FAIL' if edges else 'PASS'}")
+    print()
+
     print(f"FIGURE scan_chains {count}")
     print(f"FIGURE scan_flops {scan_flops}")
     print(f"FIGURE scan_flops_outside_chains {scan_flops - chained}")
     print(f"FIGURE scan_chain_length_max {longest}")
     print(f"FIGURE scan_chains_failed {failed}")
-    if failed or scan_flops != chained:
+    print(f"FIGURE sram_macros {len(macros)}")
+    print(f"FIGURE sram_macros_enabled_in_shift {enabled_macros}")
+    if failed or scan_flops != chained or enabled_macros:
         if scan_flops != chained:
             print(f"{scan_flops - chained} scan flops are on no chain")
+        if enabled_macros:
+            print(f"{enabled_macros} of {len(macros)} SRAM macros enabled in shift")
         print("FAIL")
         return 1
     print("PASS")
