@@ -29,9 +29,14 @@ middle (after its bin 128 has been sent and before its bin 384), so the partitio
 chirp k's bin 0. Chirp 0's value is written before the channel is enabled.
 
 Files per enabled link c: in{c}.hex ({tlast, tdata} as 17 hex digits), out{c}.hex (combined bins,
-512 per chirp in chirp order), stat{c}.hex ({a_y, a_x} per chirp) and regs{c}.hex (per chirp the
-values of CH_RADIUS, CH_NOISE_X, CH_NOISE_Y, CH_WEIGHTS, CH_RHO_RE, CH_RHO_IM and CH_CHIRPS once
-that chirp's divisions have finished).
+512 per valid chirp in chirp order), stat{c}.hex ({a_y, a_x} per valid chirp) and regs{c}.hex (per
+valid chirp the values of CH_RADIUS, CH_NOISE_X, CH_NOISE_Y, CH_WEIGHTS, CH_RHO_RE, CH_RHO_IM and
+CH_CHIRPS once that chirp's divisions have finished, with the chirps dropped before it in the upper
+half of CH_CHIRPS).
+
+A dropped chirp in a case is a runt: its beats end with an early tlast. A case may also give a link
+a lead, beats sent ahead of the model's chirps that a core reset cuts off. In the runts case the
+lead is chirp X but for its last beats, which the partition takes as a runt after the reset.
 """
 
 import math
@@ -162,12 +167,34 @@ def case_zero():
     return {"links": {3: chirps}, "adapt": None}
 
 
+def case_runts():
+    """Link c sends chirp X, Y, a runt of c + 1 beats and Z.
+
+    The model starts from INIT at the last c + 1 beats of X, the runt that is left after a core
+    reset, or sent on its own right after INIT. The second runt follows a flush of Y.
+    """
+    links = {}
+    leads = {}
+    for link in range(4):
+        rng = random.Random(6000 + link)
+        targets = random_targets(rng, 4)
+        length = link + 1
+        first, second, runt, third = (scene_chirp(rng, targets) for _ in range(4))
+        leads[link] = first[:-length]
+        links[link] = [model.Chirp(first[-length:], kept=False),
+                       model.Chirp(second),
+                       model.Chirp(runt[:length], kept=False),
+                       model.Chirp(third)]
+    return {"links": links, "leads": leads, "adapt": None}
+
+
 CASES = {
     "workload": case_workload,
     "one_channel": case_one_channel,
     "angles": case_angles,
     "params": case_params,
     "zero": case_zero,
+    "runts": case_runts,
 }
 
 
@@ -197,18 +224,27 @@ def case_files(name):
         link_model = model.LinkModel(NOISE_FIRST, NOISE_LAST)
         spectra = link_model.run(chirps)
 
-        beats = []
+        beats = [model.pack_beat(*beat) for beat in case.get("leads", {}).get(link, [])]
         for chirp in chirps:
             for index, beat in enumerate(chirp.beats):
-                last = 1 if index == model.BINS - 1 else 0
+                last = 1 if index == len(chirp.beats) - 1 else 0
                 beats.append((last << 64) | model.pack_beat(*beat))
         outputs = [model.pack_output(out) for spectrum in spectra for out in spectrum]
         weights = [(result["weight_y"] << 16) | result["weight_x"] for result in link_model.results]
+
+        # CH_CHIRPS of each valid chirp: dropped chirps before it, valid chirps through it
+        counts = []
+        dropped = 0
+        for chirp in chirps:
+            if chirp.kept:
+                counts.append(((dropped & 0xFFFF) << 16) | ((len(counts) + 1) & 0xFFFF))
+            else:
+                dropped += 1
         registers = []
-        for count, result in enumerate(link_model.results, start=1):
+        for count, result in zip(counts, link_model.results):
             registers += [result["radius"], result["noise_x"], result["noise_y"],
                           (result["weight_y"] << 16) | result["weight_x"],
-                          result["rho_re"], result["rho_im"], count & 0xFFFF]
+                          result["rho_re"], result["rho_im"], count]
 
         files[f"in{link}.hex"] = hex_lines(beats, 17)
         files[f"out{link}.hex"] = hex_lines(outputs, 8)

@@ -206,6 +206,8 @@ module hank_pdc_tb;
   logic [32:0] vector_regs [CHANNELS * MAX_CHIRPS * REGISTER_WORDS];
   logic [32:0] config_word [CONFIG_WORDS];
   int case_chirps = 0;
+  int case_words [CHANNELS];
+  int case_valid [CHANNELS];
   logic [3:0] case_mask = 4'd0;
   string case_name = "";
 
@@ -255,24 +257,53 @@ module hank_pdc_tb;
     end
 
     for (int c = 0; c < CHANNELS; c++) begin
+      case_words[c] = 0;
+      case_valid[c] = 0;
       if (case_mask[c]) begin
         int first;
+        int ends;
         first = c * LINK_WORDS;
         $readmemh($sformatf("tests/cases/%s/in%0d.hex", name, c), vector_in, first, first + LINK_WORDS - 1);
         $readmemh($sformatf("tests/cases/%s/out%0d.hex", name, c), vector_out, first, first + LINK_WORDS - 1);
         first = c * MAX_CHIRPS * REGISTER_WORDS;
         $readmemh($sformatf("tests/cases/%s/regs%0d.hex", name, c), vector_regs, first,
                   first + MAX_CHIRPS * REGISTER_WORDS - 1);
-        if (vector_in[c * LINK_WORDS + case_chirps * BINS - 1][65]) begin
-          fail($sformatf("case %s: in%0d.hex shorter than %0d chirps", name, c, case_chirps));
+
+        // chirps, spectra and registers present
+        ends = 0;
+        while (case_words[c] < LINK_WORDS && !vector_in[c * LINK_WORDS + case_words[c]][65]) begin
+          ends += int'(vector_in[c * LINK_WORDS + case_words[c]][64]);
+          case_words[c]++;
         end
-        if (vector_out[c * LINK_WORDS + case_chirps * BINS - 1][32]) begin
-          fail($sformatf("case %s: out%0d.hex shorter than %0d spectra", name, c, case_chirps));
+        while (case_valid[c] < MAX_CHIRPS &&
+               !vector_regs[(c * MAX_CHIRPS + case_valid[c]) * REGISTER_WORDS + REGISTER_WORDS - 1][32]) begin
+          case_valid[c]++;
         end
-        void'(model_register(c, case_chirps - 1, REGISTER_WORDS - 1));
+        if (ends != case_chirps) begin
+          fail($sformatf("case %s: in%0d.hex holds %0d chirps, not %0d", name, c, ends, case_chirps));
+        end
+        if (case_valid[c] == 0 || vector_out[c * LINK_WORDS + case_valid[c] * BINS - 1][32]) begin
+          fail($sformatf("case %s: out%0d.hex shorter than %0d spectra", name, c, case_valid[c]));
+        end
       end
     end
   endtask
+
+  // Source word of the tlast that ends chirp "chirp" of link c in the case
+  function automatic int case_chirp_end(input int c, input int chirp);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < case_words[c]; i++) begin
+      if (vector_in[c * LINK_WORDS + i][64]) begin
+        if (seen == chirp) begin
+          return i;
+        end
+        seen++;
+      end
+    end
+    fail($sformatf("case %s: link %0d has no chirp %0d", case_name, c, chirp));
+    return 0;
+  endfunction
 
   // Link sources
 
@@ -350,6 +381,12 @@ module hank_pdc_tb;
     end
   endtask
 
+  task automatic source_copy_words(input int c, input int at, input int first_word, input int count);
+    for (int i = 0; i < count; i++) begin
+      source_beat[c * SOURCE_WORDS + at + i] = vector_in[c * LINK_WORDS + first_word + i][64:0];
+    end
+  endtask
+
   task automatic source_set_last(input int c, input int at, input bit last);
     source_beat[c * SOURCE_WORDS + at][64] = last;
   endtask
@@ -374,6 +411,7 @@ module hank_pdc_tb;
   longint refuse_from [CHANNELS];
   longint refuse_until [CHANNELS];
   int core_reset_edges = 0;
+  bit core_reset_released = 1'b0;
   longint core_release_cycle = -1000;
   longint core_fall_cycle = 0;
 
@@ -440,18 +478,20 @@ module hank_pdc_tb;
 
   // Core reset at the ports
 
+  // The power-up reset is judged from its fourth edge, when it has reached every register from any start, and
+  // every later one from its first edge
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       if (core_reset_edges == 0) begin
         core_fall_cycle = cycle;
       end
-      if (core_reset_edges >= 4) begin
+      if (core_reset_released || core_reset_edges >= 4) begin
         if (out_tvalid) begin
-          fail("output valid during core reset");
+          fail($sformatf("output valid at edge %0d of core reset", core_reset_edges + 1));
         end
         for (int c = 0; c < CHANNELS; c++) begin
           if (in_tready[c]) begin
-            fail($sformatf("link %0d ready during core reset", c));
+            fail($sformatf("link %0d ready at edge %0d of core reset", c, core_reset_edges + 1));
           end
         end
       end
@@ -459,6 +499,7 @@ module hank_pdc_tb;
     end else begin
       if (core_reset_edges > 0) begin
         core_release_cycle = cycle;
+        core_reset_released = 1'b1;
       end
       core_reset_edges = 0;
     end
@@ -656,6 +697,7 @@ module hank_pdc_tb;
   longint write_response_cycle;
   longint read_address_cycle;
   int cfg_reset_edges = 0;
+  bit cfg_reset_released = 1'b0;
 
   initial begin
     axil_awaddr = '0;
@@ -669,19 +711,20 @@ module hank_pdc_tb;
     axil_rready = 1'b0;
   end
 
-  // No handshake while cfg reset is asserted
+  // No ready and no response valid during cfg reset, judged like the core reset
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
-      if (cfg_reset_edges >= 3) begin
-        if (axil_bvalid || axil_rvalid) begin
-          fail("AXI4-Lite response valid during cfg reset");
-        end
-        if ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready)) begin
-          fail("AXI4-Lite handshake during cfg reset");
+      if (cfg_reset_released || cfg_reset_edges >= 3) begin
+        if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) begin
+          fail($sformatf("edge %0d of cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                         cfg_reset_edges + 1, axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
         end
       end
       cfg_reset_edges++;
     end else begin
+      if (cfg_reset_edges > 0) begin
+        cfg_reset_released = 1'b1;
+      end
       cfg_reset_edges = 0;
     end
   end
@@ -1542,28 +1585,139 @@ module hank_pdc_tb;
     stopped_sink_round(1'b0);
   endtask
 
-  // Registers that change with the report of a chirp end (CH_RADIUS, CH_RHO_RE, CH_RHO_IM, CH_CHIRPS)
-  localparam int CHIRP_END_WORDS [4] = '{0, 4, 5, 6};
+  // Registers taken at the report of a chirp end (CH_RHO_RE, CH_RHO_IM, CH_CHIRPS) and those published with the
+  // division results (CH_RADIUS, CH_NOISE_X, CH_NOISE_Y, CH_WEIGHTS)
+  localparam int REPORT_WORDS [3] = '{4, 5, 6};
+  localparam int DIVISION_WORDS [4] = '{0, 1, 2, 3};
 
   // The first chirp after a core reset in mid-chirp must report its own sums, with nothing kept from the chirp
-  // that the reset cut. The registers are read early in chirp 1, before chirp 1 can report.
+  // that the reset cut. The report is read 64 beats into chirp 1, and the division results 256 beats in, when
+  // the divider has served every channel. Chirp 1 cannot have reported by then.
   task automatic check_first_chirp_sums();
     string label;
     for (int c = 0; c < CHANNELS; c++) begin
       wait_position(c, 1, 64, 4000);
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      label = $sformatf("channel %0d chirp 0 after core reset", c);
-      foreach (CHIRP_END_WORDS[i]) begin
-        expect_register(channel_register(c, REG_CH_RADIUS + 12'(4 * CHIRP_END_WORDS[i])), 32'hFFFF_FFFF,
-                        model_register(c, 0, CHIRP_END_WORDS[i]), label);
+      label = $sformatf("channel %0d chirp 0 report after core reset", c);
+      foreach (REPORT_WORDS[i]) begin
+        expect_register(channel_register(c, REG_CH_RADIUS + 12'(4 * REPORT_WORDS[i])), 32'hFFFF_FFFF,
+                        model_register(c, 0, REPORT_WORDS[i]), label);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_position(c, 1, 256, 4000);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      label = $sformatf("channel %0d chirp 0 divisions after core reset", c);
+      foreach (DIVISION_WORDS[i]) begin
+        expect_register(channel_register(c, REG_CH_RADIUS + 12'(4 * DIVISION_WORDS[i])), 32'hFFFF_FFFF,
+                        model_register(c, 0, DIVISION_WORDS[i]), label);
       end
     end
     for (int c = 0; c < CHANNELS; c++) begin
       if (chirps_ended[c] != 1) begin
-        fail($sformatf("link %0d ended chirp %0d before the sums of chirp 0 were read", c, chirps_ended[c] - 1));
+        fail($sformatf("link %0d ended chirp %0d before the registers of chirp 0 were read", c,
+                       chirps_ended[c] - 1));
       end
     end
+  endtask
+
+  // Return 100 ps after an edge behind which the sink and some link would each take a beat, all links valid
+  task automatic wait_transfer_edge(input int limit);
+    longint start;
+    bit link_ready;
+    bit links_valid;
+    start = cycle;
+    while (1) begin
+      @(posedge clk_core);
+      #(0.1);
+      link_ready = 1'b0;
+      links_valid = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        link_ready |= in_tready[c];
+        links_valid &= in_tvalid[c];
+      end
+      if (out_tvalid && out_tready && link_ready && links_valid) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("no edge with an output beat and a ready link in %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // A write and a read presented together, with rst_cfg_n falling 100 ps after clk_cfg edge "offset" of the
+  // transfer. The master holds its request until it sees the reset at an edge.
+  task automatic cfg_reset_in_transfer(input int offset);
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    bit write_done;
+    bit read_done;
+    axil_lock();
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    read_taken = 1'b0;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    @(posedge clk_cfg);
+    if (offset == 0) begin
+      #(0.1);
+      rst_cfg_n = 1'b0;
+    end
+    @(negedge clk_core);
+    axil_awaddr = REG_ADAPT;
+    axil_awvalid = 1'b1;
+    axil_wdata = 32'h0000_0F0F;
+    axil_wstrb = 4'hF;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    axil_araddr = REG_NOISE_WINDOW;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    fork
+      begin
+        if (offset > 0) begin
+          repeat (offset) @(posedge clk_cfg);
+          #(0.1);
+          rst_cfg_n = 1'b0;
+        end
+        #(2.0 * period_ns * 16);
+        rst_cfg_n = 1'b1;
+      end
+      begin
+        while (1) begin
+          @(posedge clk_cfg);
+          if (!rst_cfg_n) begin
+            break;
+          end
+          address_taken |= axil_awvalid && axil_awready;
+          data_taken |= axil_wvalid && axil_wready;
+          read_taken |= axil_arvalid && axil_arready;
+          write_done |= axil_bvalid && axil_bready;
+          read_done |= axil_rvalid && axil_rready;
+          @(negedge clk_core);
+          axil_awvalid = !address_taken;
+          axil_wvalid = !data_taken;
+          axil_arvalid = !read_taken;
+          axil_bready = !write_done;
+          axil_rready = !read_done;
+        end
+        @(negedge clk_core);
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_arvalid = 1'b0;
+      end
+    join
+    if (write_done !== (offset >= 2) || read_done) begin
+      fail($sformatf("cfg reset at edge %0d of a transfer: write answered %0d, read answered %0d", offset,
+                     write_done, read_done));
+    end
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_core);
+    axil_idle();
   endtask
 
   // Core reset alone, cfg reset alone and both, each in mid-chirp at its minimum length
@@ -1602,6 +1756,21 @@ module hank_pdc_tb;
     expect_register(REG_CONTROL, 32'hF, {28'd0, case_mask}, "CONTROL after core reset");
     check_first_chirp_sums();
 
+    // core reset alone at a clock edge, beats at every port
+    wait_transfer_edge(4000);
+    fork
+      pulse_core_reset(16);
+      begin
+        repeat (4) @(posedge clk_core);
+        for (int c = 0; c < CHANNELS; c++) begin
+          clear_link_counts(c);
+          source_start(c, 0, case_chirps * BINS);
+        end
+      end
+    join
+    clear_checker();
+    prepare_case_links(case_mask);
+
     // cfg reset alone drains every channel
     wait_position(0, 2, 100 + $urandom_range(300), 8000);
     random_phase();
@@ -1625,6 +1794,12 @@ module hank_pdc_tb;
     end
     repeat (300) @(posedge clk_core);
     check_spectra_complete();
+
+    // cfg reset at each edge of a transfer
+    for (int offset = 0; offset < 4; offset++) begin
+      cfg_reset_in_transfer(offset);
+    end
+    configure_case();
 
     // core reset with every channel OFF, so the partitions see it through open root gates
     random_phase();
@@ -1911,10 +2086,7 @@ module hank_pdc_tb;
     expect_register(REG_ADAPT, 32'h0F0F, 32'h0204, "ADAPT reset");
     expect_register(REG_NOISE_WINDOW, 32'h01FF_01FF, 32'h01FF_01C0, "NOISE_WINDOW reset");
     expect_register(REG_FLUSH_TIMEOUT, 32'h00FF_FFFF, 32'h0001_0000, "FLUSH_TIMEOUT reset");
-    for (int c = 0; c < CHANNELS; c++) begin
-      expect_register(channel_register(c, REG_CH_WEIGHTS), 32'hFFFF_FFFF, 32'h4000_4000, "CH_WEIGHTS reset");
-      expect_register(channel_register(c, REG_CH_CHIRPS), 32'hFFFF_FFFF, 32'h0, "CH_CHIRPS reset");
-    end
+    expect_channel_resets("after both resets");
 
     // byte strobes
     axil_write(REG_ADAPT, 32'hFFFF_FF0B, 4'b0001, response, done);
@@ -1980,6 +2152,12 @@ module hank_pdc_tb;
     run_case(1'b0);
     close_run(case_mask);
 
+    // The zero case has left statistics in channel 3, and a core reset alone must clear them
+    #(0.1);
+    pulse_core_reset(16);
+    repeat (40) @(posedge clk_core);
+    expect_channel_resets("after a core reset alone");
+
     // an empty noise window gives no floors, and the weights stay at WEIGHT_INIT
     clear_checker();
     write_register(REG_NOISE_WINDOW, 32'h0064_012C);
@@ -2002,6 +2180,16 @@ module hank_pdc_tb;
     expect_register(channel_register(3, REG_CH_RADIUS + 12'h014), 32'hFFFF_FFFF, model_register(3, 2, 5),
                     "empty window rho");
     close_run(4'h8);
+  endtask
+
+  // Channel registers at their reset values
+  task automatic expect_channel_resets(input string label);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int word = 0; word < REGISTER_WORDS; word++) begin
+        expect_register(channel_register(c, REG_CH_RADIUS + 12'(4 * word)), 32'hFFFF_FFFF,
+                        (word == 3) ? 32'h4000_4000 : 32'h0, $sformatf("channel %0d %s", c, label));
+      end
+    end
   endtask
 
   // Write and read one register at the same clk_cfg edge
@@ -2093,7 +2281,6 @@ module hank_pdc_tb;
     logic [31:0] expected;
     logic [1:0] response;
     logic [1:0] wanted;
-    bit unreset;
     bit done;
 
     // distinct values in every clk_cfg register, channels held in RUN
@@ -2117,10 +2304,8 @@ module hank_pdc_tb;
         expected = 32'h0;
       end
       wanted = register_mapped(10'(word)) ? RESP_OKAY : RESP_DECERR;
-      // The chirp statistics have no reset and hold any value until the first chirp ends
-      unreset = register_mapped(10'(word)) && word >= 8 && word % 8 != 3 && word % 8 != 6;
       axil_read(12'(4 * word), data, response, done);
-      if (!done || response !== wanted || (!unreset && data !== expected)) begin
+      if (!done || response !== wanted || data !== expected) begin
         fail($sformatf("read of %03h: %08h response %b, expected %08h response %b", 4 * word, data, response,
                        expected, wanted));
       end
@@ -2276,6 +2461,58 @@ module hank_pdc_tb;
       check_channel_registers(c, case_chirps - 1, 1'b1, 1'b1);
     end
     close_run(case_mask);
+  endtask
+
+  // FLUSH_TIMEOUT lowered to 500 while link 0 has been idle for 1,000 cycles after a chirp, first from 5,000 and
+  // then from 0. The flush must start at once in both cases, and not before the write.
+  localparam int TIMEOUT_IDLE = 1000;
+  localparam int TIMEOUT_LOWERED = 500;
+  localparam int TIMEOUT_REACTION = 40;
+
+  task automatic lower_timeout(input int chirps);
+    logic [31:0] timeout;
+    logic [2:0] state;
+    longint written;
+    read_register(REG_FLUSH_TIMEOUT, timeout);
+    wait_chirps_ended(0, chirps, 6000);
+    while (cycle < last_end_cycle[0] + TIMEOUT_IDLE) begin
+      @(posedge clk_core);
+    end
+    read_state(0, state);
+    if (state != STATE_RUN || spectra_done[0] != chirps - 1) begin
+      fail($sformatf("FLUSH_TIMEOUT %0d: channel 0 in state %0d with %0d spectra %0d cycles after chirp %0d",
+                     timeout, state, spectra_done[0], TIMEOUT_IDLE, chirps - 1));
+    end
+    write_register(REG_FLUSH_TIMEOUT, 32'(TIMEOUT_LOWERED));
+    written = write_commit_cycle;
+    do begin
+      read_state(0, state);
+    end while (state != STATE_FLUSH && cycle < written + TIMEOUT_REACTION);
+    if (state != STATE_FLUSH) begin
+      fail($sformatf("FLUSH_TIMEOUT lowered from %0d to %0d after %0d idle cycles: no flush %0d cycles later",
+                     timeout, TIMEOUT_LOWERED, TIMEOUT_IDLE, cycle - written));
+    end else begin
+      $display("FLUSH_TIMEOUT lowered from %0d to %0d: channel 0 reads FLUSH %0d cycles after the write", timeout,
+               TIMEOUT_LOWERED, cycle - written);
+    end
+    wait_spectra(0, chirps, 3000);
+  endtask
+
+  task automatic test_timeout_lowered();
+    clear_checker();
+    source_copy(0, 0, 0, 2);
+    clear_link_counts(0);
+    rate_check[0] = 1'b0;
+    expect_spectrum(0, 0, 0);
+    expect_spectrum(0, 1, 0);
+    write_register(REG_FLUSH_TIMEOUT, 32'd5000);
+    source_start(0, 0, BINS);
+    enable_channels(4'h1);
+    lower_timeout(1);
+    write_register(REG_FLUSH_TIMEOUT, 32'd0);
+    source_end[0] = 2 * BINS;
+    lower_timeout(2);
+    close_run(4'h1);
   endtask
 
   localparam int ABORTED_BEATS = 9;
@@ -2533,6 +2770,75 @@ module hank_pdc_tb;
     close_run(case_mask);
   endtask
 
+  // Runts of c + 1 beats on link c, right after INIT, after a core reset that cuts chirp X and after a flush,
+  // each followed at once by a whole chirp. That chirp starts from the entries that the runt wrote, so Y and Z
+  // are compared exactly.
+  task automatic runt_pass();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_chirps(c, 0, 2);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_position(c, 1, 300, 8000);
+    end
+    write_register(REG_COMMAND, 32'hF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_chirps_ended(c, 4, 12000);
+    end
+    flush_after_gap(4'hF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_spectra(c, 2, 8000);
+    end
+  endtask
+
+  task automatic test_runts();
+    int runt_start [CHANNELS];
+    load_case("runts");
+    configure_case();
+    write_register(REG_FLUSH_TIMEOUT, 32'd0);
+    write_register(REG_LENGTH_ERROR, 32'hF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      runt_start[c] = case_chirp_end(c, 0) + 1 - (case_chirp_end(c, 2) - case_chirp_end(c, 1));
+      source_copy_words(c, 0, 0, case_words[c]);
+      rate_check[c] = 1'b0;
+    end
+
+    // right after INIT
+    clear_checker();
+    for (int c = 0; c < CHANNELS; c++) begin
+      clear_link_counts(c);
+      source_start(c, runt_start[c], case_words[c]);
+    end
+    enable_channels(4'hF);
+    runt_pass();
+
+    // cut by a core reset
+    clear_checker();
+    for (int c = 0; c < CHANNELS; c++) begin
+      clear_link_counts(c);
+      source_start(c, 0, runt_start[c]);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_beats(c, runt_start[c], 4000);
+    end
+    #(0.1);
+    fork
+      pulse_core_reset(16);
+      begin
+        repeat (4) @(posedge clk_core);
+        for (int c = 0; c < CHANNELS; c++) begin
+          clear_link_counts(c);
+          source_start(c, runt_start[c], case_words[c]);
+        end
+      end
+    join
+    runt_pass();
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_channel_registers(c, 1, 1'b1, 1'b1);
+    end
+    expect_register(REG_LENGTH_ERROR, 32'hF, 32'hF, "length errors of the runts");
+    close_run(4'hF);
+  endtask
+
   // Run selection
 
   initial begin
@@ -2547,7 +2853,8 @@ module hank_pdc_tb;
       "workload": watchdog_cycles = 40000;
       "idle": watchdog_cycles = 10000;
       "commands": watchdog_cycles = 160000;
-      "channels": watchdog_cycles = 80000;
+      "channels": watchdog_cycles = 90000;
+      "length": watchdog_cycles = 80000;
       "flush_abort": watchdog_cycles = 120000;
       "stalls": watchdog_cycles = 120000;
       "one_channel": watchdog_cycles = 90000;
@@ -2574,12 +2881,16 @@ module hank_pdc_tb;
       "channels": begin
         test_channels();
         test_reorder_load();
+        test_timeout_lowered();
       end
       "flush_abort": begin
         test_flush_abort();
         test_abort_at_tlast();
       end
-      "length": test_length();
+      "length": begin
+        test_length();
+        test_runts();
+      end
       "params": begin
         load_case("params");
         run_case(1'b1);

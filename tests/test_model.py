@@ -205,6 +205,39 @@ def test_dropped_chirp_gives_no_statistics():
     assert link.spectrum_weights[1] == (link.results[0]["weight_x"], link.results[0]["weight_y"])
 
 
+def test_chirp_after_a_runt_starts_from_its_entries():
+    chirps = noise_chirps(2, 4)
+    for length in range(1, 5):
+        runt = model.Chirp(chirps[0].beats[:length], kept=False)
+        link = model.LinkModel()
+        spectra = link.run([runt, chirps[1]], keep_tables=True)
+        assert link.dropped == 1
+        assert len(spectra) == 1
+        assert link.tables[0][length:] == [model.IDENTITY_ENTRY] * (model.BINS - length)
+        for index in range(length):
+            assert link.tables[0][index] != model.IDENTITY_ENTRY
+            beat = chirps[1].beats[index]
+            neighbor = None
+            if index >= model.NEIGHBOR_DISTANCE:
+                neighbor = model.entry_coefficients(link.tables[1][index - model.NEIGHBOR_DISTANCE])
+            expected, _ = model.adapt_bin(model.entry_coefficients(link.tables[0][index]), neighbor, beat,
+                                          model.bin_radius(beat), 4, 2)
+            assert link.tables[1][index] == expected
+
+
+def test_runt_case_files():
+    files = make_cases.case_files("runts")
+    for link in range(4):
+        length = link + 1
+        words = [int(line, 16) for line in files[f"in{link}.hex"].split()]
+        ends = [index for index, word in enumerate(words) if word >> 64]
+        assert ends == [511, 1023, 1023 + length, 1535 + length]
+        assert len(words) == 1536 + length
+        assert len(files[f"out{link}.hex"].split()) == 2 * model.BINS
+        chirps = [int(line, 16) for line in files[f"regs{link}.hex"].split()][6::7]
+        assert chirps == [0x0001_0001, 0x0002_0002]
+
+
 def test_spectra_leave_in_completion_order():
     completions = [(900, 2, 0), (900, 1, 0), (400, 3, 0), (1300, 0, 1)]
     assert model.spectrum_order(completions) == [(400, 3, 0), (900, 1, 0), (900, 2, 0), (1300, 0, 1)]
