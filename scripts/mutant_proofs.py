@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Equivalence proofs for surviving mutants of hank_pdc whose effect never reaches an output.
+"""Equivalence proofs for surviving mutants of hank_pdc whose effect never reaches an output,
+and a proof that no SRAM macro is enabled in scan shift.
 
 Sign-off's mutant check replaces a mutant that a proof shows to change no output, but on
 the whole top each survivor's proof ends at a fixed CPU limit of 20 s with an empty log. This
@@ -9,6 +10,12 @@ and every output of the part must be equal in every cycle, under any input seque
 a start of zeros in both copies (as in sign-off's own proof). The rest of the design sees
 only those outputs, so it cannot tell the copies apart. clk_cfg is modelled as clk_core
 divided by two with rising edges aligned, as the design states.
+
+The check also proves, for each SRAM wrapper, that ce_in of its macro is 0 in every cycle
+in which scan_en is 1, under any inputs and from any state. The wrapper's flops are scan
+flops in the netlist and hold whatever the chain shifts through them, so every flop is cut
+to a free value in every cycle, and the macro is a stub that shows ce_in on its read data.
+The partition's surviving mutant in the wrapper of u_coef_bank0 is the control for it.
 
 A control mutant that does reach an output is run through the same proof, and the check
 fails unless that proof finds a counterexample, so that a proof that cannot see a
@@ -129,6 +136,29 @@ endmodule
 SCOPES = {"registers": {"modules": ["axil_registers", "register_readout"], "text": REGISTERS_SCOPE},
           "config": {"modules": ["axil_registers", "config_transfer"], "text": CONFIG_SCOPE}}
 
+# SRAM wrappers, their macros and data widths
+SRAMS = {"sram_256x64": ("fakeram_256x64", 64),
+         "sram_256x128": ("fakeram_256x128", 128),
+         "sram_256x256": ("fakeram7_256x256", 256)}
+
+MACRO_STUB = """
+// Every bit of the read data is ce_in, so that the proof sees the pin at the wrapper's output
+module {macro} (input clk, input ce_in, input we_in, input [7:0] addr_in, input [{msb}:0] wd_in,
+  output [{msb}:0] rd_out);
+  assign rd_out = {{{width}{{ce_in}}}};
+endmodule
+"""
+
+SHIFT_SCOPE = """
+module shift_scope (input clk, input reset, input scan_en, input power_on, input access, input write,
+  input [7:0] address, input [{msb}:0] write_data);
+  wire [{msb}:0] read_data;
+  {wrapper} u_wrapper (.clk(clk), .reset(reset), .scan_en(scan_en), .power_on(power_on), .access(access),
+    .write(write), .address(address), .write_data(write_data), .read_data(read_data));
+  always @* if (scan_en) assert (!read_data[0]);
+endmodule
+"""
+
 # Each mutant as sign-off's mutant check describes it, and the same change written into a
 # copy of its module. A patch is a list of (text, replacement) pairs, each of which must
 # match exactly once.
@@ -161,13 +191,22 @@ MUTANTS = [
      "module": "register_readout", "scope": "registers", "expect": "refuted",
      "patch": [(READOUT_SEEN[0], READOUT_SEEN[1].replace("{HIGH}", "{address_q[9:5], 1'b0, address_q[3:0]}"))]
      + READOUT_READERS},
+] + [
+    {"name": wrapper, "kind": "wrapper", "says": "ce_in of the macro is 0 whenever scan_en is 1, from any state",
+     "module": wrapper, "scope": "shift", "expect": "proved"} for wrapper in SRAMS
+] + [
+    {"name": "control-shift",
+     "says": "rtl/sram_256x128.sv:28: u_coefficient_store.u_coef_bank0.scan_en stuck at 0 in '~scan_en', "
+             "in the logic of u_coefficient_store.u_coef_bank0.macro_enable",
+     "module": "sram_256x128", "scope": "shift", "expect": "refuted",
+     "patch": [("assign macro_enable = enable_q & ~scan_en;", "assign macro_enable = enable_q & ~1'b0;")]},
 ]
 
 
-def mutated_copy(mutant, work):
+def mutated_copy(mutant, work, rtl):
     """The mutant's module, renamed and with its patch applied."""
     module = mutant["module"]
-    source = nl.ROOT / "rtl" / f"{module}.sv"
+    source = rtl / f"{module}.sv"
     nl.require(source.is_file(), f"{source} does not exist")
     text = source.read_text()
     header = f"module {module} ("
@@ -182,18 +221,66 @@ def mutated_copy(mutant, work):
     return path
 
 
-def prove(mutant, work, timeout):
-    """Runs one proof; returns 'proved', 'refuted' and the step, or raises on anything else."""
-    work.mkdir(parents=True, exist_ok=True)
+def miter_model(mutant, work, rtl):
+    """The part as written against the part with the mutant, every output equal."""
     scope = SCOPES[mutant["scope"]]
-    copy = mutated_copy(mutant, work)
+    copy = mutated_copy(mutant, work, rtl)
     text = scope["text"].replace("{axil_ports}", AXIL_PORTS).replace("{axil_instance}", AXIL_INSTANCE)
     names = {module: module for module in scope["modules"]}
     gold = text.format(copy="gold", **names)
     names[mutant["module"]] = f"{mutant['module']}_mutant"
     gate = text.format(copy="gate", **names)
     (work / "scope.v").write_text(f"// Written by scripts/mutant_proofs.py\n{CLOCKS}{RESET_LENGTH}{gold}{gate}")
-    sources = [nl.ROOT / "rtl" / f"{module}.sv" for module in scope["modules"]] + [copy]
+    sources = [rtl / f"{module}.sv" for module in scope["modules"]] + [copy]
+    script = ["read_slang " + " ".join(path.name for path in sources),
+              "read_verilog -formal scope.v",
+              "setattr -mod -unset top *",
+              "hierarchy -check",
+              "proc",
+              "miter -equiv -flatten -make_assert scope_gold scope_gate miter",
+              "hierarchy -top miter",
+              "setundef -init -zero",
+              "prep -top miter"]
+    return sources, script
+
+
+def shift_model(check, work, rtl):
+    """One SRAM wrapper with a stub macro and free flops, and ce_in low while scan_en is high."""
+    macro, width = SRAMS[check["module"]]
+    if "patch" in check:
+        source = mutated_copy(check, work, rtl)
+        wrapper = f"{check['module']}_mutant"
+    else:
+        source = rtl / f"{check['module']}.sv"
+        wrapper = check["module"]
+    stub = work / "macro_stub.sv"
+    stub.write_text("// Written by scripts/mutant_proofs.py\n"
+                    + MACRO_STUB.format(macro=macro, msb=width - 1, width=width))
+    (work / "scope.v").write_text("// Written by scripts/mutant_proofs.py\n"
+                                  + SHIFT_SCOPE.format(wrapper=wrapper, msb=width - 1))
+
+    # The wrapper's own assertion is a rule for its caller and fails with free inputs, so it
+    # is removed before the property is read. Every flop is then cut to a value that is free
+    # in every cycle, as a scan load leaves it.
+    script = [f"read_slang {source.name} {stub.name}",
+              "chformal -remove",
+              "read_verilog -formal scope.v",
+              "hierarchy -check -top shift_scope",
+              "proc",
+              "flatten",
+              "cutpoint t:$*ff* t:$*latch*",
+              "select -assert-none t:$*ff* t:$*latch* t:$mem*",
+              "select -assert-count 1 t:$check t:$assert",
+              "prep -top shift_scope"]
+    return [source, stub], script
+
+
+def prove(check, work, rtl, timeout):
+    """Runs one proof; returns 'proved', 'refuted' and the step, or raises on anything else."""
+    work.mkdir(parents=True, exist_ok=True)
+    label = f"{check.get('kind', 'mutant')} {check['name']}"
+    model = shift_model if check["scope"] == "shift" else miter_model
+    sources, script = model(check, work, rtl)
     for path in sources:
         nl.require(path.is_file(), f"{path} does not exist")
     sby = work / "proof.sby"
@@ -201,16 +288,7 @@ def prove(mutant, work, timeout):
         "# Written by scripts/mutant_proofs.py",
         "[options]", "mode prove", "multiclock on", "aigsmt z3", "",
         "[engines]", "abc pdr", "",
-        "[script]",
-        "read_slang " + " ".join(path.name for path in sources),
-        "read_verilog -formal scope.v",
-        "setattr -mod -unset top *",
-        "hierarchy -check",
-        "proc",
-        "miter -equiv -flatten -make_assert scope_gold scope_gate miter",
-        "hierarchy -top miter",
-        "setundef -init -zero",
-        "prep -top miter", "",
+        "[script]"] + script + ["",
         "[files]"] + [str(path) for path in sources] + [str(work / "scope.v"), ""]))
     log = work / "sby.log"
     try:
@@ -220,22 +298,23 @@ def prove(mutant, work, timeout):
         ok = False
     text = log.read_text(errors="replace") if log.is_file() else ""
     done = re.search(r"DONE \((PASS|FAIL|ERROR|UNKNOWN|TIMEOUT)", text)
-    nl.require(done, f"mutant {mutant['name']}: no verdict in {log}")
+    nl.require(done, f"{label}: no verdict in {log}")
     verdict = done.group(1)
     if verdict == "PASS" and ok:
         return "proved", None
     if verdict == "FAIL":
-        step = re.search(r"failed assertion .* at\s+step (\d+)", text)
-        nl.require(step, f"mutant {mutant['name']}: the proof failed without a counterexample (log {log})")
+        step = re.search(r"Checking assertions in step (\d+)\.\.\n.*BMC failed!", text)
+        nl.require(step, f"{label}: the proof failed without a counterexample (log {log})")
         return "refuted", int(step.group(1))
-    raise nl.CheckError(f"mutant {mutant['name']}: the proof ended {verdict} (log {log})")
+    raise nl.CheckError(f"{label}: the proof ended {verdict} (log {log})")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--work", default=str(nl.SCRATCH / "mutant_proofs"), help="proof folders")
+    parser.add_argument("--rtl", default=str(nl.ROOT / "rtl"), help="RTL folder")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each proof")
-    parser.add_argument("--only", help="comma-separated mutant names (default: all)")
+    parser.add_argument("--only", help="comma-separated mutant or wrapper names (default: all)")
     parser.add_argument("--expect-proved", action="store_true",
                         help="take every chosen mutant as a survivor to be proved (a bad input for this check)")
     args = parser.parse_args()
@@ -243,21 +322,24 @@ def main():
     if args.only:
         wanted = args.only.split(",")
         unknown = set(wanted) - {mutant["name"] for mutant in MUTANTS}
-        nl.require(not unknown, f"unknown mutants: {', '.join(sorted(unknown))}")
+        nl.require(not unknown, f"unknown names: {', '.join(sorted(unknown))}")
         chosen = [mutant for mutant in MUTANTS if mutant["name"] in wanted]
     failures = []
-    proved = 0
+    proved = {"mutant": 0, "wrapper": 0}
     work = Path(args.work).resolve()
+    rtl = Path(args.rtl).resolve()
     for mutant in chosen:
+        kind = mutant.get("kind", "mutant")
         expect = "proved" if args.expect_proved else mutant["expect"]
-        verdict, step = prove(mutant, work / mutant["name"], args.timeout)
+        verdict, step = prove(mutant, work / mutant["name"], rtl, args.timeout)
         detail = f" (counterexample at step {step} of the global clock)" if step is not None else ""
-        print(f"mutant {mutant['name']}: {verdict}{detail}, expected {expect}: {mutant['says']}")
+        print(f"{kind} {mutant['name']}: {verdict}{detail}, expected {expect}: {mutant['says']}")
         if verdict != expect:
-            failures.append(f"mutant {mutant['name']} was {verdict}, expected {expect}")
+            failures.append(f"{kind} {mutant['name']} was {verdict}, expected {expect}")
         elif expect == "proved":
-            proved += 1
-    print(f"FIGURE mutant_survivors_proved {proved}")
+            proved[kind] += 1
+    print(f"FIGURE mutant_survivors_proved {proved['mutant']}")
+    print(f"FIGURE sram_wrappers_idle_in_shift {proved['wrapper']}")
     for failure in failures:
         print(f"fail: {failure}")
     print("FAIL" if failures else "PASS")
