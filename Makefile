@@ -99,7 +99,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract cts route eco closure windows final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios mutant-proofs signoff-scripts picture
+.PHONY: all synth floorplan pdn global_place place abstract cts route eco closure windows holds final views place-ci check-ci partition-abstract clean-level ci scan-sim xcheck cell-shares clock-slew power-ratios mutant-proofs signoff-scripts picture
 
 all: place
 
@@ -197,8 +197,12 @@ windows: closure
 FINAL_AFTER := windows
 FINAL_INPUT := 6_windows
 else
-FINAL_AFTER := eco
-FINAL_INPUT := 6_eco
+# The partition's hold chains of faster flavours on the ECO's result (flow/holds.sh)
+holds: eco
+	$(call run_stage,holds,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/holds.sh,$(STAMPS)/eco,$(BUILD)/6_holds.odb,\
+	  bash flow/holds.sh)
+FINAL_AFTER := holds
+FINAL_INPUT := 6_holds
 endif
 
 final: $(FINAL_AFTER)
@@ -207,7 +211,7 @@ final: $(FINAL_AFTER)
 
 # Hand-off views of the routed level, one corner a session
 views: final
-	$(call run_stage,views,$(SDC_FILE) $(ABSTRACT_SDC_FILE) flow/common.tcl flow/corners.tcl flow/views.tcl flow/liberty_buses.py $(PARTITION_VIEW_LIBS),$(STAMPS)/final,$(BUILD)/abstract/$(LEVEL)_fast.lib,\
+	$(call run_stage,views,$(SDC_FILE) $(FUNC_SDC_FILE) constraints/$(LEVEL)_shift.sdc signoff/$(LEVEL).toml $(ABSTRACT_SDC_FILE) flow/common.tcl flow/corners.tcl flow/views.tcl flow/liberty_buses.py $(PARTITION_VIEW_LIBS),$(STAMPS)/final,$(BUILD)/abstract/$(LEVEL)_fast.lib,\
 	  VIEW_CORNER=ss $(OPENROAD) flow/views.tcl && VIEW_CORNER=tt $(OPENROAD) flow/views.tcl && \
 	  VIEW_CORNER=ff $(OPENROAD) flow/views.tcl)
 

@@ -12,9 +12,12 @@ specification.
 Views
 =====
 
-The build writes every view under ``build/``, one folder per level, from a
-clean checkout with ``make LEVEL=hank_channel`` and ``make LEVEL=hank_pdc``.
-Nothing under ``build/`` is kept in the repository.
+The views of each level are built from a clean checkout with
+``make views LEVEL=hank_channel`` and then ``make views LEVEL=hank_pdc``.
+The partition comes first, because the top is timed with its views. Each
+level has its own folder under ``build/``, and nothing under ``build/`` is
+kept in the repository. The final stage writes the routed database, netlist
+and GDS, and the views stage writes the rest into ``abstract/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,35 +26,61 @@ Nothing under ``build/`` is kept in the repository.
    * - View
      - ``hank_pdc``
      - ``hank_channel``
-   * - GDS
-     - ``build/hank_pdc/final.gds``
-     - ``build/hank_channel/final.gds``
-   * - LEF abstract
-     - ``build/hank_pdc/hank_pdc.lef`` (*plan*)
-     - ``build/hank_channel/hank_channel.lef``, and a placement abstract for
-       the top flow in ``build/hank_channel/abstract/``
-   * - Liberty
-     - ``build/hank_pdc/hank_pdc_{slow,typical,fast}.lib`` (*plan*)
-     - ``build/hank_channel/hank_channel_{slow,typical,fast}.lib``, and the
-       placement abstract's ``.lib`` beside its LEF
-   * - netlist
-     - ``build/hank_pdc/1_synth.v`` after synthesis, final netlist (*plan*)
-     - ``build/hank_channel/1_synth.v``, ``build/hank_channel/4_place.v``
-   * - SPEF
-     - (*plan*)
-     - (*plan*)
-   * - SDC
-     - ``constraints/hank_pdc_func.sdc``, ``constraints/hank_pdc_shift.sdc``
-     - ``constraints/hank_channel_func.sdc``,
-       ``constraints/hank_channel_shift.sdc``
    * - routed database
-     - ``build/hank_pdc/final.odb``
-     - ``build/hank_channel/final.odb``
+     - ``build/hank_pdc/final.odb``, ``build/hank_pdc/final.def``
+     - ``build/hank_channel/final.odb``, ``build/hank_channel/final.def``
+   * - GDS
+     - ``build/hank_pdc/abstract/hank_pdc.gds``
+     - ``build/hank_channel/abstract/hank_channel.gds``
+   * - LEF abstract
+     - ``build/hank_pdc/abstract/hank_pdc.lef``
+     - ``build/hank_channel/abstract/hank_channel.lef``
+   * - Liberty, one file a corner
+     - ``build/hank_pdc/abstract/hank_pdc_{slow,typical,fast}.lib``
+     - ``build/hank_channel/abstract/hank_channel_{slow,typical,fast}.lib``
+   * - netlist
+     - ``build/hank_pdc/abstract/hank_pdc.v``
+     - ``build/hank_channel/abstract/hank_channel.v``
+   * - SPEF
+     - ``build/hank_pdc/abstract/hank_pdc.spef``
+     - ``build/hank_channel/abstract/hank_channel.spef``
+   * - SDC, functional mode
+     - ``build/hank_pdc/abstract/hank_pdc_func.sdc``
+     - ``build/hank_channel/abstract/hank_channel_func.sdc``
+   * - SDC, scan shift mode
+     - ``build/hank_pdc/abstract/hank_pdc_shift.sdc``
+     - ``build/hank_channel/abstract/hank_channel_shift.sdc``
 
-Views marked *plan* have no make target yet. The SRAMs are ASAP7
-``fakeram`` models, which come with one typical timing corner and no real
-bit cells. Every timing and power figure that involves them is an estimate,
-and the SDC derates their delays by a further 10%.
+The GDS and the netlist in ``abstract/`` are copies of the final stage's
+``final.gds`` and ``final.v``. The netlist has no fillers or tap cells, and
+the top's netlist instantiates ``hank_channel`` four times as a cell of its
+own. The SPEF is extracted from the final database and serves all three
+corners, because the kit has one set of extraction rules. Beside the views,
+the stage leaves ``abstract/LEVEL_view.sdc``, the constraints that the
+Liberty files are written from, and ``reports/view_early_late_CORNER.rpt``.
+Neither is needed by the chip. The partition's folder also holds the
+placement abstract that the top flow uses before the partition is routed
+(``hank_channel_placed.lef`` and ``hank_channel.lib``).
+
+Each SDC holds one mode as sign-off times it, and loads on its own with the
+Liberty files, the netlist and the SPEF. The functional mode is the case
+analysis of ``constraints/LEVEL_func.sdc`` read ahead of
+``constraints/LEVEL.sdc``, and the shift mode is
+``constraints/LEVEL_shift.sdc``. Those files call a helper of the sign-off
+tool that is not part of the hand-off, so the views stage reads them on the
+final database and writes out plain SDC. Port delays then count from a fixed
+register clock pin (``-reference_pin``), the one whose clock arrival is
+nearest the mean of the level's registers at all three corners together.
+Sign-off picks that register for each corner on its own, so in a session of
+one corner the port paths can differ from sign-off's by the chosen
+register's distance from that corner's mean, which is at most 0.1 ps on the
+partition's layout. The top's SDCs derate each partition view by its own
+corner's factor, and they look the views up quietly, so that a session needs
+only the views of the corners that it loads.
+
+The SRAMs are ASAP7 ``fakeram`` models, which come with one typical timing
+corner and no real bit cells. Every timing and power figure that involves
+them is an estimate, and the SDC derates their delays by a further 10%.
 
 
 Clocks and resets
@@ -85,22 +114,50 @@ later in the cycle can still see one transfer complete on the next edge.
 Physical hand-off
 =================
 
-The top is about 583 x 198 um (*plan*) with the four input links on the west
-edge and the output link on the east edge (M4 pins), and the AXI4-Lite
-pins, the clocks and resets at the centre and the test pins on the north edge
-(M5 pins). The final outline and pin positions are in the LEF.
+The top is 628.56 x 209.52 um. The four input links have their pins on the
+west edge and the output link on the east edge (M4 pins). The AXI4-Lite
+pins, the clocks and resets (at the centre) and the test pins are on the
+north edge (M5 pins). The final outline and pin positions are in the LEF.
 
 The block routes signals on M1 to M7. M8 and M9 carry power only and form
-the block's power grid hand-off: VDD and VSS bumps on a 50 um grid over the
-block, VDD bumps from (25, 25) um and VSS bumps offset by 25 um in both axes,
-each bump feeding the M9 straps under its 16 um pad. The chip must place its
-bumps on that grid. The block's static IR drop is analysed to 1.8% at the top
-and 0.6% in each partition at full load, which is 3% per rail at 1.25 times
+the block's power grid hand-off. The chip must place its bumps on the grid
+that the IR-drop sign-off analysed, given here in the block's coordinates
+with the origin at the lower-left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Rail
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - VDD
+     - 52
+     - 13, at 14.32 + 50i for i = 0 to 12
+     - 4, at 17.26 + 50j for j = 0 to 3
+   * - VSS
+     - 48
+     - 12, at 39.32 + 50i for i = 0 to 11
+     - 4, at 42.26 + 50j for j = 0 to 3
+
+The bumps are 16 um pads on a 25 um lattice, VDD and VSS alternating in
+both axes, so that each rail's bumps are 50 um apart and VSS sits 25 um off
+VDD. Every pad must lie on the die, so the rows span at most 209.52 - 16 um,
+and 7 pitches of 25 um (8 rows) fit. They are centred, so the first
+row is at (209.52 - 7 x 25) / 2 = 17.26 um and the last at 192.26 um. The
+first column is the first VDD M9 strap at least half a pad in from the west
+edge (14.32 um), and 25 columns fit before 628.56 - 8 um, the last at
+614.32 um. VDD takes the even columns of the even rows and VSS the odd
+columns of the odd rows. Each bump feeds every M9 strap of its rail under
+its pad (one for VDD, two for VSS), at the pad's centre and 6 um above and
+below it. The block's static IR drop is analysed to 1.8% at the top and
+0.6% in each partition at full load, which is 3% per rail at 1.25 times
 full-load power.
 
-The partition abstract, used only by the top, is about 105 x 158 um (*plan*)
-with all 245 pins on the north edge on M5, routing obstructions up to M6 and
-the M6 supply straps as its power pins. The top's M7 straps run over the
+The partition abstract, used only by the top, is 114.912 x 170.64 um with
+all 245 pins on the north edge on M5, routing obstructions up to M6 and the
+M6 supply straps as its power pins. The top's M7 straps run over the
 partitions and connect down to them.
 
 

@@ -1,7 +1,51 @@
-# Hand-off views of a routed level: LEF, GDS, netlist, SPEF and SDC, and the Liberty of one corner
+# Hand-off views of a routed level: LEF, GDS, netlist, SPEF, an SDC a mode and the Liberty of one corner
 
 source flow/common.tcl
 source flow/corners.tcl
+
+set views $out/abstract
+file mkdir $views
+set spef $views/$level.spef
+
+# Hand-off SDC of one mode, in a session that the SS session starts for it
+# read_sdc adds to what an earlier read has set, so each mode gets a fresh session. It
+# reads the parasitics first and then the mode's files in sign-off's order, with all three
+# corners loaded, so that at_mean_arrival picks one reference register for every corner.
+if {[info exists ::env(VIEW_MODE)]} {
+  read_db $out/final.odb
+  read_corner_libraries {ss tt ff}
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  foreach sdc $::env(VIEW_MODE_SDC) {
+    read_sdc $sdc
+  }
+  set mode_sdc $views/${level}_$::env(VIEW_MODE).sdc
+  write_sdc -no_timestamp $mode_sdc
+
+  # Each corner's library holds a copy of the same SRAM cells, so their derates come out
+  # once a corner. The partition's derates name the view of one corner each
+  # (hank_channel_slow/hank_channel), which a session of another corner has not loaded,
+  # so lib-cell lookups are quiet.
+  set handle [open $mode_sdc]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set handle [open $mode_sdc w]
+  puts $handle "# $level, $::env(VIEW_MODE) mode, resolved by flow/views.tcl from [join $::env(VIEW_MODE_SDC) {, }]"
+  set derates {}
+  foreach line $lines {
+    if {[string match "set_timing_derate *" $line]} {
+      if {$line in $derates} {
+        continue
+      }
+      lappend derates $line
+    }
+    puts $handle [string map {"\[get_lib_cells \{" "\[get_lib_cells -quiet \{"} $line]
+  }
+  close $handle
+  exit
+}
 
 # One corner a session. With several loaded, the fast view would get the slow clock-to-output
 # and hide hold misses at the level above.
@@ -10,10 +54,6 @@ set corner_names {ss slow tt typical ff fast}
 if {![dict exists $corner_names $corner]} {
   error "VIEW_CORNER must be one of [dict keys $corner_names]"
 }
-
-set views $out/abstract
-file mkdir $views
-set spef $views/$level.spef
 
 read_db $out/final.odb
 read_corner_libraries [list $corner]
@@ -56,10 +96,16 @@ if {$corner eq "ss"} {
   file copy -force $out/final.gds $views/$level.gds
   file copy -force $out/final.v $views/$level.v
 
-  # The hand-off SDC is the level's own, driving cells included
-  unset -nocomplain ::timing_view
-  read_sdc $::env(SDC_FILE)
-  write_sdc -no_timestamp $views/$level.sdc
+  # One SDC for each of sign-off's modes
+  set modes [exec python3 -c {
+import sys, tomllib
+for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]:
+    print(mode["name"], *mode["sdc"])
+} signoff/$level.toml]
+  foreach line [split $modes "\n"] {
+    set files [lassign $line mode]
+    exec env VIEW_MODE=$mode VIEW_MODE_SDC=$files openroad -no_init -no_splash -exit flow/views.tcl >@ stdout 2>@ stderr
+  }
 }
 
 # Both writers escape bus bits (in_data\[0\]); plain brackets make them bus bits again
