@@ -423,6 +423,15 @@ module hank_pdc_tb;
     rate_armed[c] = 1'b0;
   endtask
 
+  // Every link starts its case again a few edges into a reset
+  task automatic restart_links();
+    repeat (4) @(posedge clk_core);
+    for (int c = 0; c < CHANNELS; c++) begin
+      clear_link_counts(c);
+      source_start(c, 0, case_chirps * BINS);
+    end
+  endtask
+
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
       clear_link_counts(c);
@@ -1738,11 +1747,7 @@ module hank_pdc_tb;
     fork
       pulse_core_reset(16);
       begin
-        repeat (4) @(posedge clk_core);
-        for (int c = 0; c < CHANNELS; c++) begin
-          clear_link_counts(c);
-          source_start(c, 0, case_chirps * BINS);
-        end
+        restart_links();
         axil_read(REG_STATUS, data, response, done);
         if (!done || response !== RESP_OKAY ||
             (read_address_cycle >= core_fall_cycle + 3 && read_address_cycle <= core_fall_cycle + 14 &&
@@ -1760,13 +1765,7 @@ module hank_pdc_tb;
     wait_transfer_edge(4000);
     fork
       pulse_core_reset(16);
-      begin
-        repeat (4) @(posedge clk_core);
-        for (int c = 0; c < CHANNELS; c++) begin
-          clear_link_counts(c);
-          source_start(c, 0, case_chirps * BINS);
-        end
-      end
+      restart_links();
     join
     clear_checker();
     prepare_case_links(case_mask);
@@ -1818,13 +1817,7 @@ module hank_pdc_tb;
     fork
       pulse_core_reset(16);
       pulse_cfg_reset(16);
-      begin
-        repeat (4) @(posedge clk_core);
-        for (int c = 0; c < CHANNELS; c++) begin
-          clear_link_counts(c);
-          source_start(c, 0, case_chirps * BINS);
-        end
-      end
+      restart_links();
     join
     clear_checker();
     prepare_case_links(case_mask);
