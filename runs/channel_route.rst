@@ -337,3 +337,47 @@ lines of ``fakeram_256x64``, which ``write_sdc`` writes in either order. R10's r
 therefore stand for the current partition flow. The views stage's new report gives the
 least ratio of early to late arrival at an output as 0.9168 at SS, 0.9347 at TT and
 0.9406 at FF, which the top's SDC uses (``flow/README.rst``, Hand-off views).
+
+Run R12: the partition of the current RTL
+-----------------------------------------
+
+R12 is ``make views LEVEL=hank_channel`` from an empty build folder on the RTL of 499dc01
+(eight threads), with the hold stage of 5f914ca (``flow/holds.sh``) added after the ECO.
+The partition's RTL changed in two places since R10: the sequencer holds a read of an
+entry while a pass 1 token of the same bin is in stages A to D, and each SRAM wrapper
+gates ``ce_in`` with ``scan_en`` after its enable flop. Synthesis gave 27,673 cells
+(R9: 27,555), and the floorplan a die of 114.912 x 170.64 um.
+
+The ECO left eight parameter inputs (``weight_x_pin`` and ``weight_y_pin``) short of hold
+at FF, to -3.37 ps. Each had 31 to 38 ps of setup at SS, and the ECO's RVT buffer cost
+about 26 ps of it, so the insert took every buffer out again for leaving less than its
+10 ps setup margin (``insert weight_x_pin[8]$_DFF_P_/D (FF hold -3.37 ps): 0 of 1
+buffers``). The hold stage runs the same insert with the flavour mode of the top's
+closure, which starts a chain with the faster flavours: nine SLVT buffers went in, the
+route ended with no marker, and one endpoint stayed under 1.0 ps (``weight_y_pin[1]``,
++0.60 ps at FF).
+
+=================================  ============  ============
+stage                              setup, SS     hold, FF
+=================================  ============  ============
+route                              -24.5 ps      -8.0 ps
+ECO                                +3.32 ps      -3.37 ps
+hold stage                         +4.40 ps      +0.60 ps
+=================================  ============  ============
+
+Stage times on eight threads, with helpers' builds and the top's early placements
+sharing the machine: route 3,931 s, ECO 6,542 s (its incremental routes stopped on
+DRT-1231 and were tried again), hold stage 2,752 s, final 29 s and views 220 s. The own
+scripts on the final database pass: scan shift on every chain (931 flops at most) with
+``ce_in`` of all six SRAMs low at each of 1,003 shift edges, no unknown control output
+after reset in the RTL or the netlist, 3.7% SLVT, 95.1% of the flops behind the
+partition's own gates, and clock slew 62.2 ps at SS and 54.3 ps at FF (with the views'
+SPEF).
+
+Sign-off on R12 (``signoff run signoff/hank_channel.toml --record``) ends ``SIGNOFF PASS
+hank_channel: 27 passed``, with setup +4.40 ps at SS, hold +0.60 ps at FF, 42.96 mW, a
+static drop of 0.42% on VDD and 0.40% on VSS, port registers within 36.0 ps of the mean
+clock arrival, 29 of 30 mutants caught in the 'all' draw and 16 of 20 in the control
+draw. The new control survivor 100 is a wrapper's ``scan_en`` gate, which the bench
+cannot reach and the own proofs refute (``tb/README.rst``). R12's views differ from
+R10's, so every top up to T33 is out of date with it.

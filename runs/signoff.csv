@@ -1,17 +1,17 @@
 name,figure,value
 hank_channel,bench_output_bins_per_kcycle,1000
-hank_channel,cell_area_um2,4927.92
-hank_channel,core_area_um2,18384.7
-hank_channel,die_area_um2,19599.4
+hank_channel,cell_area_um2,4922.72
+hank_channel,core_area_um2,18393.7
+hank_channel,die_area_um2,19608.6
 hank_channel,excepted_endpoints,0
 hank_channel,exceptions,2
-hank_channel,hold_slack_ns,0.002916
+hank_channel,hold_slack_ns,0.000601
 hank_channel,period_ns,0.88889
-hank_channel,power_mw,43.1999
-hank_channel,setup_slack_ns,0.003144
-hank_channel,synth_cells,27555
+hank_channel,power_mw,42.9635
+hank_channel,setup_slack_ns,0.004397
+hank_channel,synth_cells,27667
 hank_channel,timed_endpoints,20082
-hank_channel,wire_length_um,197311
+hank_channel,wire_length_um,196350
 hank_pdc,bench_output_bins_per_kcycle,1000
 hank_pdc,cell_area_um2,6241.14
 hank_pdc,core_area_um2,124530

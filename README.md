@@ -4,43 +4,47 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R10 (114.9 x 170.6 um), the partition of record, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. R10 has R9's netlist and flow, with the scan stitching in a fixed order and a round of swaps after the ECO's route; R11, its ECO, final and views stages run again by make with the flow of bb737b2, gave the same databases, GDS and views byte for byte. The routed top of run T33 is in `runs/hank_pdc_routed.png`.
+The picture shows the routed partition of run R12 (114.9 x 170.6 um), the partition of the current RTL, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The routed top of run T33, built from the RTL of f69f530 on partition R10, is in `runs/hank_pdc_routed.png`.
 
 ## Targets and results
+
+The RTL changed at 499dc01 and 659a60f for five defects found against the specification: a coefficient read that could overtake the write-back of the same entry after a dropped chirp of four bins or fewer, handshakes that completed on the edge at which a reset takes effect, a flush timeout compared for equality (a lower value written while a chirp waited fired only after 2^24 cycles), five statistics registers without a reset, and SRAM enables that followed the scan pattern in shift. The bench of a95dc48 fails on the RTL before those changes (f69f530) and passes on the current RTL at both levels (`tb/README.rst`). Both levels are being built again from the current files with `make`: the partition as R12, which is signed off, and the top as T34, which is not yet routed (State, below). Where a row names R12 or T34 its figure is of the current RTL. The other figures are from R10 and T33, built from the RTL of f69f530, so they show the layout and timing of the design before these changes.
 
 Figures are from runs R10 (partition, flow of 164697c) and T33 (top: T26's database with the window stage of 8e14e15 and the balance of 23174f6, run in four parts as T28 to T31, then the stage's endpoint-register phase of 92611a4 as T32 and as completed after it as T33, `runs/top_route.rst`, Runs T28 to T30 and Runs T32 and T33; T26 is T16's ECO result, flow of 24b3b8d from T14's placement, with nine rounds of the closure stage, the first of d029245 (T17), the second of a4981ae (T18), the third of 98d8957 (T19), the fourth of 26d5248 and 6e507f0 (T20), the fifth of 05fdd3c (T21), the sixth of bb737b2 (T22), the seventh of d63202a (T23), the eighth of b4c3bc3 (T24) and the ninth of fb49e5b (T25), whose swaps after the route were run again with the setup guard of cd46a49, on partition R10) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv` holds both) and from the testbench and scripts. Where a row names R9, T12, T14, T16, T17, T20, T21, T24, T25, T26, T30, T31 or T32, the figure is from that earlier run. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R10, as on R9. The top is not: its whole sign-off on T33, which recorded its figures in `runs/signoff.csv`, ends `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants`, with setup +2.61 ps at SS and hold +0.93 ps at FF (+1.47 ps at SS and +2.15 ps at TT by the window stage's report), where T32 had +2.97 ps and +0.27 ps, T31 +2.70 ps and +0.27 ps and T26 +3.04 ps and +0.105 ps. The record check, not applicable in a recording run, passed on T30 against T26's figures (29 passed). The window stage took flat timing's misses, all on the links' input paths, from 138 setup endpoints at -10.9 ps and 128 hold endpoints at -4.9 ps (T26) to 12 at -7.8 ps and 2 at -1.0 ps (T31), and its endpoint-register phase to one setup endpoint at -2.5 ps (T32) and then to none: flat timing passes on T33 (setup +2.6 ps at SS, hold +0.7 ps at FF). Since bb737b2 the top's SDC derates early delays through the partition's timing views by the views' own ratio of early to late arrival (0.87 to 0.89 with the OCV), because flat timing showed that the views, written from the late analysis, hid hold misses of up to 8.5 ps at FF on the partitions' outputs (`runs/top_route.rst`, Flat timing against the partition's views). With it T21's hold at FF went from +1.0 to -14.0 ps by sign-off; three more closure rounds took it to -9.27 ps on one endpoint, a partition output's net that the last round's route rerouted from a 25 fF detour (Run T24), and a ninth round, whose hold guard counts the wire delay of the partitions' output nets as unsure, to +0.11 ps (Run T25). On T25 sign-off's slack check passes every timing item, 42 of 42 (setup +3.04 ps, hold +0.105 ps at worst), once the pending row for slack was removed. Its whole sign-off on T25, and on T26, ends `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants`; every check passes but mutants, at 25 of 30 caught against 26 needed. The mutant row is a `tool:` row since 8f7372e: sign-off's proof, which replaces a mutant that changes no output, runs under a CPU limit of 20 s that `patience` does not raise, and the project's own proofs (`scripts/mutant_proofs.py`) show that survivors 24 and 25 change no output, which leaves 25 of 28 caught (`tb/README.rst`, Proofs for survivors 24 and 25). T26 adds 7 setup swaps on paths from partition 0 that flat timing missed by 3.5 ps (`runs/top_route.rst`, Run T26). The whole sign-off on T24 ended `SIGNOFF FAIL hank_pdc (not signed off): 27 passed; failed: slack; open: mutants`, where slack failed on that one endpoint (`runs/top_route.rst`, Runs T24 and T25).
 
 | Target | Measured | Source | State |
 |---|---|---|---|
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
-| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +3.1 ps setup at SS, +2.9 ps hold at FF, by sign-off; top: +2.61 ps setup at SS and +0.93 ps hold at FF by sign-off (+1.47 ps at SS, +2.15 ps at TT by the window stage's report), with the derated partition views (T32: +2.97 ps and +0.27 ps; T31: +2.70 ps and +0.27 ps; T26: +3.04 ps and +0.105 ps; T24: hold -9.27 ps at FF; T21 before the derate: +2.4 ps and +1.0 ps); flat: +2.6 ps setup at SS and +0.7 ps hold at FF, met (T33; T32: -2.5 ps setup on 1 endpoint; T31: -7.8 ps on 12 and -1.0 ps on 2; T30: -7.8 ps on 12 and -3.9 ps on 6; T26: -10.9 ps on 138 and -4.9 ps on 128; `scripts/flat_timing.py`) | R10, T33 | met by sign-off at both levels and flat |
-| Partition size, planned 24,000 cells (limit 48,000) | 27,555 cells after synthesis | R9 | 15% over plan, within limit |
-| Top's own size, planned 14,000 cells (ceiling 28,000) | 25,945 cells after synthesis | T12 | under the ceiling, 1.85 times the plan |
-| Partition outline 1:1.5 at 54% starting utilization | 114.86 x 170.64 um die (19,600 um2) | R9 | met |
+| Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +4.40 ps setup at SS, +0.60 ps hold at FF, by sign-off on R12 (R10: +3.1 ps and +2.9 ps); top: +2.61 ps setup at SS and +0.93 ps hold at FF by sign-off (+1.47 ps at SS, +2.15 ps at TT by the window stage's report), with the derated partition views (T32: +2.97 ps and +0.27 ps; T31: +2.70 ps and +0.27 ps; T26: +3.04 ps and +0.105 ps; T24: hold -9.27 ps at FF; T21 before the derate: +2.4 ps and +1.0 ps); flat: +2.6 ps setup at SS and +0.7 ps hold at FF, met (T33; T32: -2.5 ps setup on 1 endpoint; T31: -7.8 ps on 12 and -1.0 ps on 2; T30: -7.8 ps on 12 and -3.9 ps on 6; T26: -10.9 ps on 138 and -4.9 ps on 128; `scripts/flat_timing.py`) | R10, T33 | met by sign-off at both levels and flat |
+| Partition size, planned 24,000 cells (limit 48,000) | 27,667 cells after synthesis (R9: 27,555) | sign-off on R12 | 15% over plan, within limit |
+| Top's own size, planned 14,000 cells (ceiling 28,000) | 27,078 cells after synthesis (T12: 25,945) | synthesis report of T34 | under the ceiling, 1.93 times the plan |
+| Partition outline 1:1.5 at 54% starting utilization | 114.912 x 170.64 um die (19,609 um2; R9: 114.86 um wide) | R12 | met |
 | Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T12 | met |
 | Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R10, T17 to T33 (T16's M6 short routed again by the closure stage; the window stage's routes in T28, T30, T32 and T33 ended with no marker) | met |
-| Port registers within 5% of the period of the mean clock arrival | partition: 34.6 ps at worst (44.4 allowed); top: 42.9 ps at worst, passes at every corner | sign-off on R10 and T33 (T30: 42.8 ps) | met |
+| Port registers within 5% of the period of the mean clock arrival | partition: 36.0 ps at worst (44.4 allowed; R10: 34.6 ps); top: 42.9 ps at worst, passes at every corner | sign-off on R10 and T33 (T30: 42.8 ps) | met |
 | SLVT at most 32% of cells | 5.9% over the flattened block, top 6.3% (T33 as T32; T31: 5.8% and 6.0%; T26: 5.3% and 3.6%, before the window stage's swaps to SLVT; T24: 5.1% and 2.7%; T21: 4.9% and 1.9%) | `scripts/cell_shares.py` on T33 with R10 | met |
 | Flops behind clock gates, root gates included, at least 92% | 94.6% (91.1% without the root gates) | `scripts/cell_shares.py` on T33 with R10 | met |
-| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation | `scripts/scan_shift_sim.py` on the final netlists of T33 with R10 | met |
-| Clock-path slew at most 85 ps | partition 76.4 ps at SS; top 71.1 ps at SS, 69.0 ps at FF (T14: 89.9 ps at SS, where the clock tree now sizes up the clock gate) | `scripts/clock_slew.tcl` on R10 and T33 | met |
+| Scan chains of at most 1,200 flops | longest 1,067 (top), 931 (partition); every chain of both levels shifts in netlist simulation, and on R12 the six SRAMs keep `ce_in` low through a whole load | `scripts/scan_shift_sim.py` on the final netlists of T33 with R10 | met |
+| Clock-path slew at most 85 ps | partition 62.2 ps at SS and 54.3 ps at FF (R12; R10: 76.4 ps at SS); top 71.1 ps at SS, 69.0 ps at FF (T14: 89.9 ps at SS, where the clock tree now sizes up the clock gate) | `scripts/clock_slew.tcl` on R10 and T33 | met |
 | No control output unknown after reset | none, RTL and the final netlists of T33 with R10 | `scripts/reset_xcheck.py` | met |
 | No enabled SRAM access in an OFF channel | none in the idle and one-channel runs | `scripts/power_ratios.py` on T33 and R10 | met in gate simulation |
 | Idle standard-cell power at most 15% of full load | 11.3% (68.8 mW full load, 7.7 mW idle) | `scripts/power_ratios.py` on the final netlists of T33 and R10 with their SPEF (as on T17, T19 to T21, T24 to T26 and T30 to T32) | met |
 | One channel at most 40% of full load | 39.7% (27.2 mW) | as above | met, with little margin |
-| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R10 and T14 (T16 to T21, T24, T26 and T30 to T33 pass too; T33 reads 1.38%) | met |
+| Static IR drop at most 3% per rail at 1.25 times full load | partition 0.42% (0.6% allowed; R12 as R10); top 1.38% on VDD and 1.13% on VSS (1.8% allowed), each partition at its own power | sign-off on R10 and T14 (T16 to T21, T24, T26 and T30 to T33 pass too; T33 reads 1.38%) | met |
 | DRC and LVS of the GDS | both levels pass sign-off's drc (the top on 265 of 1,323 windows, with 321,479 markers in 17 rules that stock blocks break too not judged) and lvs (pins traced to nets; the kit has no LVS deck) | sign-off on R10 and T14 (T16 to T21, T24, T26, T28 and T30 to T33 pass both too) | met as sign-off draws it |
 | Coverage, lines and branches at least 90% | top 99.2% and 97.1%, partition 98.8% and 95.9% | sign-off | met |
-| Mutants caught, 26 of 30 and 14 of 20 | top 25 of 30 and 19 of 20, partition 29 of 30 and 17 of 20; survivors 24 and 25 of the top proved to change no output by the project's own proofs, which leaves 25 of 28 | sign-off, `scripts/mutant_proofs.py` | open at the top (`tool:` row: sign-off's proof cannot finish on the top) |
+| Mutants caught, 26 of 30 and 14 of 20 | top 25 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 (R12; control mutant 100, a wrapper's `scan_en` gate, survives the bench and is refuted by the own proofs); survivors 24 and 25 of the top proved to change no output by the project's own proofs, which leaves 25 of 28 | sign-off, `scripts/mutant_proofs.py` | open at the top (`tool:` row: sign-off's proof cannot finish on the top) |
 
 ## State
 
-RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None changes what is seen at the ports, and the bench, coverage and gate simulation pass at both levels. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
+RTL freeze is declared at commit a551a73: later RTL changes need a reason from a report, a review or a failing test. Four have been made since. At 28cccd8, for the size report of the top, the chirp statistics share adders and hold only the saturated radius of T, the divider reuses its dividend register for the quotient, and some held registers are stored in complement. At 5421188, for the top's gate simulation (T7), the partition's assertions wait for the first reset, and for T7's worst hold path the root gates take their enable from their enable flops alone, one edge later (specification, reset path). At f34c002, for the top's worst setup path after T9's tree, each chirp count has its own incrementer. None of these three changes what is seen at the ports. At 499dc01 and 659a60f five defects were mended, each with a test of the bench that fails before the change: the sequencer holds a read of an entry while a pass 1 token of the same bin is in stages A to D, the reset pins gate the links' `tready`, `m_axis_out_tvalid` and the AXI4-Lite readies and valids, the flush timeout fires when the idle count is at least `FLUSH_TIMEOUT` and the count stops at its top, `CH_RADIUS`, `CH_NOISE_X`, `CH_NOISE_Y`, `CH_RHO_RE` and `CH_RHO_IM` take the core reset, and each SRAM wrapper gates `ce_in` with `scan_en` after its enable flop. At the 54% starting utilization the partition's die is 114.86 x 170.64 um (19,600 um2) and the top's 628.56 x 209.52 um (131,700 um2), which can join the limits as outline goals.
 
-Done: the partition, signed off on runs R9 and R10 (R10 on the current partition flow); the top routed to GDS on R10 (T14, T16 to T26, T28 and T30 to T33), with a whole sign-off run on T14, T16 to T21, T24 to T26, T28 and T30 to T33, and the slack check alone on T22 and T23, its slack met by sign-off on T21 under the SDC before the view derate and on T25, T26 and T30 to T33 under the current one, the slew limit met since T19 by a repeater step in the closure stage; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 4 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels and the own mutant proofs, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
+Done: the partition, signed off on runs R9, R10 and R12 (R12 on the current RTL and flow); the top routed to GDS on R10 (T14, T16 to T26, T28 and T30 to T33), with a whole sign-off run on T14, T16 to T21, T24 to T26, T28 and T30 to T33, and the slack check alone on T22 and T23, its slack met by sign-off on T21 under the SDC before the view derate and on T25, T26 and T30 to T33 under the current one, the slew limit met since T19 by a repeater step in the closure stage; the specification, interface and design review table (`doc/`), the bit-exact model and its vector sets, the full-size RTL of both levels at `MULTIPLIERS = 10`, the self-checking testbench (12 runs, all passing in about 6 s), constraints by level and mode, and the flow from RTL to a routed, filled database, GDS and hand-off views at both levels (`make views LEVEL=...`). `make signoff` rebuilds both levels and runs sign-off and the project's own checks. CI runs sign-off's lock, design, bench, coverage and mutant checks at both levels and the own mutant proofs, places the partition through global placement, runs the early constraint checks and holds the floorplan and scan targets.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
+- No layout of the current RTL is signed off at the top. The partition was built again from an empty build folder as R12 and is signed off: `SIGNOFF PASS hank_channel: 27 passed` (recorded in `runs/signoff.csv`), setup +4.40 ps at SS and hold +0.60 ps at FF, after the new hold stage (`runs/channel_route.rst`, Run R12). The top, T34, was started by `make views LEVEL=hank_pdc` on R12's views and had reached RESULT_T34 when this README was written; its route, ECO, closure and window stages take longer than the time left here (about ten hours in all by the stage times of the last clean run), so its sign-off, flat timing and own checks are still to come. Until then the top's figures in this README are T33's, from the RTL of f69f530.
+- The reset pins now gate the handshake outputs straight from the pin (659a60f), because through the synchronizer's clear arc the path to the links' `tready` read 511 ps at placement against the 309 ps that the port leaves. At T34's placement the pin-to-pin path to `s_axis_in3_tready` still reads 347 ps, 38 ps over its bound, because the placement put the gate by its flop, 105 um from the pin; the repair of the later stages has to close it. Sign-off's crossings check, which could only run on a final database, has not yet judged a raw reset pin that reaches output ports through a gate.
 - The top's hold margin at FF is thin: +0.93 ps by sign-off on T33 (T30 to T32: +0.27 ps, on a scan input of `g_statistics[3]` that the repair step could not slow, which the window stage's last phase has buffered since it was completed after 92611a4). By the window stage's sessions on T33 two endpoints are under 1.0 ps at FF. Rounds 6 to 8 of the closure each ended on an untouched net from partition 3 to a statistics register that the round's route rerouted off a detour (T22 -11.68 ps, T23 -5.77 ps, T24 -9.27 ps); the ninth round's guard counts those nets' wire delay as unsure and buffered 265 endpoints with 478 `BUFx2`.
 - Flat timing across the hierarchy (`scripts/flat_timing.py`) passes on T33 with R10: setup +2.6 ps at SS, hold +0.7 ps at FF (link 1's `pin_data_q[62]`), and every shift check. The margin is small, and the pass rests on T32 and T33, run by hand: earlier, T26 -10.9 ps on 138 setup and -4.9 ps on 128 hold endpoints; T28, the window stage's first part, -19.5 ps on 36 and -3.3 ps on 6; T30 -7.8 ps on 12 and -3.9 ps on 6; T31 -7.8 ps on 12 and -1.0 ps on 2; T32 -2.5 ps on 1 setup endpoint. Sign-off counts port budgets from the mean arrival of the registers that it sees, and flat those include the partitions' 18,632, whose mean sits 15.2 ps after the top's at SS and 9.2 ps before it at FF on T26, so flat timing reads every link input path about 15 ps worse in setup at SS and 6.6 to 8.0 ps worse in hold at FF than sign-off (on T31's `pin_data_q[50]` the input delay counts from 347.7 ps flat and from 355.7 ps at the top alone, with the same data path and capture clock). No delay at the partitions' clock pins serves both corners. The window stage (8e14e15) widens those windows with faster flavours and SLVT-first hold chains, balances setup and hold by swaps after its route and takes out hold buffers that the route made too slow; its last phase (92611a4, completed after it) gives the endpoints still short an SLVT register, which shortens the setup time without lengthening the hold time, puts chains on that register's output paths and on the endpoints under 1 ps, and trims once more (`runs/top_route.rst`, Runs T28 to T30, Runs T32 and T33). The partition-launched misses are gone: the hold misses that the views hid (T21: 60 endpoints, to -8.5 ps) since the top's SDC derates the views' early delays, and the two setup misses of T25 (-3.5 ps, partition 0's `stat_drop`) since the closure's setup guard (T26).
 - The top's gated-branch balance leaves three gates late in its last rounds (worst 27.3 ps off the mean at SS on T16's tree).
@@ -66,7 +70,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 | `make views LEVEL=hank_channel` | the partition's clock tree, routing, fill, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make views LEVEL=hank_pdc` | the same for the top, on the partition's views, with the closure stage's ECO rounds after the ECO and then the window stage for the links' input paths |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each, then the project's own checks (flat timing, scan shift, four-state reset, cell shares, clock slew, power ratios, mutant proofs) |
-| `make mutant-proofs` | the project's own proofs that surviving mutants 24 and 25 of the top change no output |
+| `make mutant-proofs` | the project's own proofs that surviving mutants 24 and 25 of the top change no output, and that each SRAM wrapper keeps `ce_in` low while `scan_en` is 1 |
 | `make signoff-scripts LEVEL=...` | the project's own checks on the latest stage of one level |
 | `python3 model/make_cases.py` | writes the vector sets in `tests/cases/` |
 | `python3 model/review_cases.py` | the model runs of the design review's cases |
