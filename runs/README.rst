@@ -55,7 +55,7 @@ T31    (tree)     hank_pdc      windows, GDS    +2.7       0             +0.3   
 T32    (tree)     hank_pdc      windows, GDS    +3.0       0             +0.3    0         0      25,945           ``top_route.rst``
 T33    (tree)     hank_pdc      windows, GDS    +2.6       0             +0.9    0         0      25,945           ``top_route.rst``
 R12    5f914ca    hank_channel  holds, GDS      +4.4       0             +0.6    0         0      27,667, 57.6%    ``channel_route.rst``
-T34    5f914ca    hank_pdc      placed          -38.0      -55.7         --      --        --     27,078, 71.8%    ``top_route.rst``
+T34    5f914ca    hank_pdc      clock tree      -32.8      -46.8         +3.9    --        --     27,078, 71.8%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -152,8 +152,8 @@ R12 and T34 are the two levels built from the current RTL, which differs from th
 R10 and T33 by the mends of 499dc01 and 659a60f. R12 is ``make views LEVEL=hank_channel``
 from an empty build folder with the hold stage after the ECO; its figures are sign-off's,
 from a whole run. T34 is ``make views LEVEL=hank_pdc`` on R12's views, still running
-when this table was last written; its slack is the placement stage's report, whose worst
-path is a reset pin's bound to a link's ``tready``.
+when this table was last written; its slack is the tree stage's report with placement
+parasitics, whose worst path is a reset pin's bound to a link's ``tready``.
 
 ``ir_hank_pdc_vdd.png`` and ``ir_hank_channel_vdd.png`` are the VDD maps of static IR
 drop at full load, from ``scripts/power_ratios.py`` on the final netlists of T12 and R9

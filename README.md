@@ -43,8 +43,8 @@ Done: the partition, signed off on runs R9, R10 and R12 (R12 on the current RTL 
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- No layout of the current RTL is signed off at the top. The partition was built again from an empty build folder as R12 and is signed off: `SIGNOFF PASS hank_channel: 27 passed` (recorded in `runs/signoff.csv`), setup +4.40 ps at SS and hold +0.60 ps at FF, after the new hold stage (`runs/channel_route.rst`, Run R12). The top, T34, was started by `make views LEVEL=hank_pdc` on R12's views and was building its clock tree when this README was written, after synthesis (27,078 cells of its own) and placement (71.8% of the core); its route, ECO, closure and window stages take longer than the time left here (about ten hours in all by the stage times of the last clean run), so its sign-off, flat timing and own checks are still to come. Until then the top's figures in this README are T33's, from the RTL of f69f530. T34's synthesized netlist passes sign-off's gate simulation, all twelve runs from three random starts and from all ones, and its final netlist waits for the layout.
-- The reset pins now gate the handshake outputs straight from the pin (659a60f), because through the synchronizer's clear arc the path to the links' `tready` read 511 ps at placement against the 309 ps that the port leaves. At T34's placement the pin-to-pin path to `s_axis_in3_tready` still reads 347 ps, 38 ps over its bound, because the placement put the gate by its flop, 105 um from the pin; the repair of the later stages has to close it. Sign-off's crossings check, which could only run on a final database, has not yet judged a raw reset pin that reaches output ports through a gate.
+- No layout of the current RTL is signed off at the top. The partition was built again from an empty build folder as R12 and is signed off: `SIGNOFF PASS hank_channel: 27 passed` (recorded in `runs/signoff.csv`), setup +4.40 ps at SS and hold +0.60 ps at FF, after the new hold stage (`runs/channel_route.rst`, Run R12). The top, T34, was started by `make views LEVEL=hank_pdc` on R12's views and was in its route stage when this README was written, after synthesis (27,078 cells of its own), placement (71.8% of the core) and the clock tree; its route, ECO, closure and window stages take longer than the time left here (about ten hours in all by the stage times of the last clean run), so its sign-off, flat timing and own checks are still to come. Until then the top's figures in this README are T33's, from the RTL of f69f530. T34's synthesized netlist passes sign-off's gate simulation, all twelve runs from three random starts and from all ones, and its final netlist waits for the layout.
+- The reset pins now gate the handshake outputs straight from the pin (659a60f), because through the synchronizer's clear arc the path to the links' `tready` read 511 ps at placement against the 309 ps that the port leaves. At T34's placement the pin-to-pin path to `s_axis_in3_tready` still reads 347 ps, 38 ps over its bound, and after the clock tree 341.7 ps (-32.8 ps, link 2 -14.0 ps), because the placement put the gate by its flop, 105 um above the pin, and sizing cannot recover that wire. The gate has to move beside the pin's buffer before the route, which T34 does not yet do. Sign-off's crossings check, which could only run on a final database, has not yet judged a raw reset pin that reaches output ports through a gate.
 - The top's hold margin at FF is thin: +0.93 ps by sign-off on T33 (T30 to T32: +0.27 ps, on a scan input of `g_statistics[3]` that the repair step could not slow, which the window stage's last phase has buffered since it was completed after 92611a4). By the window stage's sessions on T33 two endpoints are under 1.0 ps at FF. Rounds 6 to 8 of the closure each ended on an untouched net from partition 3 to a statistics register that the round's route rerouted off a detour (T22 -11.68 ps, T23 -5.77 ps, T24 -9.27 ps); the ninth round's guard counts those nets' wire delay as unsure and buffered 265 endpoints with 478 `BUFx2`.
 - Flat timing across the hierarchy (`scripts/flat_timing.py`) passes on T33 with R10: setup +2.6 ps at SS, hold +0.7 ps at FF (link 1's `pin_data_q[62]`), and every shift check. The margin is small, and the pass rests on T32 and T33, run by hand: earlier, T26 -10.9 ps on 138 setup and -4.9 ps on 128 hold endpoints; T28, the window stage's first part, -19.5 ps on 36 and -3.3 ps on 6; T30 -7.8 ps on 12 and -3.9 ps on 6; T31 -7.8 ps on 12 and -1.0 ps on 2; T32 -2.5 ps on 1 setup endpoint. Sign-off counts port budgets from the mean arrival of the registers that it sees, and flat those include the partitions' 18,632, whose mean sits 15.2 ps after the top's at SS and 9.2 ps before it at FF on T26, so flat timing reads every link input path about 15 ps worse in setup at SS and 6.6 to 8.0 ps worse in hold at FF than sign-off (on T31's `pin_data_q[50]` the input delay counts from 347.7 ps flat and from 355.7 ps at the top alone, with the same data path and capture clock). No delay at the partitions' clock pins serves both corners. The window stage (8e14e15) widens those windows with faster flavours and SLVT-first hold chains, balances setup and hold by swaps after its route and takes out hold buffers that the route made too slow; its last phase (92611a4, completed after it) gives the endpoints still short an SLVT register, which shortens the setup time without lengthening the hold time, puts chains on that register's output paths and on the endpoints under 1 ps, and trims once more (`runs/top_route.rst`, Runs T28 to T30, Runs T32 and T33). The partition-launched misses are gone: the hold misses that the views hid (T21: 60 endpoints, to -8.5 ps) since the top's SDC derates the views' early delays, and the two setup misses of T25 (-3.5 ps, partition 0's `stat_drop`) since the closure's setup guard (T26).
 - The top's gated-branch balance leaves three gates late in its last rounds (worst 27.3 ps off the mean at SS on T16's tree).
