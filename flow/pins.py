@@ -96,11 +96,16 @@ def place_top_pins(design, east_pins_bottom_um):
     width = x1 - x0
     placed = []
 
-    links = [ports(block, [rf"s_axis_in{link}_tdata", rf"s_axis_in{link}_tvalid", rf"s_axis_in{link}_tlast",
-                           rf"s_axis_in{link}_tready"]) for link in (3, 2, 1, 0)]
+    links = [ports(block, [rf"s_axis_in{link}_tdata", rf"s_axis_in{link}_tvalid", rf"s_axis_in{link}_tlast"])
+             for link in (3, 2, 1, 0)]
     # The ingress registers sit between their pins and the north strip, so the links keep
-    # to the upper part of the edge: tready leaves from a register with 580 ps outside.
-    placed += place_groups(design, "west", links, y1 - 130, y1 - 5, "M4", 3)
+    # to the upper part of the edge.
+    placed += place_groups(design, "west", links, y1 - 130, y1 - 8, "M4", 3)
+    # The four tready pins sit together at the top of the edge, nearest the north strip:
+    # their registers take the credits from the distribution there, and the core reset
+    # pin gates them through a wire from the north edge that leaves 309 ps.
+    ready = [ports(block, [rf"s_axis_in{link}_tready" for link in (3, 2, 1, 0)])]
+    placed += place_groups(design, "west", ready, y1 - 6, y1 - 3, "M4", 3)
 
     output = [ports(block, [r"m_axis_out_tdata", r"m_axis_out_tvalid", r"m_axis_out_tlast",
                             r"m_axis_out_tdest", r"m_axis_out_tready"])]
@@ -108,7 +113,7 @@ def place_top_pins(design, east_pins_bottom_um):
 
     axi = [ports(block, [rf"s_axil_{channel}.*"]) for channel in ("aw", "w", "b", "ar", "r")]
     placed += place_groups(design, "north", axi, x0 + 0.15 * width, x0 + 0.45 * width, "M5", 3)
-    clocks = [ports(block, [r"clk_core", r"rst_core_n"]), ports(block, [r"clk_cfg", r"rst_cfg_n"])]
+    clocks = [ports(block, [r"rst_core_n", r"clk_core"]), ports(block, [r"clk_cfg", r"rst_cfg_n"])]
     placed += place_groups(design, "north", clocks, x0 + 0.49 * width, x0 + 0.51 * width, "M5", 4)
     test = [ports(block, [r"scan_en", r"test_mode"]), ports(block, [r"scan_in"]), ports(block, [r"scan_out"])]
     placed += place_groups(design, "north", test, x0 + 0.6 * width, x0 + 0.9 * width, "M5", 3)
