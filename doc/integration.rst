@@ -115,7 +115,8 @@ Physical hand-off
 =================
 
 The top is 628.56 x 209.52 um. The four input links have their pins on the
-west edge and the output link on the east edge (M4 pins). The AXI4-Lite
+west edge, with the four ``tready`` pins together at its top (y from 203.5
+to 204.0 um), and the output link on the east edge (M4 pins). The AXI4-Lite
 pins, the clocks and resets (at the centre) and the test pins are on the
 north edge (M5 pins). The final outline and pin positions are in the LEF.
 

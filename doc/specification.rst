@@ -877,7 +877,12 @@ and the ``clk_core`` root.
 
 The four input links (268 pins) are on the west edge, the combined
 output (69 pins) on the east edge, and the AXI4-Lite (112 pins), clocks and
-resets (at the centre) and test pins (east part) on the north edge.
+resets (at the centre) and test pins (east part) on the north edge. Each
+link's ``tdata``, ``tvalid`` and ``tlast`` form a group on the upper 122 um
+of the west edge, link 0 highest. The four ``tready`` pins stand together
+above them at the top of the edge, next to their flops, which take the
+credits from the distribution in the north strip, and on the shortest wire
+from ``rst_core_n``, which gates them.
 
 Signal routing stops at M6 in the partition and at M7 at the top. M8 and M9
 carry power only.
