@@ -43,6 +43,10 @@ TOP_PINS = [
 ]
 
 CHAIN_CELLS = ("BUF", "INV", "HB")
+# Buffers and inverters searched between two stops of a chain: at the top, the wire from
+# the last flop of a chain on the west edge to its scan_out pin on the north edge takes
+# 13 repeaters
+MAX_CHAIN_STAGES = 40
 
 results = []
 
@@ -224,7 +228,7 @@ def next_stop(net, seen):
         for bterm in net.getBTerms():
             if fnmatch.fnmatchcase(bterm.getName().replace("\\", ""), "scan_out*"):
                 return "port", bterm
-        if depth < 10:
+        if depth < MAX_CHAIN_STAGES:
             for iterm in net.getITerms():
                 inst = iterm.getInst()
                 if inst.getMaster().getName().startswith(CHAIN_CELLS) and iterm.isInputSignal():
