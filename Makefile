@@ -185,14 +185,14 @@ eco: route
 # more on the routed extraction, with its own incremental route
 ifeq ($(LEVEL),hank_pdc)
 closure: eco
-	$(call run_stage,closure,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/closure_top.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/eco,$(BUILD)/6_closure.odb,\
+	$(call run_stage,closure,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/progress.sh flow/closure_top.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/eco,$(BUILD)/6_closure.odb,\
 	  bash flow/closure_top.sh)
 
 # The links' input windows on the closure's result (flow/windows.sh): flat timing counts
 # their port budgets from the partitions' registers too, about 15 ps later at SS and 6.6 ps
 # earlier at FF than sign-off at the top alone
 windows: closure
-	$(call run_stage,windows,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/windows.sh flow/windows.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/closure,$(BUILD)/6_windows.odb,\
+	$(call run_stage,windows,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/progress.sh flow/windows.sh flow/windows.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/closure,$(BUILD)/6_windows.odb,\
 	  bash flow/windows.sh)
 FINAL_AFTER := windows
 FINAL_INPUT := 6_windows

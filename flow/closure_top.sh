@@ -54,32 +54,14 @@ rounds="${CLOSURE_ROUNDS:-5}"
 first="${CLOSURE_START:-1}"
 mkdir -p "$OUT_DIR/reports"
 
-# Whole rounds are kept, so that a stage stopped part way (a session's end) goes on from
-# its last whole round when make runs it again with the same inputs. After each round its
-# files (the database, SPEF, hold lists, markers and reports of ECO_NAME) are copied to
-# progress, with make's stage hash (STAGE_HASH) and the round's number. Without
-# CLOSURE_START, a copy with the current hash is put back and the next round follows.
-progress="$OUT_DIR/${ECO_NAME}.progress"
-round_files() {
-  find "$1" "$1/reports" -maxdepth 1 -type f \( -name "$ECO_NAME.*" -o -name "${ECO_NAME}_*" \)
-}
-save_round() {
-  rm -rf "$progress.new"
-  mkdir -p "$progress.new/reports"
-  round_files "$OUT_DIR" | while read -r file; do
-    cp -p "$file" "$progress.new/${file#"$OUT_DIR"/}"
-  done
-  echo "$STAGE_HASH $1" > "$progress.new/round"
-  rm -rf "$progress"
-  mv "$progress.new" "$progress"
-}
-if [ -z "${CLOSURE_START:-}" ] && [ -n "${STAGE_HASH:-}" ] && [ -f "$progress/round" ]; then
-  read -r saved_hash saved_round < "$progress/round"
-  if [ "$saved_hash" = "$STAGE_HASH" ] && [ "$saved_round" -ge 1 ] && [ "$saved_round" -le "$rounds" ]; then
-    round_files "$OUT_DIR" | while read -r file; do rm -f "$file"; done
-    round_files "$progress" | while read -r file; do
-      cp -p "$file" "$OUT_DIR/${file#"$progress"/}"
-    done
+# Whole rounds are kept (flow/progress.sh), so that a stage stopped part way goes on from
+# its last whole round. Without CLOSURE_START, a copy with the current hash is put back
+# and the next round follows.
+source flow/progress.sh
+if [ -z "${CLOSURE_START:-}" ]; then
+  saved_round=$(saved_progress)
+  if [ -n "$saved_round" ] && [ "$saved_round" -ge 1 ] && [ "$saved_round" -le "$rounds" ]; then
+    restore_progress
     first=$((saved_round + 1))
     echo "closure: resuming after round $saved_round from $progress"
     echo "== closure: resumed after round $saved_round" >> "$report"
@@ -145,9 +127,7 @@ for round in $(seq "$first" "$rounds"); do
   echo "== closure round $round: swaps after the route" >> "$report"
   ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
   ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
-  if [ -n "${STAGE_HASH:-}" ]; then
-    save_round "$round"
-  fi
+  save_progress "$round"
 done
 
 # No net is left open

@@ -7,7 +7,8 @@
 # windows still short go to SL, their output paths get hold chains, and a third route and
 # the balance follow. Writes 6_windows.odb, 6_windows.spef and reports/6_windows.rpt, and
 # leaves the closure's result in place. WINDOW_START=trim starts at the balance and trim,
-# and WINDOW_START=registers at the registers, on the 6_windows.odb that is there.
+# and WINDOW_START=registers at the registers, on the 6_windows.odb that is there. Under
+# make, a stage stopped part way goes on from its last whole phase (flow/progress.sh).
 set -euo pipefail
 openroad_cmd=(openroad -no_init -no_splash -threads "${THREADS:-8}" -exit)
 export ECO_NAME=6_windows
@@ -33,7 +34,22 @@ case "$start" in
   ""|trim|registers) ;;
   *) echo "windows: WINDOW_START must be empty, trim or registers" >&2; exit 1 ;;
 esac
+
+source flow/progress.sh
 if [ -z "$start" ]; then
+  start=$(saved_progress)
+  case "$start" in
+    trim|registers)
+      restore_progress
+      echo "windows: resuming at $start from $progress"
+      echo "== windows: resumed at $start" >> "$report"
+      ;;
+    *) start="" ;;
+  esac
+fi
+
+if [ -z "$start" ]; then
+  rm -rf "$progress"
   rm -f "$report" "$OUT_DIR/${ECO_NAME}"_* "$OUT_DIR/$ECO_NAME.spef" "$OUT_DIR/reports/${ECO_NAME}"_*
   cp "$OUT_DIR/6_closure.odb" "$OUT_DIR/$ECO_NAME.odb"
   cp "$OUT_DIR/6_closure.spef" "$OUT_DIR/$ECO_NAME.spef"
@@ -58,6 +74,7 @@ if [ -z "$start" ]; then
   echo "== windows: swaps after the route" >> "$report"
   ECO_STEP=holds "${openroad_cmd[@]}" flow/eco.tcl
   ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
+  save_progress trim
 fi
 
 if [ "$start" != registers ]; then
@@ -76,6 +93,7 @@ if [ "$start" != registers ]; then
   ECO_STEP=repair "${openroad_cmd[@]}" flow/eco.tcl
   WINDOW_STEP=ff "${openroad_cmd[@]}" flow/windows.tcl
   WINDOW_STEP=balance "${openroad_cmd[@]}" flow/windows.tcl
+  save_progress registers
 fi
 
 # Endpoint registers: T31's flat timing still missed setup at SS on 12 window paths that
