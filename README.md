@@ -52,7 +52,7 @@ Open, each listed in `signoff/pending` where sign-off judges it:
 - The partition's ECO (`flow/eco.sh`) now runs the guides and open-net steps of the top's ECO (372c8cb). R11, `make views LEVEL=hank_channel` with the flow of bb737b2 in a copy of R10's folder, ran the ECO, final and views stages again (3,218 s for the ECO, beside a top run) and wrote R10's databases, netlist, GDS, LEF and Liberty views byte for byte (`cmp`; the ECO's SPEF differs in its date line and the hand-off SDC in the order of two derate lines).
 - `make signoff` from a clean checkout takes longer than one working session (the partition about 1.8 hours, the top's ECO and five closure rounds alone about 10 hours). One was started on 98b8bf1 in a clean clone with an empty build folder: its partition build passed (10,647 s, on a busy machine), and its synthesized netlist, placed, clock-tree, routed and ECO databases, final netlist and GDS, LEF and SS and FF Liberty views are byte for byte those of R10 (`cmp`), and the top's synthesized netlist, floorplan, grid, placed, clock-tree and routed databases byte for byte those of T14 and T16 (`cmp`; the routed SPEF differs only in its date line); its ECO was ended by the stop of that session. Another was started on fd9ad91 in a clean clone with an empty build folder. Its partition build passed (5,473 s), and its ECO and final databases, final netlist, GDS, LEF and SS, TT and FF Liberty views are byte for byte R10's (`cmp`). The top's synthesized netlist, floorplan, grid and placed database are T16's byte for byte; its clock-tree database is not, since the top's SDC has derated the views' early delays since bb737b2, after T16. Its route (4,207 s) ended at -144.2 ps of setup at SS and -43.4 ps of hold at FF by the route stage's report (T16: -103.3 and -54.7 ps); its ECO (4,742 s) ended at -4.06 ps of setup at SS and -26.62 ps of hold at FF by the ECO's report. That run was stopped in its first closure round, to free its cores for the window stage, and its folder is kept. A third ran to the end: started on 1e2f18c in a clean clone whose build folder held the fd9ad91 run's databases without its closure, and run again after `git pull` to 773ba52 in the next session. The partition's ECO ran again, since flow/eco.tcl had changed at cd46a49, and its final database, netlist, GDS and SS, TT and FF Liberty views came out byte for byte as before (`cmp`). The top was built again from its floorplan, because the top's floorplan stage counts the partition's stamps among its inputs, and those follow the partition's scripts rather than its views: its floorplan, grid, placed, clock-tree, routed and ECO databases are the fd9ad91 run's byte for byte (`cmp`; route 4,598 s, ECO 4,489 s). Its closure (five rounds, 14,628 s), window stage (of 773ba52, before the endpoint-register phase; 3,035 s), final and views stages ran under make, and `make signoff` ended with the partition's sign-off `SIGNOFF PASS hank_channel: 27 passed`, the top's `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants` (setup +2.59 ps at SS), and the own checks passing but two: flat timing (setup -2.2 ps at SS on 4 endpoints; the endpoint-register phase was not in that checkout) and the top's clock slew, which stopped on `no partition view`, because make exports an empty `PARTITION_VIEWS` at the partition's level and `scripts/clock_slew.tcl` took the empty value for a folder; the script now takes the default folder when the value is empty, and run so with an empty `PARTITION_VIEWS` on that run's final database and extraction it passes (63.7 ps at SS, 62.0 ps at FF). That run's top is not T33: T26 to T33 were made by hand from earlier closure rounds, and make has not yet run the window stage's last phase. Sign-off and the own scripts were run one by one on R10 and on T14, T16 to T21, T24 to T26, T28 and T30 to T33. Since 84409cd the closure stage keeps a copy of each whole round with make's stage hash, so that make run again after a session's end goes on at the next round.
 - T17 to T25 were run by hand (the closure script from a given round, then the final and views stages, with the environment that make exports) in copies of T16's folder, because T16's stamps predate the refactored tree script; the tree stage of the current script, run alone from T14's placement, wrote T16's `5_cts.odb` byte for byte. Each round ran the closure script of its own commit (d029245, a4981ae, 98d8957, 26d5248, 05fdd3c, bb737b2, d63202a, b4c3bc3, fb49e5b), T20's swaps after its route were run again by hand after a stop, and T26 ran the ninth round's swaps after its route again by hand with the setup guard of cd46a49, so no run has yet made all the rounds with one script, and `make closure` from T16's ECO result would not give T26's database byte for byte; the default is still five rounds, and T26 has nine. T27 is the closure script of 5a05bf6 with its default five rounds on T16's ECO result, in one run with make's environment and a fixed stage hash, so that the same command after a stop goes on after the last whole round. Two rounds ended and were kept: the first inserted 404 hold buffers and left 55 endpoints under 1.0 ps of hold at FF after its route, the second 35 buffers and 12 endpoints, with setup at +2.36 ps at SS by the stage's own sessions. T27 was not taken further, since it rests on T16's tree, which current files no longer rebuild; the clean runs of `make signoff` take its place. T28 to T31, the window stage on T26's database, were also run by hand with make's environment, in four parts (`runs/top_route.rst`, Runs T28 to T31), and so were T32 and T33, the stage's last phase on T31 and again on T32 (Runs T32 and T33).
-- Mutants at the top: 25 of 30 caught (26 needed), a `tool:` row in `signoff/pending`. Sign-off replaces a mutant that its proof shows to change no output, but each survivor's sequential proof (`yosys-abc` `dprove`) runs under a CPU limit of 20 s (`prlimit --cpu=20` in each proof's command file) that `patience = 30` did not raise, although `signoff help` says that patience multiplies every tool's time-out; on the top each survivor's proof log is empty. Tried again with signoff 1.6d on T26, with and without `patience = 30`, and on 872e6a6: the same, while its quick proof settles mutant 2 of the draw as equivalent. `scripts/mutant_proofs.py` stands in (`make mutant-proofs`, `make ci`, `make signoff`): it proves with SBY that survivor 25 changes no output of the register file and readout under any inputs, and survivor 24 none of the register file and command transfer with the core reset held for the specification's 16 cycles, and it refutes a control mutant beside each. With those two out of the draw the top catches 25 of 28 (89%). Survivors 4, 5 and 13 have no proof; each was read against the RTL, simulated over all twelve runs with every output port recorded, and simulated again under 36 runs of stimulus aimed at it, and none changed a port (`tb/README.rst`, Surviving mutants).
+- Mutants at the top: 25 of 30 caught (26 needed), a `tool:` row in `signoff/pending`. Sign-off replaces a mutant that its proof shows to change no output, but each survivor's sequential proof (`yosys-abc` `dprove`) runs under a CPU limit of 20 s (`prlimit --cpu=20` in each proof's command file) that `patience = 30` did not raise, although `signoff help` says that patience multiplies every tool's time-out; on the top each survivor's proof log is empty. Tried again with signoff 1.6d on T26, with and without `patience = 30`, and on 872e6a6 and 31eec2a: the same, while its quick proof settles mutant 2 of the draw as equivalent. `scripts/mutant_proofs.py` stands in (`make mutant-proofs`, `make ci`, `make signoff`): it proves with SBY that survivor 25 changes no output of the register file and readout under any inputs, and survivor 24 none of the register file and command transfer with the core reset held for the specification's 16 cycles, and it refutes a control mutant beside each. With those two out of the draw the top catches 25 of 28 (89%). Survivors 4, 5 and 13 have no proof; each was read against the RTL, simulated over all twelve runs with every output port recorded, and simulated again under 36 runs of stimulus aimed at it, and none changed a port (`tb/README.rst`, Surviving mutants).
 - The top's own size is 1.85 times its plan, under its ceiling; the four chirp statistics units are half of it (`runs/top_placement.rst`). The partition is 15% over its plan.
 - The model's target-to-noise case misses its own bound by 0.09 dB (`runs/model_review_cases.rst`), because the per-bin quadrant also aligns the noise.
 
