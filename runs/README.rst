@@ -56,7 +56,7 @@ T32    (tree)     hank_pdc      windows, GDS    +3.0       0             +0.3   
 T33    (tree)     hank_pdc      windows, GDS    +2.6       0             +0.9    0         0      25,945           ``top_route.rst``
 R12    5f914ca    hank_channel  holds, GDS      +4.4       0             +0.6    0         0      27,667, 57.6%    ``channel_route.rst``
 T34    5f914ca    hank_pdc      clock tree      -32.8      -46.8         +3.9    --        --     27,078, 71.8%    ``top_route.rst``
-T35    872e6a6    hank_pdc      routed          -6.2       -16.3         -52.4   0         0      27,078, 71.8%    ``top_route.rst``
+T35    872e6a6    hank_pdc      ECO             -5.3       --            -40.4   0         0      27,078, 71.8%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).

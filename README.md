@@ -4,11 +4,11 @@ Hank-PDC is the dual-polarization coherent beat combiner of an automotive FMCW l
 
 ![Routed hank_channel, flops coloured by unit](runs/hank_channel_routed.png)
 
-The picture shows the routed partition of run R12 (114.9 x 170.6 um), the partition of the current RTL, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The top of run T35, the current RTL on partition R12 after its route stage and before its ECO, is in `runs/hank_pdc_routed.png` (`make picture LEVEL=hank_pdc STAGE=6_route`).
+The picture shows the routed partition of run R12 (114.9 x 170.6 um), the partition of the current RTL, with its six SRAMs in dark grey and the flops of each unit in colour (multiplier bank, adaptation loop, combining pass and the rest). It was made by `make picture LEVEL=hank_channel STAGE=final`. The top of run T35, the current RTL on partition R12 after its route stage, is in `runs/hank_pdc_routed.png` (`make picture LEVEL=hank_pdc STAGE=6_route`).
 
 ## Targets and results
 
-The RTL changed at 499dc01 and 659a60f for five defects found against the specification: a coefficient read that could overtake the write-back of the same entry after a dropped chirp of four bins or fewer, handshakes that completed on the edge at which a reset takes effect, a flush timeout compared for equality (a lower value written while a chirp waited fired only after 2^24 cycles), five statistics registers without a reset, and SRAM enables that followed the scan pattern in shift. The bench of a95dc48 fails on the RTL before those changes (f69f530) and passes on the current RTL at both levels (`tb/README.rst`). Both levels are being built again from the current files with `make`: the partition as R12, which is signed off, and the top as T35, which is routed and in its ECO stage (State, below). Where a row names R12, T34 or T35 its figure is of the current RTL. The other figures are from R10 and T33, built from the RTL of f69f530, so they show the layout and timing of the design before these changes.
+The RTL changed at 499dc01 and 659a60f for five defects found against the specification: a coefficient read that could overtake the write-back of the same entry after a dropped chirp of four bins or fewer, handshakes that completed on the edge at which a reset takes effect, a flush timeout compared for equality (a lower value written while a chirp waited fired only after 2^24 cycles), five statistics registers without a reset, and SRAM enables that followed the scan pattern in shift. The bench of a95dc48 fails on the RTL before those changes (f69f530) and passes on the current RTL at both levels (`tb/README.rst`). Both levels are being built again from the current files with `make`: the partition as R12, which is signed off, and the top as T35, which is routed, through its ECO and in its closure stage (State, below). Where a row names R12, T34 or T35 its figure is of the current RTL. The other figures are from R10 and T33, built from the RTL of f69f530, so they show the layout and timing of the design before these changes.
 
 Figures are from runs R10 (partition, flow of 164697c) and T33 (top: T26's database with the window stage of 8e14e15 and the balance of 23174f6, run in four parts as T28 to T31, then the stage's endpoint-register phase of 92611a4 as T32 and as completed after it as T33, `runs/top_route.rst`, Runs T28 to T30 and Runs T32 and T33; T26 is T16's ECO result, flow of 24b3b8d from T14's placement, with nine rounds of the closure stage, the first of d029245 (T17), the second of a4981ae (T18), the third of 98d8957 (T19), the fourth of 26d5248 and 6e507f0 (T20), the fifth of 05fdd3c (T21), the sixth of bb737b2 (T22), the seventh of d63202a (T23), the eighth of b4c3bc3 (T24) and the ninth of fb49e5b (T25), whose swaps after the route were run again with the setup guard of cd46a49, on partition R10) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv` holds both) and from the testbench and scripts. Where a row names R9, T12, T14, T16, T17, T20, T21, T24, T25, T26, T30, T31 or T32, the figure is from that earlier run. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R10, as on R9. The top is not: its whole sign-off on T33, which recorded its figures in `runs/signoff.csv`, ends `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants`, with setup +2.61 ps at SS and hold +0.93 ps at FF (+1.47 ps at SS and +2.15 ps at TT by the window stage's report), where T32 had +2.97 ps and +0.27 ps, T31 +2.70 ps and +0.27 ps and T26 +3.04 ps and +0.105 ps. The record check, not applicable in a recording run, passed on T30 against T26's figures (29 passed). The window stage took flat timing's misses, all on the links' input paths, from 138 setup endpoints at -10.9 ps and 128 hold endpoints at -4.9 ps (T26) to 12 at -7.8 ps and 2 at -1.0 ps (T31), and its endpoint-register phase to one setup endpoint at -2.5 ps (T32) and then to none: flat timing passes on T33 (setup +2.6 ps at SS, hold +0.7 ps at FF). Since bb737b2 the top's SDC derates early delays through the partition's timing views by the views' own ratio of early to late arrival (0.87 to 0.89 with the OCV), because flat timing showed that the views, written from the late analysis, hid hold misses of up to 8.5 ps at FF on the partitions' outputs (`runs/top_route.rst`, Flat timing against the partition's views). With it T21's hold at FF went from +1.0 to -14.0 ps by sign-off; three more closure rounds took it to -9.27 ps on one endpoint, a partition output's net that the last round's route rerouted from a 25 fF detour (Run T24), and a ninth round, whose hold guard counts the wire delay of the partitions' output nets as unsure, to +0.11 ps (Run T25). On T25 sign-off's slack check passes every timing item, 42 of 42 (setup +3.04 ps, hold +0.105 ps at worst), once the pending row for slack was removed. Its whole sign-off on T25, and on T26, ends `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants`; every check passes but mutants, at 25 of 30 caught against 26 needed. The mutant row is a `tool:` row since 8f7372e: sign-off's proof, which replaces a mutant that changes no output, runs under a CPU limit of 20 s that `patience` does not raise, and the project's own proofs (`scripts/mutant_proofs.py`) show that survivors 24 and 25 change no output, which leaves 25 of 28 caught (`tb/README.rst`, Proofs for survivors 24 and 25). T26 adds 7 setup swaps on paths from partition 0 that flat timing missed by 3.5 ps (`runs/top_route.rst`, Run T26). The whole sign-off on T24 ended `SIGNOFF FAIL hank_pdc (not signed off): 27 passed; failed: slack; open: mutants`, where slack failed on that one endpoint (`runs/top_route.rst`, Runs T24 and T25).
 
@@ -43,12 +43,12 @@ Done: the partition, signed off on runs R9, R10 and R12 (R12 on the current RTL 
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- No layout of the current RTL is signed off at the top. The partition was built again from an empty build folder as R12 and is signed off: `SIGNOFF PASS hank_channel: 27 passed` (recorded in `runs/signoff.csv`), setup +4.40 ps at SS and hold +0.60 ps at FF, after the new hold stage (`runs/channel_route.rst`, Run R12). The top, T35, is `make views LEVEL=hank_pdc PARTITION_FROZEN=1` on R12's views from the placement of 872e6a6 (T34's synthesis, 27,078 cells of its own; placement 71.8% of the core). Its route (9,871 s) ended with no overflow, no marker and no antenna violation, setup -6.2 ps at SS on three endpoints (TNS -16.3 ps) and hold -52.4 ps at SS and -28.4 ps at FF before the ECO, by the route stage's report. Its ECO was running when this README was written; its closure, window, final and views stages (about eight more hours by the last clean run's stage times), its sign-off, flat timing and own checks are still to come. Until then the top's figures in this README are T33's, from the RTL of f69f530. T34's synthesized netlist, which T35 shares, passes sign-off's gate simulation, all twelve runs from three random starts and from all ones. R12's stamps are those of 0c2f48f; at 872e6a6 the partition's inputs differ only in `flow/pins.py`, whose partition function is unchanged, and the partition's floorplan from 872e6a6 writes R12's DEF byte for byte, which is why T35 takes R12's views frozen (`runs/top_route.rst`, Run T35). A `make` of the partition from this checkout runs its stages again from the floorplan.
-- The reset pins gate the handshake outputs straight from the pin (659a60f), because through the synchronizer's clear arc the path to the links' `tready` read 511 ps at placement against the 309 ps that the port leaves. In T34 the four `tready` pins ended their links' groups, down to 89 um for link 3, while their flops and gates sit by the north strip, and the path read -32.8 ps after the tree. Since 872e6a6 the four `tready` pins stand together at the top of the west edge beside those flops: the path reads +12.5 ps at T35's placement, +10.2 ps after its tree and +49.4 ps at worst after its route with extracted parasitics (`m_axis_out_tvalid` +148.4 ps). Sign-off's crossings check, which can only run on a final database, has not yet judged a raw reset pin that reaches output ports through a gate.
+- No layout of the current RTL is signed off at the top. The partition was built again from an empty build folder as R12 and is signed off: `SIGNOFF PASS hank_channel: 27 passed` (recorded in `runs/signoff.csv`), setup +4.40 ps at SS and hold +0.60 ps at FF, after the new hold stage (`runs/channel_route.rst`, Run R12). The top, T35, is `make views LEVEL=hank_pdc PARTITION_FROZEN=1` on R12's views from the placement of 872e6a6 (T34's synthesis, 27,078 cells of its own; placement 71.8% of the core). Its route (9,871 s) ended with no overflow, no marker and no antenna violation, setup -6.2 ps at SS on three endpoints (TNS -16.3 ps) and hold -52.4 ps at SS and -28.4 ps at FF before the ECO, by the route stage's report. Its ECO (17,789 s, two detailed routes, the first stopped by DRT-1231 on two untouched nets) ended with no router marker, setup -5.30 ps at SS on 10 link input pin registers and hold -40.41 ps at SS and -29.35 ps at FF, mostly on scan inputs of link 1's pin registers, by the ECO's report (`runs/top_route.rst`, Run T35). Its closure stage was running when this README was written; the closure's five rounds, the window, final and views stages (about nine more hours by T35's ECO and the last clean run's stage times), its sign-off, flat timing and own checks are still to come. The closure keeps each whole round and, since 31eec2a, the window stage each whole phase, so that `make` run again after a session's end goes on from there. Until then the top's figures in this README are T33's, from the RTL of f69f530. T34's synthesized netlist, which T35 shares, passes sign-off's gate simulation, all twelve runs from three random starts and from all ones. R12's stamps are those of 0c2f48f; at 872e6a6 the partition's inputs differ only in `flow/pins.py`, whose partition function is unchanged, and the partition's floorplan from 872e6a6 writes R12's DEF byte for byte, which is why T35 takes R12's views frozen (`runs/top_route.rst`, Run T35). A `make` of the partition from this checkout runs its stages again from the floorplan.
+- The reset pins gate the handshake outputs straight from the pin (659a60f), because through the synchronizer's clear arc the path to the links' `tready` read 511 ps at placement against the 309 ps that the port leaves. In T34 the four `tready` pins ended their links' groups, down to 89 um for link 3, while their flops and gates sit by the north strip, and the path read -32.8 ps after the tree. Since 872e6a6 the four `tready` pins stand together at the top of the west edge beside those flops: the path reads +12.5 ps at T35's placement, +10.2 ps after its tree and +49.4 ps at worst after its route with extracted parasitics (`m_axis_out_tvalid` +148.4 ps). Sign-off's crossings check, run alone on T35's routed database through a trial copy of the configuration, passes with the raw reset pins' gates (4 reset crossings from `rst_core_n`); the final database has to pass it again.
 - The top's hold margin at FF is thin: +0.93 ps by sign-off on T33 (T30 to T32: +0.27 ps, on a scan input of `g_statistics[3]` that the repair step could not slow, which the window stage's last phase has buffered since it was completed after 92611a4). By the window stage's sessions on T33 two endpoints are under 1.0 ps at FF. Rounds 6 to 8 of the closure each ended on an untouched net from partition 3 to a statistics register that the round's route rerouted off a detour (T22 -11.68 ps, T23 -5.77 ps, T24 -9.27 ps); the ninth round's guard counts those nets' wire delay as unsure and buffered 265 endpoints with 478 `BUFx2`.
 - Flat timing across the hierarchy (`scripts/flat_timing.py`) passes on T33 with R10: setup +2.6 ps at SS, hold +0.7 ps at FF (link 1's `pin_data_q[62]`), and every shift check. The margin is small, and the pass rests on T32 and T33, run by hand: earlier, T26 -10.9 ps on 138 setup and -4.9 ps on 128 hold endpoints; T28, the window stage's first part, -19.5 ps on 36 and -3.3 ps on 6; T30 -7.8 ps on 12 and -3.9 ps on 6; T31 -7.8 ps on 12 and -1.0 ps on 2; T32 -2.5 ps on 1 setup endpoint. Sign-off counts port budgets from the mean arrival of the registers that it sees, and flat those include the partitions' 18,632, whose mean sits 15.2 ps after the top's at SS and 9.2 ps before it at FF on T26, so flat timing reads every link input path about 15 ps worse in setup at SS and 6.6 to 8.0 ps worse in hold at FF than sign-off (on T31's `pin_data_q[50]` the input delay counts from 347.7 ps flat and from 355.7 ps at the top alone, with the same data path and capture clock). No delay at the partitions' clock pins serves both corners. The window stage (8e14e15) widens those windows with faster flavours and SLVT-first hold chains, balances setup and hold by swaps after its route and takes out hold buffers that the route made too slow; its last phase (92611a4, completed after it) gives the endpoints still short an SLVT register, which shortens the setup time without lengthening the hold time, puts chains on that register's output paths and on the endpoints under 1 ps, and trims once more (`runs/top_route.rst`, Runs T28 to T30, Runs T32 and T33). The partition-launched misses are gone: the hold misses that the views hid (T21: 60 endpoints, to -8.5 ps) since the top's SDC derates the views' early delays, and the two setup misses of T25 (-3.5 ps, partition 0's `stat_drop`) since the closure's setup guard (T26).
 - The top's gated-branch balance leaves three gates late in its last rounds (worst 27.3 ps off the mean at SS on T16's tree).
-- The top's incremental detailed routes run their first iterations over the whole top: about 75 minutes each on eight threads in the closure stage (T17's first round took 9,969 s with two of them), and the ECO's route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed (three tries each on T13, T14 and T16).
+- The top's incremental detailed routes run their first iterations over the whole top: about 75 minutes each on eight threads in the closure stage (T17's first round took 9,969 s with two of them), and the ECO's route stops on pins of untouched nets (DRT-1231) at the start of its third iteration and is tried again with their wires removed (three tries each on T13, T14 and T16, two on T35, whose ECO route took about 4 h 45 min in all).
 - The partition's ECO (`flow/eco.sh`) now runs the guides and open-net steps of the top's ECO (372c8cb). R11, `make views LEVEL=hank_channel` with the flow of bb737b2 in a copy of R10's folder, ran the ECO, final and views stages again (3,218 s for the ECO, beside a top run) and wrote R10's databases, netlist, GDS, LEF and Liberty views byte for byte (`cmp`; the ECO's SPEF differs in its date line and the hand-off SDC in the order of two derate lines).
 - `make signoff` from a clean checkout takes longer than one working session (the partition about 1.8 hours, the top's ECO and five closure rounds alone about 10 hours). One was started on 98b8bf1 in a clean clone with an empty build folder: its partition build passed (10,647 s, on a busy machine), and its synthesized netlist, placed, clock-tree, routed and ECO databases, final netlist and GDS, LEF and SS and FF Liberty views are byte for byte those of R10 (`cmp`), and the top's synthesized netlist, floorplan, grid, placed, clock-tree and routed databases byte for byte those of T14 and T16 (`cmp`; the routed SPEF differs only in its date line); its ECO was ended by the stop of that session. Another was started on fd9ad91 in a clean clone with an empty build folder. Its partition build passed (5,473 s), and its ECO and final databases, final netlist, GDS, LEF and SS, TT and FF Liberty views are byte for byte R10's (`cmp`). The top's synthesized netlist, floorplan, grid and placed database are T16's byte for byte; its clock-tree database is not, since the top's SDC has derated the views' early delays since bb737b2, after T16. Its route (4,207 s) ended at -144.2 ps of setup at SS and -43.4 ps of hold at FF by the route stage's report (T16: -103.3 and -54.7 ps); its ECO (4,742 s) ended at -4.06 ps of setup at SS and -26.62 ps of hold at FF by the ECO's report. That run was stopped in its first closure round, to free its cores for the window stage, and its folder is kept. A third ran to the end: started on 1e2f18c in a clean clone whose build folder held the fd9ad91 run's databases without its closure, and run again after `git pull` to 773ba52 in the next session. The partition's ECO ran again, since flow/eco.tcl had changed at cd46a49, and its final database, netlist, GDS and SS, TT and FF Liberty views came out byte for byte as before (`cmp`). The top was built again from its floorplan, because the top's floorplan stage counts the partition's stamps among its inputs, and those follow the partition's scripts rather than its views: its floorplan, grid, placed, clock-tree, routed and ECO databases are the fd9ad91 run's byte for byte (`cmp`; route 4,598 s, ECO 4,489 s). Its closure (five rounds, 14,628 s), window stage (of 773ba52, before the endpoint-register phase; 3,035 s), final and views stages ran under make, and `make signoff` ended with the partition's sign-off `SIGNOFF PASS hank_channel: 27 passed`, the top's `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants` (setup +2.59 ps at SS), and the own checks passing but two: flat timing (setup -2.2 ps at SS on 4 endpoints; the endpoint-register phase was not in that checkout) and the top's clock slew, which stopped on `no partition view`, because make exports an empty `PARTITION_VIEWS` at the partition's level and `scripts/clock_slew.tcl` took the empty value for a folder; the script now takes the default folder when the value is empty, and run so with an empty `PARTITION_VIEWS` on that run's final database and extraction it passes (63.7 ps at SS, 62.0 ps at FF). That run's top is not T33: T26 to T33 were made by hand from earlier closure rounds, and make has not yet run the window stage's last phase. Sign-off and the own scripts were run one by one on R10 and on T14, T16 to T21, T24 to T26, T28 and T30 to T33. Since 84409cd the closure stage keeps a copy of each whole round with make's stage hash, so that make run again after a session's end goes on at the next round.
 - T17 to T25 were run by hand (the closure script from a given round, then the final and views stages, with the environment that make exports) in copies of T16's folder, because T16's stamps predate the refactored tree script; the tree stage of the current script, run alone from T14's placement, wrote T16's `5_cts.odb` byte for byte. Each round ran the closure script of its own commit (d029245, a4981ae, 98d8957, 26d5248, 05fdd3c, bb737b2, d63202a, b4c3bc3, fb49e5b), T20's swaps after its route were run again by hand after a stop, and T26 ran the ninth round's swaps after its route again by hand with the setup guard of cd46a49, so no run has yet made all the rounds with one script, and `make closure` from T16's ECO result would not give T26's database byte for byte; the default is still five rounds, and T26 has nine. T27 is the closure script of 5a05bf6 with its default five rounds on T16's ECO result, in one run with make's environment and a fixed stage hash, so that the same command after a stop goes on after the last whole round. Two rounds ended and were kept: the first inserted 404 hold buffers and left 55 endpoints under 1.0 ps of hold at FF after its route, the second 35 buffers and 12 endpoints, with setup at +2.36 ps at SS by the stage's own sessions. T27 was not taken further, since it rests on T16's tree, which current files no longer rebuild; the clean runs of `make signoff` take its place. T28 to T31, the window stage on T26's database, were also run by hand with make's environment, in four parts (`runs/top_route.rst`, Runs T28 to T31), and so were T32 and T33, the stage's last phase on T31 and again on T32 (Runs T32 and T33).
