@@ -169,11 +169,13 @@ route: cts
 # At the top each incremental detailed route took about 35 minutes on eight threads (T12),
 # so the top runs flow/eco_top.sh: the swaps, then a slew repair on extracted parasitics
 # and hold buffers for the FF and SS hold lists, with one incremental route for both.
+# It keeps each whole step (flow/progress.sh), so that make run again after a session's
+# end goes on after the last one: T35's ECO took 17,789 s.
 ECO_SETTINGS :=
 ECO_SCRIPTS := flow/eco.tcl flow/eco.sh flow/eco_route.sh flow/eco_top.tcl
 ECO_COMMAND := bash flow/eco.sh
 ifeq ($(LEVEL),hank_pdc)
-ECO_SCRIPTS += flow/eco_top.sh
+ECO_SCRIPTS += flow/eco_top.sh flow/progress.sh
 ECO_COMMAND := bash flow/eco_top.sh
 endif
 eco: route
@@ -185,14 +187,14 @@ eco: route
 # more on the routed extraction, with its own incremental route
 ifeq ($(LEVEL),hank_pdc)
 closure: eco
-	$(call run_stage,closure,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/progress.sh flow/closure_top.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/eco,$(BUILD)/6_closure.odb,\
+	$(call run_stage,closure,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/closure_top.sh $(PARTITION_VIEW_LIBS),$(STAMPS)/eco,$(BUILD)/6_closure.odb,\
 	  bash flow/closure_top.sh)
 
 # The links' input windows on the closure's result (flow/windows.sh): flat timing counts
 # their port budgets from the partitions' registers too, about 15 ps later at SS and 6.6 ps
 # earlier at FF than sign-off at the top alone
 windows: closure
-	$(call run_stage,windows,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/progress.sh flow/windows.sh flow/windows.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/closure,$(BUILD)/6_windows.odb,\
+	$(call run_stage,windows,$(SDC_FILE) $(FUNC_SDC_FILE) flow/common.tcl flow/corners.tcl $(ECO_SCRIPTS) flow/windows.sh flow/windows.tcl $(PARTITION_VIEW_LIBS),$(STAMPS)/closure,$(BUILD)/6_windows.odb,\
 	  bash flow/windows.sh)
 FINAL_AFTER := windows
 FINAL_INPUT := 6_windows

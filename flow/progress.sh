@@ -1,4 +1,5 @@
-# Sourced by flow/closure_top.sh and flow/windows.sh, which set ECO_NAME and OUT_DIR.
+# Sourced by flow/eco_top.sh, flow/closure_top.sh and flow/windows.sh, which set ECO_NAME
+# and OUT_DIR.
 # A long ECO stage that stops part way (at a session's end) goes on from its last whole
 # step when make runs it again with the same inputs. After each step the stage's files
 # (the database, SPEF, hold lists, markers and reports of ECO_NAME) are copied to
