@@ -57,6 +57,7 @@ T33    (tree)     hank_pdc      windows, GDS    +2.6       0             +0.9   
 R12    5f914ca    hank_channel  holds, GDS      +4.4       0             +0.6    0         0      27,667, 57.6%    ``channel_route.rst``
 T34    5f914ca    hank_pdc      clock tree      -32.8      -46.8         +3.9    --        --     27,078, 71.8%    ``top_route.rst``
 T35    872e6a6    hank_pdc      ECO             -5.3       --            -40.4   0         0      27,078, 71.8%    ``top_route.rst``
+T36    25d1eb3    hank_pdc      clock tree      +5.9       0             +0.9    --        --     27,078, 71.8%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -147,7 +148,10 @@ in a worktree of 773ba52 holding that phase before it was committed at 92611a4, 
 the holds step's list and the second trim that joined the phase after it; its figures
 are sign-off's, from a whole run (``top_route.rst``, Runs T32 and T33). T33 is T32 with
 that phase again as completed after 92611a4 (the holds step's list and the trim), run
-the same way; its figures are sign-off's, from a whole run.
+the same way; its figures are sign-off's, from a whole run. T36 is ``make views LEVEL=hank_pdc``
+from its synthesis on the flow of 25d1eb3, on R12 built a second time, after T35's
+folder was lost with the machine; its figures are the tree stage's report, with
+placement parasitics (``top_route.rst``, Run T36).
 
 R12 and T34 are the two levels built from the current RTL, which differs from that of
 R10 and T33 by the mends of 499dc01 and 659a60f. R12 is ``make views LEVEL=hank_channel``

@@ -381,3 +381,31 @@ clock arrival, 29 of 30 mutants caught in the 'all' draw and 16 of 20 in the con
 draw. The new control survivor 100 is a wrapper's ``scan_en`` gate, which the bench
 cannot reach and the own proofs refute (``tb/README.rst``). R12's views differ from
 R10's, so every top up to T33 is out of date with it.
+
+R12 built again from an empty build folder
+------------------------------------------
+
+The build folder that held R12 and T35 was lost with the machine. ``make views
+LEVEL=hank_channel`` from an empty folder on the tree of b4c39c3 (eight threads; the
+partition's inputs are those of 25d1eb3, whose change is to the top's ECO script alone)
+took synthesis 36 s, floorplan to placement 200 s, tree 226 s, route 4,285 s, ECO 6,798
+s (three detailed-route tries, the first two stopped by DRT-1231 on ``net6576`` and
+``in_data_pin[40]``), hold stage 2,371 s, final 29 s and views 245 s. Each stage's report
+reads as R12's:
+
+=================================  ============  ============
+stage                              setup, SS     hold, FF
+=================================  ============  ============
+route                              -24.5 ps      -8.0 ps
+ECO                                +3.32 ps      -3.37 ps
+hold stage                         +4.40 ps      +0.60 ps
+=================================  ============  ============
+
+R12's databases were lost with the folder, so no file was compared byte for byte. Sign-off
+on the rebuilt partition, a run without ``--record`` (``signoff run
+signoff/hank_channel.toml``), ends ``SIGNOFF PASS hank_channel: 28 passed``, and its
+record check, which allows 2%, passes 15 of 15 items. Each of the thirteen figures that
+the run prints equals the one that R12 recorded in ``runs/signoff.csv`` to the digits
+printed (27,667 cells, 42.963 mW, setup +4.397 ps, hold +0.601 ps, 20,082 timed
+endpoints, 196,350 um of wire and the rest). The top's runs from T36 on place this
+partition.

@@ -8,7 +8,7 @@ The picture shows the routed partition of run R12 (114.9 x 170.6 um), the partit
 
 ## Targets and results
 
-The RTL changed at 499dc01 and 659a60f for five defects found against the specification: a coefficient read that could overtake the write-back of the same entry after a dropped chirp of four bins or fewer, handshakes that completed on the edge at which a reset takes effect, a flush timeout compared for equality (a lower value written while a chirp waited fired only after 2^24 cycles), five statistics registers without a reset, and SRAM enables that followed the scan pattern in shift. The bench of a95dc48 fails on the RTL before those changes (f69f530) and passes on the current RTL at both levels (`tb/README.rst`). Both levels are being built again from the current files with `make`: the partition as R12, which is signed off, and the top as T35, which is routed, through its ECO and in its closure stage (State, below). Where a row names R12, T34 or T35 its figure is of the current RTL. The other figures are from R10 and T33, built from the RTL of f69f530, so they show the layout and timing of the design before these changes.
+The RTL changed at 499dc01 and 659a60f for five defects found against the specification: a coefficient read that could overtake the write-back of the same entry after a dropped chirp of four bins or fewer, handshakes that completed on the edge at which a reset takes effect, a flush timeout compared for equality (a lower value written while a chirp waited fired only after 2^24 cycles), five statistics registers without a reset, and SRAM enables that followed the scan pattern in shift. The bench of a95dc48 fails on the RTL before those changes (f69f530) and passes on the current RTL at both levels (`tb/README.rst`). Both levels are being built again from the current files with `make`: the partition as R12, which is signed off, and the top as T36, which repeats T35 (routed and through its ECO before its build folder was lost) and has reached its clock tree (State, below). Where a row names R12, T34, T35 or T36 its figure is of the current RTL. The other figures are from R10 and T33, built from the RTL of f69f530, so they show the layout and timing of the design before these changes.
 
 Figures are from runs R10 (partition, flow of 164697c) and T33 (top: T26's database with the window stage of 8e14e15 and the balance of 23174f6, run in four parts as T28 to T31, then the stage's endpoint-register phase of 92611a4 as T32 and as completed after it as T33, `runs/top_route.rst`, Runs T28 to T30 and Runs T32 and T33; T26 is T16's ECO result, flow of 24b3b8d from T14's placement, with nine rounds of the closure stage, the first of d029245 (T17), the second of a4981ae (T18), the third of 98d8957 (T19), the fourth of 26d5248 and 6e507f0 (T20), the fifth of 05fdd3c (T21), the sixth of bb737b2 (T22), the seventh of d63202a (T23), the eighth of b4c3bc3 (T24) and the ninth of fb49e5b (T25), whose swaps after the route were run again with the setup guard of cd46a49, on partition R10) of `runs/README.rst`, from sign-off's runs on them (`runs/signoff.csv` holds both) and from the testbench and scripts. Where a row names R9, T12, T14, T16, T17, T20, T21, T24, T25, T26, T30, T31 or T32, the figure is from that earlier run. The partition is signed off: `SIGNOFF PASS hank_channel: 27 passed` on R10, as on R9. The top is not: its whole sign-off on T33, which recorded its figures in `runs/signoff.csv`, ends `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants`, with setup +2.61 ps at SS and hold +0.93 ps at FF (+1.47 ps at SS and +2.15 ps at TT by the window stage's report), where T32 had +2.97 ps and +0.27 ps, T31 +2.70 ps and +0.27 ps and T26 +3.04 ps and +0.105 ps. The record check, not applicable in a recording run, passed on T30 against T26's figures (29 passed). The window stage took flat timing's misses, all on the links' input paths, from 138 setup endpoints at -10.9 ps and 128 hold endpoints at -4.9 ps (T26) to 12 at -7.8 ps and 2 at -1.0 ps (T31), and its endpoint-register phase to one setup endpoint at -2.5 ps (T32) and then to none: flat timing passes on T33 (setup +2.6 ps at SS, hold +0.7 ps at FF). Since bb737b2 the top's SDC derates early delays through the partition's timing views by the views' own ratio of early to late arrival (0.87 to 0.89 with the OCV), because flat timing showed that the views, written from the late analysis, hid hold misses of up to 8.5 ps at FF on the partitions' outputs (`runs/top_route.rst`, Flat timing against the partition's views). With it T21's hold at FF went from +1.0 to -14.0 ps by sign-off; three more closure rounds took it to -9.27 ps on one endpoint, a partition output's net that the last round's route rerouted from a 25 fF detour (Run T24), and a ninth round, whose hold guard counts the wire delay of the partitions' output nets as unsure, to +0.11 ps (Run T25). On T25 sign-off's slack check passes every timing item, 42 of 42 (setup +3.04 ps, hold +0.105 ps at worst), once the pending row for slack was removed. Its whole sign-off on T25, and on T26, ends `SIGNOFF OPEN hank_pdc (not signed off): 28 passed; open: mutants`; every check passes but mutants, at 25 of 30 caught against 26 needed. The mutant row is a `tool:` row since 8f7372e: sign-off's proof, which replaces a mutant that changes no output, runs under a CPU limit of 20 s that `patience` does not raise, and the project's own proofs (`scripts/mutant_proofs.py`) show that survivors 24 and 25 change no output, which leaves 25 of 28 caught (`tb/README.rst`, Proofs for survivors 24 and 25). T26 adds 7 setup swaps on paths from partition 0 that flat timing missed by 3.5 ps (`runs/top_route.rst`, Run T26). The whole sign-off on T24 ended `SIGNOFF FAIL hank_pdc (not signed off): 27 passed; failed: slack; open: mutants`, where slack failed on that one endpoint (`runs/top_route.rst`, Runs T24 and T25).
 
@@ -17,7 +17,7 @@ Figures are from runs R10 (partition, flow of 164697c) and T33 (top: T26's datab
 | Throughput: one combined bin a cycle (goal at least 995 bins per 1,000 cycles) | 1,000 | testbench, `+test=workload` | met in RTL simulation |
 | Setup and hold at SS, TT and FF in func and shift, 5% OCV | partition: +4.40 ps setup at SS, +0.60 ps hold at FF, by sign-off on R12 (R10: +3.1 ps and +2.9 ps); top: +2.61 ps setup at SS and +0.93 ps hold at FF by sign-off (+1.47 ps at SS, +2.15 ps at TT by the window stage's report), with the derated partition views (T32: +2.97 ps and +0.27 ps; T31: +2.70 ps and +0.27 ps; T26: +3.04 ps and +0.105 ps; T24: hold -9.27 ps at FF; T21 before the derate: +2.4 ps and +1.0 ps); flat: +2.6 ps setup at SS and +0.7 ps hold at FF, met (T33; T32: -2.5 ps setup on 1 endpoint; T31: -7.8 ps on 12 and -1.0 ps on 2; T30: -7.8 ps on 12 and -3.9 ps on 6; T26: -10.9 ps on 138 and -4.9 ps on 128; `scripts/flat_timing.py`) | R10, T33 | met by sign-off at both levels and flat |
 | Partition size, planned 24,000 cells (limit 48,000) | 27,667 cells after synthesis (R9: 27,555) | sign-off on R12 | 15% over plan, within limit |
-| Top's own size, planned 14,000 cells (ceiling 28,000) | 27,078 cells after synthesis (T12: 25,945) | synthesis report of T34 and T35 (one synthesis) | under the ceiling, 1.93 times the plan |
+| Top's own size, planned 14,000 cells (ceiling 28,000) | 27,078 cells after synthesis (T12: 25,945) | synthesis report of T34, T35 and T36 (T36's synthesis ran again and gave the same count) | under the ceiling, 1.93 times the plan |
 | Partition outline 1:1.5 at 54% starting utilization | 114.912 x 170.64 um die (19,609 um2; R9: 114.86 um wide) | R12 | met |
 | Top outline about 3:1, partition channels at most 12 um | 628.56 x 209.52 um die (131,700 um2), channels 11.83 um | T12 | met |
 | Routing: no overflow, no DRC marker, no antenna violation | partition and top: no overflow, 0 markers, 0 antenna | R10, T17 to T33 (T16's M6 short routed again by the closure stage; the window stage's routes in T28, T30, T32 and T33 ended with no marker) | met |
@@ -43,7 +43,7 @@ Done: the partition, signed off on runs R9, R10 and R12 (R12 on the current RTL 
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- No layout of the current RTL is signed off at the top. The partition was built again from an empty build folder as R12 and is signed off: `SIGNOFF PASS hank_channel: 27 passed` (recorded in `runs/signoff.csv`), setup +4.40 ps at SS and hold +0.60 ps at FF, after the new hold stage (`runs/channel_route.rst`, Run R12). The top, T35, is `make views LEVEL=hank_pdc PARTITION_FROZEN=1` on R12's views from the placement of 872e6a6 (T34's synthesis, 27,078 cells of its own; placement 71.8% of the core). Its route (9,871 s) ended with no overflow, no marker and no antenna violation, setup -6.2 ps at SS on three endpoints (TNS -16.3 ps) and hold -52.4 ps at SS and -28.4 ps at FF before the ECO, by the route stage's report. Its ECO (17,789 s, two detailed routes, the first stopped by DRT-1231 on two untouched nets) ended with no router marker, setup -5.30 ps at SS on 10 link input pin registers and hold -40.41 ps at SS and -29.35 ps at FF, mostly on scan inputs of link 1's pin registers, by the ECO's report (`runs/top_route.rst`, Run T35). Its closure stage was running when this README was written; the closure's five rounds, the window, final and views stages (about nine more hours by T35's ECO and the last clean run's stage times), its sign-off, flat timing and own checks are still to come. The closure keeps each whole round and, since 31eec2a, the window stage each whole phase, so that `make` run again after a session's end goes on from there. Until then the top's figures in this README are T33's, from the RTL of f69f530. T34's synthesized netlist, which T35 shares, passes sign-off's gate simulation, all twelve runs from three random starts and from all ones. R12's stamps are those of 0c2f48f; at 872e6a6 the partition's inputs differ only in `flow/pins.py`, whose partition function is unchanged, and the partition's floorplan from 872e6a6 writes R12's DEF byte for byte, which is why T35 takes R12's views frozen (`runs/top_route.rst`, Run T35). A `make` of the partition from this checkout runs its stages again from the floorplan.
+- No layout of the current RTL is signed off at the top. The partition was built again from an empty build folder as R12 and is signed off: `SIGNOFF PASS hank_channel: 27 passed` (recorded in `runs/signoff.csv`), setup +4.40 ps at SS and hold +0.60 ps at FF, after the new hold stage (`runs/channel_route.rst`, Run R12). The build folder that held R12 and T35 was later lost with the machine. R12 was built a second time from an empty folder with the flow of 25d1eb3: each stage's report reads as R12's, and a sign-off run without `--record` ends `SIGNOFF PASS hank_channel: 28 passed`, its record check passing with every printed figure equal to R12's (`runs/channel_route.rst`, R12 built again from an empty build folder). The top is being built again on it as T36 from its synthesis, with the inputs of T35 but for the ECO's kept steps (25d1eb3); what follows about T35 is from T35's records. The top, T35, is `make views LEVEL=hank_pdc PARTITION_FROZEN=1` on R12's views from the placement of 872e6a6 (T34's synthesis, 27,078 cells of its own; placement 71.8% of the core). Its route (9,871 s) ended with no overflow, no marker and no antenna violation, setup -6.2 ps at SS on three endpoints (TNS -16.3 ps) and hold -52.4 ps at SS and -28.4 ps at FF before the ECO, by the route stage's report. Its ECO (17,789 s, two detailed routes, the first stopped by DRT-1231 on two untouched nets) ended with no router marker, setup -5.30 ps at SS on 10 link input pin registers and hold -40.41 ps at SS and -29.35 ps at FF, mostly on scan inputs of link 1's pin registers, by the ECO's report (`runs/top_route.rst`, Run T35). Its closure stage had started when its folder was lost. T36 has T35's route, ECO, closure, window, final and views stages still to run (about 20 hours by T35's stage times and the last clean run's), then its sign-off, flat timing and own checks. The ECO keeps each whole step since 25d1eb3, the closure each whole round and the window stage each whole phase since 31eec2a, so that `make` run again after a session's end goes on from there; the route stage (9,871 s on T35) has no such point and runs again whole. Until then the top's figures in this README are T33's, from the RTL of f69f530. T34's synthesized netlist, which T35 shares, passes sign-off's gate simulation, all twelve runs from three random starts and from all ones. R12's stamps are those of 0c2f48f; at 872e6a6 the partition's inputs differ only in `flow/pins.py`, whose partition function is unchanged, and the partition's floorplan from 872e6a6 writes R12's DEF byte for byte, which is why T35 takes R12's views frozen (`runs/top_route.rst`, Run T35). A `make` of the partition from this checkout runs its stages again from the floorplan, as the second build of R12 did.
 - The reset pins gate the handshake outputs straight from the pin (659a60f), because through the synchronizer's clear arc the path to the links' `tready` read 511 ps at placement against the 309 ps that the port leaves. In T34 the four `tready` pins ended their links' groups, down to 89 um for link 3, while their flops and gates sit by the north strip, and the path read -32.8 ps after the tree. Since 872e6a6 the four `tready` pins stand together at the top of the west edge beside those flops: the path reads +12.5 ps at T35's placement, +10.2 ps after its tree and +49.4 ps at worst after its route with extracted parasitics (`m_axis_out_tvalid` +148.4 ps). Sign-off's crossings check, run alone on T35's routed database through a trial copy of the configuration, passes with the raw reset pins' gates (4 reset crossings from `rst_core_n`); the final database has to pass it again.
 - The top's hold margin at FF is thin: +0.93 ps by sign-off on T33 (T30 to T32: +0.27 ps, on a scan input of `g_statistics[3]` that the repair step could not slow, which the window stage's last phase has buffered since it was completed after 92611a4). By the window stage's sessions on T33 two endpoints are under 1.0 ps at FF. Rounds 6 to 8 of the closure each ended on an untouched net from partition 3 to a statistics register that the round's route rerouted off a detour (T22 -11.68 ps, T23 -5.77 ps, T24 -9.27 ps); the ninth round's guard counts those nets' wire delay as unsure and buffered 265 endpoints with 478 `BUFx2`.
 - Flat timing across the hierarchy (`scripts/flat_timing.py`) passes on T33 with R10: setup +2.6 ps at SS, hold +0.7 ps at FF (link 1's `pin_data_q[62]`), and every shift check. The margin is small, and the pass rests on T32 and T33, run by hand: earlier, T26 -10.9 ps on 138 setup and -4.9 ps on 128 hold endpoints; T28, the window stage's first part, -19.5 ps on 36 and -3.3 ps on 6; T30 -7.8 ps on 12 and -3.9 ps on 6; T31 -7.8 ps on 12 and -1.0 ps on 2; T32 -2.5 ps on 1 setup endpoint. Sign-off counts port budgets from the mean arrival of the registers that it sees, and flat those include the partitions' 18,632, whose mean sits 15.2 ps after the top's at SS and 9.2 ps before it at FF on T26, so flat timing reads every link input path about 15 ps worse in setup at SS and 6.6 to 8.0 ps worse in hold at FF than sign-off (on T31's `pin_data_q[50]` the input delay counts from 347.7 ps flat and from 355.7 ps at the top alone, with the same data path and capture clock). No delay at the partitions' clock pins serves both corners. The window stage (8e14e15) widens those windows with faster flavours and SLVT-first hold chains, balances setup and hold by swaps after its route and takes out hold buffers that the route made too slow; its last phase (92611a4, completed after it) gives the endpoints still short an SLVT register, which shortens the setup time without lengthening the hold time, puts chains on that register's output paths and on the endpoints under 1 ps, and trims once more (`runs/top_route.rst`, Runs T28 to T30, Runs T32 and T33). The partition-launched misses are gone: the hold misses that the views hid (T21: 60 endpoints, to -8.5 ps) since the top's SDC derates the views' early delays, and the two setup misses of T25 (-3.5 ps, partition 0's `stat_drop`) since the closure's setup guard (T26).
