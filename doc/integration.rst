@@ -105,10 +105,8 @@ channel off after its buffered data has left.
 
 Each reset pin gates its domain's handshake outputs (the links' ``tready``,
 ``m_axis_out_tvalid`` and the AXI4-Lite readies and valids) as soon as it
-falls, so no transfer completes on the edge at which the registers behind
-them take the reset. The block is timed for a reset that falls at an edge of
-its own clock, as from a reset controller on that clock. A reset that falls
-later in the cycle can still see one transfer complete on the next edge.
+falls. Drive each reset from a reset controller on its own clock, so that it
+falls at an edge of that clock (Hank-PDC interface, "Requests that meet").
 
 
 Physical hand-off

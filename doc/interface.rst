@@ -660,13 +660,17 @@ and "issued" once at least one of its bins has entered pass 1.
        channels stay ``OFF`` until ``CONTROL`` is written after the
        configuration reset ends.
    * - core reset alone
-     - No beat accepted or valid from the assertion on, ``clk_cfg``
-       registers keep their values,
+     - No beat accepted or valid from the first ``clk_core`` edge after the
+       assertion, for a reset that falls at a ``clk_core`` edge. A reset that
+       falls later in the cycle can still see one transfer complete on the
+       next edge. ``clk_cfg`` registers keep their values,
        ``STATUS[12]`` is 1, the statistics registers return to reset values,
        enabled channels run ``INIT`` when it ends.
    * - configuration reset alone
-     - No AXI4-Lite handshake completes from the assertion on, the
-       ``clk_cfg`` registers return to
+     - No AXI4-Lite handshake completes from the first ``clk_cfg`` edge
+       after the assertion, for a reset that falls at a ``clk_cfg`` edge. A
+       reset that falls later in the cycle can still see one handshake
+       complete on the next edge. The ``clk_cfg`` registers return to
        reset values, channels drain, flush and turn off, no command fires.
    * - AXI4-Lite request in the first cycle after the configuration reset
        ends

@@ -444,8 +444,8 @@ after the read of a token issued up to four slots later. Bin b therefore
 waits while a pass 1 token of bin b is in stages A to D, which compares
 ``read_bin`` with the bins of those four stages. In a stream of whole chirps
 an entry is read again 512 slots after its write-back, so only a chirp that
-follows a dropped chirp of four bins or fewer is held, for up to two
-slots. The same rule holds the flush bins, although a flush never reads an
+follows a dropped chirp of four bins or fewer is held, for four slots after
+one of one or two bins and for two after one of three or four bins. The same rule holds the flush bins, although a flush never reads an
 entry that the chirp before it is still writing.
 
 At 10 multipliers the macros sample reads in phase 0 and write-backs in
