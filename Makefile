@@ -30,18 +30,18 @@ ABSTRACT_SDC_FILE := $(firstword $(wildcard constraints/$(LEVEL)_abstract.sdc) $
 # The top reads the partition's views
 EXTRA_LEFS :=
 EXTRA_LIBS :=
-PARTITION_STAMP :=
 # The routed partition's LEF where its views stage has written it, else the placement
 # abstract's, so that the top can be placed before the partition is routed. Until its
-# tree, the top times the partition with the placement abstract's SS view.
+# tree, the top times the partition with the placement abstract's SS view. The top's
+# stages hash these views by content (the LEF in the floorplan, the placement view in
+# the placement, each corner's routed view from the tree on, the GDS in the final stage),
+# so a partition build that writes the same views leaves the top's stages up to date.
 ifeq ($(LEVEL),hank_pdc)
 EXTRA_LIBS := $(PARTITION_ABSTRACT)/hank_channel.lib
 ifneq ($(wildcard $(PARTITION_ABSTRACT)/hank_channel.lef),)
 EXTRA_LEFS := $(PARTITION_ABSTRACT)/hank_channel.lef
-PARTITION_STAMP := $(PARTITION_BUILD)/stamps/abstract $(PARTITION_BUILD)/stamps/views
 else
 EXTRA_LEFS := $(PARTITION_ABSTRACT)/hank_channel_placed.lef
-PARTITION_STAMP := $(PARTITION_BUILD)/stamps/abstract
 endif
 endif
 
@@ -118,7 +118,7 @@ floorplan: partition-abstract
 endif
 
 floorplan: synth
-	$(call run_stage,floorplan,$(SDC_FILE) flow/common.tcl flow/floorplan.tcl flow/floorplan.py flow/macros.py flow/pins.py flow/scan.py $(EXTRA_LEFS),$(STAMPS)/synth $(PARTITION_STAMP),$(BUILD)/2_floorplan.odb,\
+	$(call run_stage,floorplan,$(SDC_FILE) flow/common.tcl flow/floorplan.tcl flow/floorplan.py flow/macros.py flow/pins.py flow/scan.py $(EXTRA_LEFS),$(STAMPS)/synth,$(BUILD)/2_floorplan.odb,\
 	  $(OPENROAD_PYTHON) flow/floorplan.py)
 
 pdn: floorplan
