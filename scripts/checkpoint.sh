@@ -4,12 +4,17 @@
 # a new machine, whose build folder starts empty.
 #
 #   scripts/checkpoint.sh pack LEVEL [FILE...]   build/LEVEL into checkpoints/LEVEL.tar.xz
+#   scripts/checkpoint.sh pack-final LEVEL       the same for a finished level, final outputs only
 #   scripts/checkpoint.sh unpack LEVEL           checkpoints/LEVEL.tar.xz into build/LEVEL
 #   scripts/checkpoint.sh check LEVEL            the pack against its manifest
 #
 # pack takes the stage stamps, reports, logs and stage times, and each stage output that
 # make tests for (1_synth.v, the stage databases, the views), with the given FILEs, paths
-# inside build/LEVEL, on top. It writes checkpoints/LEVEL.txt beside the pack: the commit
+# inside build/LEVEL, on top. pack-final, for a level whose views are written, leaves out
+# the databases of the stages before the final one and keeps what the level above and
+# sign-off read (1_synth.v, final.odb, final.gds, final.v and the views); make at that
+# level would run those stages again, and the level above reads it with PARTITION_FROZEN=1.
+# pack and pack-final write checkpoints/LEVEL.txt beside the pack: the commit
 # of the checkout, the stamps, and the SHA-256 of the pack and of every packed file.
 # unpack checks the pack's SHA-256 against the manifest first, refuses a build/LEVEL that
 # already holds stamps, and checks every unpacked file against the manifest after.
@@ -21,7 +26,7 @@ action=${1:-}
 level=${2:-}
 case "$level" in
   hank_channel|hank_pdc) ;;
-  *) echo "usage: $0 pack|unpack|check hank_channel|hank_pdc [FILE...]" >&2; exit 2 ;;
+  *) echo "usage: $0 pack|pack-final|unpack|check hank_channel|hank_pdc [FILE...]" >&2; exit 2 ;;
 esac
 shift 2
 
@@ -60,6 +65,12 @@ check_pack() {
   [ "$(sha256sum "$pack" | cut -d' ' -f1)" = "$want" ] || { echo "$pack does not match $manifest" >&2; return 1; }
   echo "$pack matches $manifest"
 }
+
+if [ "$action" = pack-final ]; then
+  [ -f "$build/abstract/${level}_fast.lib" ] || { echo "no views in $build/abstract: pack-final is for a finished level" >&2; exit 1; }
+  outputs=(1_synth.v final.gds final.odb final.v)
+  action=pack
+fi
 
 case "$action" in
   pack)
@@ -106,5 +117,5 @@ case "$action" in
     check_pack
     ;;
   *)
-    echo "usage: $0 pack|unpack|check hank_channel|hank_pdc [FILE...]" >&2; exit 2 ;;
+    echo "usage: $0 pack|pack-final|unpack|check hank_channel|hank_pdc [FILE...]" >&2; exit 2 ;;
 esac
