@@ -58,6 +58,8 @@ R12    5f914ca    hank_channel  holds, GDS      +4.4       0             +0.6   
 T34    5f914ca    hank_pdc      clock tree      -32.8      -46.8         +3.9    --        --     27,078, 71.8%    ``top_route.rst``
 T35    872e6a6    hank_pdc      ECO             -5.3       --            -40.4   0         0      27,078, 71.8%    ``top_route.rst``
 T36    25d1eb3    hank_pdc      clock tree      +5.9       0             +0.9    --        --     27,078, 71.8%    ``top_route.rst``
+T37    aa0a228    hank_pdc      placed          --         --            --      --        --     27,078, 71.5%    ``top_route.rst``
+T38    a19db23    hank_pdc      clock tree      +5.9       0             +0.9    --        --     27,078, 71.5%    ``top_route.rst``
 =====  =========  ============  ==============  =========  ============  ======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist (the top's own, partitions as macros).
@@ -151,7 +153,10 @@ that phase again as completed after 92611a4 (the holds step's list and the trim)
 the same way; its figures are sign-off's, from a whole run. T36 is ``make views LEVEL=hank_pdc``
 from its synthesis on the flow of 25d1eb3, on R12 built a second time, after T35's
 folder was lost with the machine; its figures are the tree stage's report, with
-placement parasitics (``top_route.rst``, Run T36).
+placement parasitics (``top_route.rst``, Run T36). T37 is ``make place LEVEL=hank_pdc`` on the flow of
+aa0a228, lost with the machine before its tree; T38 is ``make views LEVEL=hank_pdc`` on
+the flow of a19db23, on R12 built a fourth time, and its figures are those of the last
+stage it reached (``top_route.rst``, Runs T37 and T38).
 
 R12 and T34 are the two levels built from the current RTL, which differs from that of
 R10 and T33 by the mends of 499dc01 and 659a60f. R12 is ``make views LEVEL=hank_channel``

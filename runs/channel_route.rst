@@ -409,3 +409,20 @@ the run prints equals the one that R12 recorded in ``runs/signoff.csv`` to the d
 printed (27,667 cells, 42.963 mW, setup +4.397 ps, hold +0.601 ps, 20,082 timed
 endpoints, 196,350 um of wire and the rest). The top's runs from T36 on place this
 partition.
+
+R12 built a third and a fourth time
+-----------------------------------
+
+Both builds are ``make views LEVEL=hank_channel`` from an empty build folder on eight
+threads, after the machine and its build folder were lost again. The third, with the flow
+of aa0a228, took synthesis 42 s, tree 237 s and route 3,582 s; its route report reads as
+R12's, and its folder was lost during its ECO. The fourth, with the flow of a19db23 (the
+partition's inputs are those of 25d1eb3), took synthesis 32 s, floorplan to placement 257
+s, tree 255 s, route 4,414 s, ECO 8,027 s (three detailed-route tries, the first two
+stopped by DRT-1231 on ``u_input_fifo.entry_radius[1]$_DFF_P_/SI`` and
+``u_input_fifo.entry_data[424]$_DFF_P_/D``, other pins than in the second build), hold
+stage 3,105 s, final 32 s and views 313 s, beside the top's placement, a mutant run and a
+CI run. Each stage's report reads as R12's: route -24.5 ps of setup at SS and -8.0 ps of
+hold at FF, ECO +3.32 ps and -3.37 ps, hold stage +4.40 ps and +0.60 ps. No file was
+compared byte for byte, since the earlier builds' files are gone, and sign-off was not run
+on this build. Its final outputs and views are packed in ``checkpoints/`` (``pack-final``).
